@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/outli
   $(addprefix flow/ulsg/,setup.tcl floorplan.tcl pins.tcl taps.tcl pdn.tcl scan_swap.tcl) \
   --config flow/config.mk Floorplan Placement
 PLACE_INPUTS = flow/ulsg/scan_stitch.tcl --config flow/config.mk Placement "Clock tree"
-CTS_INPUTS = flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl --config flow/config.mk "Clock tree" Routing
+CTS_INPUTS = flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/repair_tree.tcl --config flow/config.mk "Clock tree" Routing
 ROUTE_INPUTS = --config flow/config.mk Routing Finishing
 FINAL_INPUTS = --config flow/config.mk Finishing -
 
@@ -93,8 +93,12 @@ $(STAMPS)/place.done: $(STAMPS)/global-place.done
 TREE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/flow.sdc >
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
 	$(TREE_SDC) $(RESULTS)/4_cts.sdc
+	rm -f $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair_tree.tcl RUN_LOG_NAME_STEM=4_2_repair
+	grep -q '^tree repair done$$' $(LOGS)/4_2_repair.log
+	test -s $(RESULTS)/4_cts.odb
 	touch $@
 
 # Global routing is a stage of its own, so its overflow and timing can be

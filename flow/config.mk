@@ -80,9 +80,9 @@ export SKIP_REPORT_METRICS = 1
 # repair would only run the checker for nothing.
 export SKIP_ANTENNA_REPAIR = 1
 
-# No repair at global route, for the same reason as in the clock tree stage:
-# with both corners loaded, the crossings of fh_clk and the core scan clock
-# are timed as ordinary paths.
+# Timing is repaired after the tree in a session of its own, and the
+# misses left after routing by an ECO on the routed database. Repair at
+# global route is left out for its run time at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

@@ -185,19 +185,3 @@ foreach {mux clock} {clock_div2.test_mux cfg_clk fh_clock_mux fh_clk} {
   $gate_clock connect $net
 }
 global_connect
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-
-# Hold only
-# With both corners loaded, this session times the crossings between fh_clk
-# and the scan leg of the core clock as ordinary paths, about 1 ns short,
-# although a session of one corner drops them by the SDC's clock groups.
-# Setup repair would spend itself on them, so setup is judged per mode and
-# corner instead.
-repair_timing_helper -hold -allow_setup_violations
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_tns
-report_wns
