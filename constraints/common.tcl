@@ -208,14 +208,14 @@ if {$sdc_mode ne "shift"} {
     set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks fh_clk]
 }
 
-# Synchroniser first stages in shift
+# Crossing synchroniser first stages in shift
 # With scan_en high, the only loads of each crossing synchroniser's first
 # stage are scan flops' data inputs, which the scan mux does not select, so
 # no state in shift depends on what a first stage captures. Hold into the
 # first stages is therefore not checked under scan_clk, where the core and
 # fronthaul trees differ by their depth. tests/first_stages holds each
 # netlist to that fan-out. Setup stays checked.
-set first_stages [get_cells -quiet {*_sync.first_stage*}]
+set first_stages [get_cells -quiet {*_pointer_sync.first_stage* *abort_sync.first_stage*}]
 if {[llength $first_stages] && $sdc_mode eq "shift"} {
     set_false_path -hold -to $first_stages
 }
