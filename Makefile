@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(VARIANT) $(ORFS_EXTRA)
 
 .PHONY: all synth floorplan place cts global-route route final ci-flow floorplan-check timing-report layout-image clean-flow FORCE
-.PHONY: views ci bench mutants model reset-x latency clock-switch clock-switch-rtl scan-shift early clock-tree slvt signoff signoff-run
+.PHONY: views ci bench mutants model reset-x latency clock-switch clock-switch-rtl scan-shift early clock-tree slvt first-stages signoff signoff-run
 all: place
 
 synth: $(STAMPS)/synth.done
@@ -193,6 +193,15 @@ clock-switch:
 clock-switch-rtl:
 	$(PYTHON) tests/clock_switch/run.py --rtl rtl
 
+# Fan-out of the crossing synchronisers' first stages, on which the shift
+# mode's hold exception rests
+FIRST_STAGES_ODB ?= $(RESULTS)/6_final.odb
+
+first-stages:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/first_stages/check_first_stages.py \
+	  RUN_LOG_NAME_STEM=first_stages FIRST_STAGES_ODB=$(FIRST_STAGES_ODB)
+	grep -q '^first stage check passed$$' $(LOGS)/first_stages.log
+
 SCAN_STAGE ?= 6_final
 
 scan-shift:
@@ -201,7 +210,7 @@ scan-shift:
 # Sign-off
 # The block is rebuilt to GDS first. Every check then runs, whatever the
 # verdict of the others, and the target fails if any of them failed.
-SIGNOFF_STEPS = signoff-run floorplan-check clock-tree slvt reset-x latency clock-switch scan-shift
+SIGNOFF_STEPS = signoff-run floorplan-check clock-tree slvt first-stages reset-x latency clock-switch scan-shift
 
 signoff: $(STAMPS)/final.done
 	$(MAKE) -k $(SIGNOFF_STEPS)
@@ -227,6 +236,8 @@ ci:
 	  "clock-switch-rtl" "$(MAKE) clock-switch-rtl" \
 	  "placed" "$(MAKE) ci-flow VARIANT=$(CI_VARIANT) ORFS_EXTRA='$(CI_PLACEMENT)'" \
 	  "floorplan" "$(MAKE) floorplan-check VARIANT=$(CI_VARIANT) ORFS_EXTRA='$(CI_PLACEMENT)'" \
+	  "first-stages" "$(MAKE) first-stages VARIANT=$(CI_VARIANT) ORFS_EXTRA='$(CI_PLACEMENT)' \
+	    FIRST_STAGES_ODB=$(BUILD)/results/asap7/ulsg/$(CI_VARIANT)/3_3_place_gp.odb" \
 	  "early" "$(MAKE) early VARIANT=$(CI_VARIANT) ORFS_EXTRA='$(CI_PLACEMENT)'"
 
 # Hand-off views from the routed database

@@ -141,11 +141,12 @@ against ``scan_clk``. In the mission modes ``scan_in`` has no delay, because
 Exceptions
 ----------
 
-Every exception bounds or removes paths between different clocks. There are
-no multicycle paths and no false paths inside one clock, so none rests on a
-proof or a testbench assertion. Each bound uses ``set_max_delay
--ignore_clock_latency`` and goes with a ``set_false_path -hold`` on the same
-paths.
+Every exception but one bounds or removes paths between different clocks.
+Each bound uses ``set_max_delay -ignore_clock_latency`` and goes with a
+``set_false_path -hold`` on the same paths. There are no multicycle paths.
+The one exception inside a clock is the hold check into the crossing
+synchronisers' first stages under ``scan_clk``, which rests on the fan-out
+proof below.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,31 @@ paths.
      - In mission mode the chain outputs show register state that nobody
        samples, so they have no budget. Set only once the chains are
        stitched, because the RTL ties ``scan_out`` low.
+
+Hold into the first stages of the crossing synchronisers
+----------------------------------------------------------
+
+In shift every register runs on ``scan_clk``, so the Gray pointer bits and
+the abort toggle reach the first stages of their synchronisers as paths of
+one clock, between the fronthaul and core trees, whose depths differ by
+about 100 to 200 ps. With ``scan_en`` high the first stages still capture,
+but the only loads of each one are scan flops' data inputs, which the scan
+mux does not select, so no register's state in shift depends on what a first
+stage holds. The first stages are off the chains (``scan_swap.tcl``), so no
+chain starts or ends on one. Hold into them (``*_pointer_sync.first_stage*``
+and ``*abort_sync.first_stage*``) is therefore not checked in shift, and in
+the flow not under ``scan_clk`` and ``core_scan_clk``. Setup is still
+checked, and the mission modes keep every check on them.
+
+``tests/first_stages/check_first_stages.py`` proves the fan-out on a
+database. From each first stage's output it follows every path through
+logic and fails unless each register input reached is the data input of a
+scan flop whose scan enable comes from ``scan_en`` through buffers alone,
+with no port or macro on the way. ``make first-stages`` runs it on the routed
+database and CI on its placement. On the placement of run 004 it found 17
+first stages and 17 register loads and passed. On a copy of that database
+in which ``tests/first_stages/plant.py`` also connected one first stage to a
+scan flop's scan input, it failed on that load.
 
 In shift the bounds on the resets and ``test_mode`` are 10,000 ps, and the
 fronthaul and core sides are timed as one clock. The asynchronous inputs have a zero input delay
