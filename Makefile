@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) LANES=$(LANES) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(VARIANT) $(ORFS_EXTRA)
 
-.PHONY: all synth floorplan place cts global-route route final ci-flow floorplan-check timing-report layout-image clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route eco final ci-flow floorplan-check timing-report layout-image clean-flow FORCE
 .PHONY: views ci bench mutants model reset-x latency clock-switch clock-switch-rtl scan-shift early clock-tree slvt first-stages signoff signoff-run
 all: place
 
@@ -34,6 +34,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 global-route: $(STAMPS)/global-route.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # Content stamps
@@ -47,6 +48,7 @@ FLOORPLAN_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/outli
 PLACE_INPUTS = flow/ulsg/scan_stitch.tcl --config flow/config.mk Placement "Clock tree"
 CTS_INPUTS = flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/repair_tree.tcl --config flow/config.mk "Clock tree" Routing
 ROUTE_INPUTS = --config flow/config.mk Routing Finishing
+ECO_INPUTS = flow/ulsg/eco.tcl
 FINAL_INPUTS = --config flow/config.mk Finishing -
 
 $(STAMPS)/synth.sha: FORCE
@@ -63,6 +65,9 @@ $(STAMPS)/cts.sha: FORCE
 
 $(STAMPS)/route.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS)
+
+$(STAMPS)/eco.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_INPUTS)
 
 $(STAMPS)/final.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_INPUTS)
@@ -92,13 +97,18 @@ $(STAMPS)/place.done: $(STAMPS)/global-place.done
 # flow SDC again, with the tree built.
 TREE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/flow.sdc >
 
+# Repair after the tree, one corner a session: name, corner, check, input, output
+REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair_tree.tcl RUN_LOG_NAME_STEM=$(1) \
+  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_INPUT=$(4) REPAIR_OUTPUT=$(5) && \
+  grep -q '^tree repair done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(5)
+
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts
 	$(TREE_SDC) $(RESULTS)/4_cts.sdc
 	rm -f $(RESULTS)/4_cts.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair_tree.tcl RUN_LOG_NAME_STEM=4_2_repair
-	grep -q '^tree repair done$$' $(LOGS)/4_2_repair.log
-	test -s $(RESULTS)/4_cts.odb
+	$(call REPAIR,4_2_setup,slow,setup,4_1_cts.odb,4_2_setup.odb)
+	$(call REPAIR,4_3_hold,fast,hold,4_2_setup.odb,4_3_hold.odb)
+	$(call REPAIR,4_4_setup,slow,setup,4_3_hold.odb,4_cts.odb)
 	touch $@
 
 # Global routing is a stage of its own, so its overflow and timing can be
@@ -112,7 +122,20 @@ $(STAMPS)/route.done: $(STAMPS)/global-route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
+# ECO passes: name, corner, check, input, output
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/eco.tcl RUN_LOG_NAME_STEM=$(1) \
+  CORNERS=$(2) ECO_CHECK=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) && \
+  grep -q '^eco done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(5)
+
+# The timing ECO reads the routed and filled database and writes the one
+# that finishing reads, so it can be run again from the same input.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_route.odb
+	$(call ECO,5_4_eco_hold,fast,hold,5_3_fillcell.odb,5_4_eco_hold.odb)
+	$(call ECO,5_5_eco_setup,slow,setup,5_4_eco_hold.odb,5_route.odb)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.sha
 	$(ORFS) do-final do-gds
 	touch $@
 

@@ -1,0 +1,128 @@
+# Timing ECO on the routed database, one check at one corner a session
+
+# With both corners loaded, cfg_clk takes the slow corner's latency up to its
+# divider at the fast corner too, so setup is repaired at the slow corner and
+# hold at the fast one, as after the tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+proc ulsg::extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc ulsg::placement_state {} {
+  set state [dict create]
+  foreach inst [[ulsg::block] getInsts] {
+    if { [[$inst getMaster] isCore] } {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $state
+}
+
+# Extracted timing
+ulsg::extract [file rootname $::env(ECO_OUTPUT)]_before
+puts "Before the $::env(ECO_CHECK) ECO, corner $::env(CORNERS)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Fillers come out so that new and resized cells find room. Unchanged cells
+# are locked through legalisation, so only those cells move.
+remove_fillers
+set before [ulsg::placement_state]
+global_route -start_incremental
+switch $::env(ECO_CHECK) {
+  setup {
+    repair_timing_helper -setup
+  }
+  hold {
+    repair_timing_helper -hold
+  }
+  default {
+    utl::error FLW 921 "ECO_CHECK is setup or hold, not $::env(ECO_CHECK)."
+  }
+}
+
+foreach inst [[ulsg::block] getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    lassign [dict get $before [$inst getName]] master location
+    if { $master == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [[ulsg::block] getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && [[$inst getMaster] isCore] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of changed cells
+# Every net on a cell that is new, resized or moved loses its wires, and
+# incremental global routing gives it new guides.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [[ulsg::block] getInsts] {
+  if { ![[$inst getMaster] isCore] } {
+    continue
+  }
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if { [dict exists $before $name] && [dict get $before $name] == $state } {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "ECO: $changed_cells new, resized or moved cells on [dict size $changed_nets] nets"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# Routing
+if { [dict size $changed_nets] > 0 } {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$arguments
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  utl::error FLW 920 "The ECO left nets unrouted."
+}
+
+# Timing after the ECO
+ulsg::extract [file rootname $::env(ECO_OUTPUT)]_after
+puts "After the $::env(ECO_CHECK) ECO, corner $::env(CORNERS)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+puts "eco done"
