@@ -153,11 +153,12 @@ floorplan-check: $(STAMPS)/global-place.done
 
 TIMING_MODE ?= fr2
 TIMING_STAGE ?= 3_place
+TIMING_CORNER ?= slow
 
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \
-	  RUN_LOG_NAME_STEM=timing_$(TIMING_MODE)_$(TIMING_STAGE) \
-	  TIMING_MODE=$(TIMING_MODE) TIMING_STAGE=$(TIMING_STAGE)
+	  RUN_LOG_NAME_STEM=timing_$(TIMING_MODE)_$(TIMING_CORNER)_$(TIMING_STAGE) \
+	  TIMING_MODE=$(TIMING_MODE) TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$(TIMING_CORNER)
 
 # Insertion and skew per domain, one session for each functional mode
 CLOCK_TREE_ODB ?= $(RESULTS)/6_final.odb
@@ -206,12 +207,12 @@ reset-x:
 latency:
 	$(MAKE) -C tests/latency
 
-# The gate-level run uses short symbols, since a whole carrier takes hours
-# in a zero-delay simulation of the full netlist.
+# The gate-level run uses short symbols, which keeps the four-state
+# simulation of the full netlist to a few minutes.
 SWITCH_PRBS ?= 24
 
 clock-switch:
-	$(PYTHON) tests/clock_switch/run.py --fr2-prbs $(SWITCH_PRBS) --fr1-prbs $(SWITCH_PRBS) --threads 6
+	$(PYTHON) tests/clock_switch/run.py --fr2-prbs $(SWITCH_PRBS) --fr1-prbs $(SWITCH_PRBS)
 
 clock-switch-rtl:
 	$(PYTHON) tests/clock_switch/run.py --rtl rtl

@@ -30,9 +30,9 @@ module clock_switch_tb;
   logic         fh_clk = 1'b0;
   logic         scan_clk = 1'b0;
   logic         cfg_clk_out;
-  logic         core_rst_n = 1'b1;
-  logic         cfg_rst_n = 1'b1;
-  logic         fh_rst_n = 1'b1;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         fh_rst_n = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [7:0]   scan_in = '0;
@@ -158,11 +158,11 @@ module clock_switch_tb;
   bit fft_busy = 1'b0;
 
   task automatic fft_symbol(input int count);
+    bit ready_seen;
     fft_busy = 1'b1;
     @(posedge fft_clock);
     #0.1ns;
     for (int i = 0; i < count; i++) begin
-      bit ready_seen;
       fft_tvalid = 1'b1;
       {fft_tlast, fft_tuser, fft_tdata} = fft_beats[fft_next + i];
       do begin
@@ -181,10 +181,10 @@ module clock_switch_tb;
 
   // C-plane descriptors
   task automatic cplane_send(input int count);
+    bit ready_seen;
     @(posedge fh_clk);
     #0.2ns;
     for (int i = 0; i < count; i++) begin
-      bit ready_seen;
       cp_tvalid = 1'b1;
       {cp_tlast, cp_tkeep, cp_tdata} = cplane_beats[cplane_next + i];
       do begin
@@ -203,6 +203,9 @@ module clock_switch_tb;
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
     bit address_done;
     bit data_done;
+    bit aw_seen;
+    bit w_seen;
+    bit b_seen;
     int cycles;
     @(posedge cfg_clk_out);
     #0.1ns;
@@ -215,10 +218,9 @@ module clock_switch_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     cycles = 0;
+    // Icarus mishandles a break out of a loop body that declares variables,
+    // so the handshake flags are declared with the task.
     forever begin
-      bit aw_seen;
-      bit w_seen;
-      bit b_seen;
       #0.5ns;
       aw_seen = s_axil_awready;
       w_seen = s_axil_wready;
@@ -246,9 +248,10 @@ module clock_switch_tb;
   int beat_file;
   int beats = 0;
   realtime last_beat_time = 0.0;
+  bit recording = 1'b0;
 
   always @(posedge fh_clk) begin
-    if (up_tvalid === 1'b1 && up_tready) begin
+    if (recording && up_tvalid === 1'b1 && up_tready) begin
       $fdisplay(beat_file, "%0d %0d %016h %0128h", up_tuser, up_tlast, up_tkeep, up_tdata);
       beats = beats + 1;
       last_beat_time = $realtime;
@@ -304,14 +307,13 @@ module clock_switch_tb;
     end
 
     // Power-on
-    #1ns;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    fh_rst_n = 1'b0;
-    #40ns;
+    // The resets are held from time zero, because on a netlist a PLL edge
+    // before the clock mux is reset would clock unknown values into the core.
+    #41ns;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     fh_rst_n = 1'b1;
+    recording = 1'b1;
     #40ns;
     measuring = 1'b1;
 
@@ -358,6 +360,7 @@ module clock_switch_tb;
     end
 
     measuring = 1'b0;
+    recording = 1'b0;
     $fclose(beat_file);
     if (phases < 1000) fail($sformatf("only %0d core clock phases seen", phases));
     $display("clock switches %0d", switches);

@@ -100,7 +100,7 @@ class Run:
         # A beat falls between the two muxes' switches at this offset, so the
         # symbol arrives short
         if not window_kept:
-            self.step(STEP_WAIT, 400750)
+            self.step(STEP_WAIT, 100750)
             self.step(STEP_SELECT, select | 2)
         self.step(STEP_SYMBOL_END)
         self.model.symbol_end(symbol)
@@ -168,6 +168,10 @@ def check_uplane(path, sections):
     with open(path) as file:
         for line in file:
             user, last, keep, data = line.split()
+            if not re.fullmatch(r"[0-9a-f]+", user + last + keep + data):
+                problems.append("U-plane beat with unknown bits")
+                message = bytearray()
+                continue
             if user != "0":
                 problems.append("abort beat")
                 message = bytearray()
@@ -259,6 +263,49 @@ def write_wrappers(netlist_text, kit, path):
     return len(cells)
 
 
+def write_primitives(kit, path):
+    """The kit's register and latch primitives, each starting from a known state.
+
+    In four-state logic a register whose reset synthesis folded into its own
+    output (Q and not Q) never leaves the unknown state. The clock nets also
+    settle low at time zero, which the kit's tables treat as a possible edge
+    while D is still unknown, so an added row holds the state through that
+    step as through any falling clock. The primitives come ahead of the kit's
+    models, whose include guards then skip their own.
+    """
+    primitives = {}
+    for model in sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*.v"))):
+        with open(model) as file:
+            text = file.read()
+        pattern = r"^`ifdef (\w+)\s*\n`else\s*\n`define \1\s*\n(primitive\s+(\w+).*?^endprimitive)"
+        for match in re.finditer(pattern, text, re.M | re.S):
+            guard, body, name = match.groups()
+            if name in primitives or not re.search(r"^\s*reg\s+q\s*;", body, re.M):
+                continue
+            body = re.sub(r"^(\s*)table", r"\1initial q = 1'b0;\n\1table", body, count=1, flags=re.M)
+            if re.fullmatch(r"altos_dff(_r|_s|_sr_\d)?", name):
+                inputs = re.match(r"primitive\s+\w+\s*\(([^)]*)\)", body).group(1).split(",")[1:]
+                levels = {"clk": "(x0)", "s": "0", "r": "0"}
+                row = " ".join(levels.get(port.strip(), "?") for port in inputs)
+                body = body.replace("endtable", f"\t{row} : ? : -;\n\tendtable")
+            primitives[name] = f"`define {guard}\n{body}\n\n"
+    if "altos_dff" not in primitives:
+        fail(f"no register primitive altos_dff in the kit models in {kit}")
+    with open(path, "w") as file:
+        file.writelines(primitives.values())
+    return len(primitives)
+
+
+def run_tool(command, log_path, time_limit, step):
+    """One tool run with its output in a log, failing on a time-out."""
+    with open(log_path, "w") as log:
+        try:
+            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                  timeout=time_limit).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"{step} took over {time_limit} s")
+
+
 def instance_pins(netlist_text, instance_pattern):
     """Cell type and pin connections of the instances whose name matches."""
     found = []
@@ -302,7 +349,7 @@ def main():
                         help="extra switch pairs in the last burst")
     parser.add_argument("--break-window", action="store_true",
                         help="switch the clock in the middle of an FFT symbol")
-    parser.add_argument("--time-limit", type=int, default=7200, help="seconds for each tool")
+    parser.add_argument("--time-limit", type=int, default=3600, help="seconds for each tool")
     arguments = parser.parse_args()
 
     # Tools and inputs
@@ -350,24 +397,35 @@ def main():
           f"{len(sections)} expected sections")
 
     # Compile
+    # The netlist runs on Icarus, which builds it in seconds where Verilator's
+    # C++ build takes the better part of ten minutes.
     started = time.time()
-    if shutil.which("verilator") is None:
-        fail("verilator not found")
-    binary = os.path.join(build, "obj", "Vclock_switch_tb")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "--top-module", "clock_switch_tb", "--Mdir",
-               os.path.join(build, "obj"), "-j", str(arguments.threads), "--build-jobs",
-               str(arguments.threads), f"+incdir+{build}", bench, memory_model]
-    command += design + cell_models
-    if os.path.exists(binary):
-        os.remove(binary)
-    with open(os.path.join(build, "compile.log"), "w") as log:
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.time_limit).returncode
-        except subprocess.TimeoutExpired:
-            fail(f"compile took over {arguments.time_limit} s")
-    if status != 0 or not os.path.exists(binary):
+    if arguments.rtl:
+        if shutil.which("verilator") is None:
+            fail("verilator not found")
+        image = os.path.join(build, "obj", "Vclock_switch_tb")
+        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-SPECIFYIGN", "--top-module", "clock_switch_tb", "--Mdir",
+                   os.path.join(build, "obj"), "-j", str(arguments.threads), "--build-jobs",
+                   str(arguments.threads), f"+incdir+{build}", bench, memory_model]
+        command += design + cell_models
+        simulate = [image, f"+run={run_folder}"]
+    else:
+        for tool in ("iverilog", "vvp"):
+            if shutil.which(tool) is None:
+                fail(f"{tool} not found")
+        primitives = os.path.join(build, "kit_primitives.v")
+        count = write_primitives(kit, primitives)
+        print(f"cell models: {count} kit primitives with a known initial state")
+        image = os.path.join(build, "clock_switch.vvp")
+        command = ["iverilog", "-g2012", "-s", "clock_switch_tb", "-o", image, f"-I{build}",
+                   primitives, bench, memory_model]
+        command += design + cell_models
+        simulate = ["vvp", "-n", image, f"+run={run_folder}"]
+    if os.path.exists(image):
+        os.remove(image)
+    status = run_tool(command, os.path.join(build, "compile.log"), arguments.time_limit, "compile")
+    if status != 0 or not os.path.exists(image):
         fail(f"compile, see {build}/compile.log")
     compile_seconds = time.time() - started
 
@@ -376,12 +434,8 @@ def main():
     uplane = os.path.join(run_folder, "uplane.txt")
     if os.path.exists(uplane):
         os.remove(uplane)
-    with open(os.path.join(build, "simulation.log"), "w") as log:
-        try:
-            status = subprocess.run([binary, f"+run={run_folder}"], stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.time_limit).returncode
-        except subprocess.TimeoutExpired:
-            fail(f"simulation took over {arguments.time_limit} s")
+    status = run_tool(simulate, os.path.join(build, "simulation.log"), arguments.time_limit,
+                      "simulation")
     simulation_seconds = time.time() - started
     with open(os.path.join(build, "simulation.log")) as file:
         output = file.read().splitlines()
