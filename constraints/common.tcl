@@ -299,11 +299,14 @@ if {$sdc_mode eq "shift"} {
 
 # Scan inputs in mission mode
 # scan_in takes the tester's budget against scan_clk in every mode. In fr2
-# and fr1 scan_en low keeps it from every register, so the budget binds
-# nothing there, but the port is still constrained.
+# and fr1 scan_en is low, so no scan flop selects its scan input, but the
+# library times SI against the clock whatever SE holds. The paths from
+# scan_in, which lead only to the chains' first scan inputs, are therefore
+# removed there. They run from scan_clk into the mission clocks.
 if {$sdc_mode in {fr2 fr1}} {
     set_input_delay {*}$scan_outside -max $scan_budget [get_ports scan_in*]
     set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+    set_false_path -from [get_ports scan_in*]
 }
 
 # Scan ports in the flow

@@ -201,6 +201,13 @@ proof below.
      - core period
      - A strap, static while the clocks run, into the test legs' gate
        enables and the mux requests.
+   * - From ``scan_in``
+     - fr2, fr1
+     - removed
+     - With ``scan_en`` low no scan flop selects its scan input, but the
+       library times ``SI`` whatever ``SE`` holds, so the tester's budget
+       against ``scan_clk`` would be timed into the mission clocks at the
+       chains' first flops. The ports keep their input delay.
    * - To ``scan_out``
      - fr2, fr1
      - core period
