@@ -99,3 +99,23 @@ violations.
      -
      -
      - +1.0% in hold buffers
+   * - 007
+     - 2026-12-20
+     - 2eb8c1c
+     - clock tree and global route of the first full pass
+     - +1.5 after the tree, -59.7 at global route
+     - -8,565 at global route
+     - +9.9 (FF) after the tree, -15.3 (FF) at global route
+     - 0
+     -
+     - 55,836
+   * - 008
+     - 2026-12-20
+     - 66879bc placement, own hooks
+     - six clock tree constructions, no repair
+     - core insertion 375.3 at best (lab5)
+     -
+     -
+     -
+     -
+     -
