@@ -8,8 +8,9 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+define_process_corner -ext_model_index 0 X
+
 proc ulsg::extract { name } {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   foreach corner $::env(CORNERS) {
@@ -52,11 +53,13 @@ switch $::env(ECO_CHECK) {
   }
 }
 
+set locked {}
 foreach inst [[ulsg::block] getInsts] {
   if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
     lassign [dict get $before [$inst getName]] master location
     if { $master == [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 }
@@ -64,10 +67,8 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-foreach inst [[ulsg::block] getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && [[$inst getMaster] isCore] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
