@@ -298,15 +298,15 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Scan inputs in mission mode
-# scan_in takes the tester's budget against scan_clk in every mode. In fr2
-# and fr1 scan_en is low, so no scan flop selects its scan input, but the
-# library times SI against the clock whatever SE holds. The paths from
-# scan_in, which lead only to the chains' first scan inputs, are therefore
-# removed there. They run from scan_clk into the mission clocks.
+# In fr2 and fr1 scan_en is low, so no scan flop selects its scan input, but
+# the library times SI against the clock whatever SE holds. scan_in, which
+# leads only to the chains' first scan inputs, gets no budget there. Its
+# paths start at a zero input delay on scan_clk and are bounded like a
+# crossing into the mission clocks.
 if {$sdc_mode in {fr2 fr1}} {
-    set_input_delay {*}$scan_outside -max $scan_budget [get_ports scan_in*]
-    set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
-    set_false_path -from [get_ports scan_in*]
+    set_input_delay 0 -clock scan_clk [get_ports scan_in*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
 }
 
 # Scan ports in the flow

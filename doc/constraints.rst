@@ -135,8 +135,9 @@ drives 4 fF.
 In shift the tester drives and strobes every port but the asynchronous inputs
 and ``scan_en`` on ``scan_clk``, with 5,000 ps (half the period) on each side.
 The flow gives ``scan_en``, ``scan_in`` and ``scan_out`` the same budget
-against ``scan_clk``. In the mission modes ``scan_in`` has no delay, because
-``scan_en`` low keeps it from every register.
+against ``scan_clk``. In the mission modes ``scan_in`` has a zero input delay
+on ``scan_clk`` and a bound, as in the exceptions below, because ``scan_en``
+low keeps it from every register's selected input.
 
 Exceptions
 ----------
@@ -203,11 +204,12 @@ proof below.
        enables and the mux requests.
    * - From ``scan_in``
      - fr2, fr1
-     - removed
+     - core period
      - With ``scan_en`` low no scan flop selects its scan input, but the
        library times ``SI`` whatever ``SE`` holds, so the tester's budget
        against ``scan_clk`` would be timed into the mission clocks at the
-       chains' first flops. The ports keep their input delay.
+       chains' first flops. In the mission modes the ports take a zero
+       input delay on ``scan_clk`` and this bound.
    * - To ``scan_out``
      - fr2, fr1
      - core period
@@ -300,9 +302,10 @@ Each SDC was read in OpenSTA with a Yosys netlist of the RTL and the ASAP7
 SS libraries, with ideal clocks and again with ``::clock_tree_built`` set.
 ``check_setup -verbose`` then lists only three kinds of finding, all
 expected. ``cfg_clk_out`` appears as an output without a delay and as an
-unconstrained endpoint, because the port carries a clock. In fr2 and fr1
-``scan_in`` has no input delay, as above. In the flow every register has two
+unconstrained endpoint, because the port carries a clock. In the flow every register has two
 clocks, FR2 and scan, as intended. Every exception matched paths in the modes
-that set it. The early sign-off run on the same netlist passed the checks of
-exceptions and unconstrained paths. Its SDC check needs a port budget for the
-shift mode in the sign-off configuration, which gives none yet.
+that set it. ``signoff run --early`` on CI's placement of a951d51, with the
+constraints of the next commit, passed its lock, placement, exceptions,
+constrained and sdc checks. Before that commit, the constrained check failed
+on the mission modes' ``scan_in`` paths, which a false path had removed
+without a bound.

@@ -42,13 +42,6 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# scan_in keeps the same budget in the mission modes, where scan_en low
-# keeps it from every register
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["fr2", "fr1"]
-input_pct = [0, 50]
-
 # The SoC's bumps, VDD at (25 + 100i, 25 + 100j) um and VSS at
 # (75 + 100i, 75 + 100j) um from the die's lower-left corner. Each feeds the
 # M9 strap of its net nearest to it, at most 5.4 um away, which the bump's
