@@ -90,14 +90,17 @@ Findings of the first review
      - serious
      - Scan leg inside the mux, SLVT mux and tree, 100 ps mux and 230 ps
        tree budget, clock pins and mux in the south centre channel.
-     - insertion and skew script, trial tree
+     - ``tests/clock_tree`` on runs 003, 007 and 008 (still open: 516.5 ps
+       with the builder's tree in run 007, 375.3 ps with the own tree of
+       run 008)
    * - R11
      - A divider hung on the balanced core tree gives about 513 ps of
        ``cfg_clk`` insertion against 420 ps.
      - serious
      - Divider straight at the mux output with its own tree. Core-to-cfg
        paths timed with the resulting skew.
-     - insertion script, core-to-cfg paths at both corners
+     - ``tests/clock_tree`` on runs 007 and 008 (588.1 ps and 373.9 ps), and
+       the core-to-cfg hold paths of run 007's repair, one corner a session
    * - R12
      - 310 by 270 um is 57.5% utilization with 11 um channels, too narrow
        for tapped rows and hold buffers.
@@ -116,13 +119,15 @@ Findings of the first review
        can be lost or repeated.
      - minor
      - A quiet window on the FFT port around a ``clk_sel`` change.
-     - ``clocks``, clock-switch run (``make clock-switch``)
+     - ``clocks``, clock-switch run on the RTL (``make clock-switch-rtl``)
+       and on a netlist (``make clock-switch``)
    * - R15
      - A scan flop as the second reset-synchroniser stage cannot assert
        asynchronously.
      - minor
      - Both stages ``DFFASRHQNx1``, off the chains.
-     - four-state reset run, sign-off crossings check
+     - four-state reset run, ``scan_swap.tcl`` keeping them off, sign-off
+       crossings check on the routed database
    * - R16
      - The latency table left out the planner and undercounted the C-plane
        crossing.
@@ -135,7 +140,9 @@ Findings of the first review
      - minor
      - A buffer at each channel's outer end, balanced so that a macro is
        never clocked later than its lane register.
-     - skew script including the macro clock pins
+     - ``tests/clock_tree``, which counts the macro clock pins (still open:
+       eleven macros 5 to 47 ps late in run 007, the far ones 30 to 35 ps
+       late in run 008)
 
 Cases of the second reading
 ---------------------------

@@ -322,14 +322,31 @@ Clock tree and insertion budget
 The core clock's insertion from ``clk_fr2`` or ``clk_fr1`` is at most 350 ps
 at the slow corner with the 5% derate, and ``cfg_clk``'s at most 420 ps.
 Skew is at most 80 ps in each domain. The budget is 100 ps for the mux (a
-gate and the OR, SLVT) and 230 ps for the tree, with 20 ps in hand. The tree
-is one trunk on M6 and M7 from the south centre channel to the centre of the
-band, with SLVT clock buffers and clock wires estimated on M5. The macro
-clock pins sit at the macros' outer corners, 84 um beyond the band, and are
-fed by a buffer at the outer end of each channel and balanced so that a
-macro is never clocked later than its lane register. ``cfg_clk`` is divided
-straight at the mux output, ahead of the core tree, and has its own small
-tree, so its insertion is the mux, the divider and that tree.
+gate and the OR, SLVT) and 230 ps for the tree, with 20 ps in hand.
+
+The flow builds the core tree itself ahead of the tree builder
+(``clock_prepare.tcl``). The mux cells and the divider are SLVT. Two
+``BUFx24`` carry the core clock from the mux in the south centre channel to
+the centre of its registers, and three levels of buffers (4 and 8
+``BUFx24``, then 8 ``BUFx16f`` each) split the registers into halves at
+their centres, down to 256 leaves of about 65 registers. Clock wires are
+estimated on M5. The builder then makes only the ``cfg_clk`` and ``fh_clk``
+trees, and none on the PLL port nets. ``cfg_clk`` is divided straight at the
+mux output, ahead of the core tree, and has its own trunk of two
+``BUFx16f`` and a small tree, so its insertion is the mux, the divider and
+that tree.
+
+The macro clock pins sit at the macros' outer corners, 84 um beyond the
+band. After the tree (``clock.tcl``) they get a trunk of their own from the
+mux output: a ``BUFx24`` beside the first core trunk buffer, a ``BUFx24`` at
+the middle of each macro row (the south row, nearer the mux, with two more
+at its quarter points), and for each macro a buffer at its channel's mouth
+and one at the channel's outer end. A macro is then clocked before its lane
+registers, never after.
+
+In the builder's tree of run 007 the core insertion was 516.5 ps. The own
+tree (run 009) gives 365.7 ps in fr2 and 356.3 ps in fr1, still over the
+budget, with 73.7 ps of skew and ``cfg_clk`` at 375.2 ps.
 
 Power grid
 ----------

@@ -63,10 +63,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ULSG_FLOW)/scan_stitch.tcl
 endif
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# Larger leaf clusters take a level out of the 16,500-sink core tree
-export CTS_CLUSTER_SIZE = 60
-export CTS_CLUSTER_DIAMETER = 60
+# The core trunk and tree are built by PRE_CTS_TCL, which adds the roots of
+# the cfg_clk and fh_clk trees to these arguments as -clk_nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 60 \
+  -sink_clustering_max_diameter 60 -buf_list BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ULSG_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(ULSG_FLOW)/clock.tcl

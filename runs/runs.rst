@@ -119,3 +119,13 @@ violations.
      -
      -
      -
+   * - 009
+     - 2026-12-21
+     - 66879bc placement, tree hooks of this record's commit
+     - clock tree with the own core tree
+     - +4.6 after the tree
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     - 1,636 hold buffers

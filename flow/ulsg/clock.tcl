@@ -1,11 +1,7 @@
-# After the clock tree: delay buffers out, macros, divider and scan legs in, then hold repair
+# After the clock tree: delay buffers out, macros and divider in, scan legs padded
 
 set block [ulsg::block]
-set buffer_master [[ord::get_db] findMaster $ulsg::macro_clock_buffer]
-
-proc ulsg::distance { a b } {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
-}
+set db [ord::get_db]
 
 # Delay buffers
 # The builder pads whole trees to the latest tree of the same clock: the mux
@@ -36,85 +32,55 @@ foreach inst $delay_buffers {
 }
 puts "Removed [llength $delay_buffers] delay buffers."
 
-# Buffers of the core tree
-# The tree is walked from the mux output through every buffer, the repair
-# buffers on the trunk too, so the fh_clk and cfg_clk trees never feed a macro.
-set core_root [[[$block findInst clock_mux.combine] findITerm Y] getNet]
-set tree_depth [dict create]
-set nets [list $core_root 0]
-set leaf_depth 0
-while { [llength $nets] > 0 } {
-  lassign $nets net depth
-  set nets [lrange $nets 2 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if { $output != "NULL" } {
-      dict set tree_depth $inst $depth
-      set leaf_depth [expr { max($leaf_depth, $depth) }]
-      lappend nets $output [expr { $depth + 1 }]
-    }
-  }
-}
-if { [dict size $tree_depth] == 0 } {
-  utl::error FLW 905 "No clock tree buffer below clock_mux.combine/Y."
-}
+# Macro trunk
+# The macros' clock pins lie 84 um beyond the band, further from the mux than
+# any register, so their trunk starts on the mux output beside the first core
+# trunk buffer. The south row is nearer the mux, and its row buffer drives two
+# more at the row's quarter points to keep its macros level with the north row's.
+set core [$block getCoreArea]
+set macro_height [[$db findMaster $ulsg::macro_master] getHeight]
+set mux_net [[[$block findInst clock_mux.combine] findITerm Y] getNet]
+set mux_y [lindex [[$block findInst clock_mux.combine] getLocation] 1]
+set near_set [expr { 2 * $mux_y < [$core yMin] + [$core yMax] ? 1 : 0 }]
+set row_master BUFx24_ASAP7_75t_SL
+set macro_trunk [ulsg::clock_buffer macro_trunk $row_master {*}[[$block findInst core_trunk_0] getLocation] $mux_net]
 
-# The macro buffer and its 84 um of wire take about three tree levels, so
-# the macro is fed from a net three levels above the leaf buffers.
-set tap_depth [expr { max(0, $leaf_depth - 3) }]
-set tree_buffers {}
-dict for {inst depth} $tree_depth {
-  if { $depth == $tap_depth } {
-    lappend tree_buffers $inst
+set west_x [ulsg::channel_centre 0]
+set east_x [ulsg::channel_centre [expr { $ulsg::banks - 1 }]]
+set centre_x [expr { ($west_x + $east_x) / 2 }]
+set row_feeds [dict create]
+set edges [dict create 0 [expr { [$core yMax] - $macro_height }] 1 [expr { [$core yMin] + $macro_height }]]
+dict for {set edge} $edges {
+  set row [ulsg::clock_buffer macro_row_$set $row_master $centre_x $edge $macro_trunk]
+  if { $set == $near_set } {
+    set quarters [list [expr { ($west_x + $centre_x) / 2 }] [expr { ($centre_x + $east_x) / 2 }]]
+    foreach x $quarters side {west east} {
+      dict lappend row_feeds $set [list $x [ulsg::clock_buffer macro_row_${set}_$side $row_master $x $edge $row]]
+    }
+  } else {
+    dict lappend row_feeds $set [list $centre_x $row]
   }
 }
 
 # Macro clock pins
-# Each macro is fed by a buffer at the outer end of its channel, beside its
-# clock pin. The buffer takes its clock from the input of the tree buffer at
-# the tap level nearest the channel's mouth, so the macro is not clocked later
-# than the lane registers in the band.
-set core [$block getCoreArea]
-set macro_height [[[ord::get_db] findMaster $ulsg::macro_master] getHeight]
-dict for {name net_name} $ulsg::macro_clock_nets {
-  set inst [$block findInst $name]
+# Each macro has a buffer at its channel's mouth and one at the outer end
+# beside the clock pin. The 84 um of channel wire would take about 20 ps
+# more with the macro's 25 fF pin at its end.
+set outer_ends [dict create 0 [expr { [$core yMax] - [ulsg::dbu 1.0] }] 1 [expr { [$core yMin] + [ulsg::dbu 1.0] }]]
+foreach inst [ulsg::macros] {
   lassign [ulsg::macro_slot $inst] set bank
-  lassign [ulsg::channel $bank] x_low x_high
-  set channel_x [ulsg::dbu [expr { ($x_low + $x_high) / 2 }]]
-  if { $set == 0 } {
-    set mouth [list $channel_x [expr { [$core yMax] - $macro_height }]]
-    set outer [list $channel_x [expr { [$core yMax] - [ulsg::dbu 1.0] }]]
-  } else {
-    set mouth [list $channel_x [expr { [$core yMin] + $macro_height }]]
-    set outer [list $channel_x [expr { [$core yMin] + [ulsg::dbu 1.0] }]]
-  }
-
-  set source [$block findNet $net_name]
-  set best -1
-  foreach tree_buffer $tree_buffers {
-    set input [[$tree_buffer findITerm A] getNet]
-    if { $input == "NULL" } {
-      continue
-    }
-    set distance [ulsg::distance [$tree_buffer getLocation] $mouth]
-    if { $best < 0 || $distance < $best } {
-      set best $distance
-      set source $input
+  set x [ulsg::channel_centre $bank]
+  set gap ""
+  foreach feed [dict get $row_feeds $set] {
+    lassign $feed feed_x feed_net
+    if { $gap == "" || abs($feed_x - $x) < $gap } {
+      set gap [expr { abs($feed_x - $x) }]
+      set source $feed_net
     }
   }
-
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$bank\_$set"]
-  set net [odb::dbNet_create $block "macro_clk_$bank\_$set"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation {*}$outer
-  $buffer setPlacementStatus PLACED
+  set mouth [ulsg::clock_buffer macro_mouth_${bank}_$set BUFx12_ASAP7_75t_SL $x [dict get $edges $set] $source]
+  set outer [ulsg::clock_buffer macro_outer_${bank}_$set BUFx16f_ASAP7_75t_SL $x [dict get $outer_ends $set] $mouth]
+  [$inst findITerm clk] connect $outer
 }
 
 # cfg_clk divider
@@ -161,27 +127,23 @@ proc ulsg::tree_depth { root clock } {
   return [expr { [ulsg::mean_arrival [all_registers -clock [get_clocks $clock] -clock_pins]] - $start }]
 }
 
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delay_per_buffer 30.0
 set core_depth [ulsg::tree_depth clock_mux.combine core_clk]
 foreach {mux clock} {clock_div2.test_mux cfg_clk fh_clock_mux fh_clk} {
   set lack [expr { $core_depth - [ulsg::tree_depth $mux.combine $clock] }]
   set count [expr { int($lack / $delay_per_buffer) }]
   puts [format "%s: tree %.1f ps shallower than the core tree, %d scan leg buffers" $mux $lack $count]
-  set gate_clock [[$block findInst $mux.scan_gate.gate] findITerm CLK]
+  set gate [$block findInst $mux.scan_gate.gate]
+  set gate_clock [$gate findITerm CLK]
   set net [$gate_clock getNet]
-  lassign [[$block findInst $mux.scan_gate.gate] getLocation] x y
   $gate_clock disconnect
   for { set i 0 } { $i < $count } { incr i } {
-    set buffer [odb::dbInst_create $block $delay_master "scan_leg_[string map {. _} $mux]_$i"]
-    set output [odb::dbNet_create $block "scan_leg_[string map {. _} $mux]_net_$i"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
+    set net [ulsg::clock_buffer scan_leg_[string map {. _} $mux]_$i BUFx2_ASAP7_75t_R {*}[$gate getLocation] $net]
   }
   $gate_clock connect $net
 }
+
+# Legalize the buffers placed here
+detailed_placement
+check_placement
 global_connect

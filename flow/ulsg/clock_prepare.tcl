@@ -1,22 +1,182 @@
-# Symbol buffer clock pins and the cfg_clk divider leave the tree builder
+# Clock structure ahead of the tree builder
+
+set block [ulsg::block]
+set db [ord::get_db]
 
 # The tree builder would give the macros a tree of their own and clock them
 # far from their lane registers, so their clock pins are taken off the net
-# here and hung on the register tree once it is built.
+# here and fed by a trunk of their own once the tree is built.
 namespace eval ulsg {
-  variable macro_clock_nets [dict create]
   variable divider_register {clock_div2.divided$_DFF_PN0_}
   variable divider_clock_net ""
 }
 foreach inst [ulsg::macros] {
-  set pin [$inst findITerm clk]
-  dict set ulsg::macro_clock_nets [$inst getName] [[$pin getNet] getName]
-  $pin disconnect
+  [$inst findITerm clk] disconnect
 }
 
 # The divider would otherwise become a leaf of the core tree, and cfg_clk
 # would start after the whole core insertion. It is joined to the mux output
 # again after the tree.
-set divider_pin [[[ulsg::block] findInst $ulsg::divider_register] findITerm CLK]
+set divider_pin [[$block findInst $ulsg::divider_register] findITerm CLK]
 set ulsg::divider_clock_net [[$divider_pin getNet] getName]
 $divider_pin disconnect
+
+# SLVT clock path
+# The larger cells no longer fit the fixed slots of the floorplan, so these
+# cells are legalized with the tree's buffers. The divider's QN reaches its
+# clock buffer through an inverter.
+foreach iterm [[[[$block findInst clock_div2.buffer] findITerm A] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set divider_inverter [[$iterm getInst] getName]
+  }
+}
+foreach {name master} [list \
+  clock_mux.fr2_gate.gate ICGx1_ASAP7_75t_SL \
+  clock_mux.fr1_gate.gate ICGx1_ASAP7_75t_SL \
+  clock_mux.scan_gate.gate ICGx1_ASAP7_75t_SL \
+  clock_mux.combine OR3x4_ASAP7_75t_SL \
+  $ulsg::divider_register DFFASRHQNx1_ASAP7_75t_SL \
+  $divider_inverter INVx2_ASAP7_75t_SL \
+  clock_div2.buffer BUFx4_ASAP7_75t_SL \
+  clock_div2.test_mux.functional_gate.gate ICGx1_ASAP7_75t_SL \
+  clock_div2.test_mux.scan_gate.gate ICGx1_ASAP7_75t_SL \
+  clock_div2.test_mux.combine OR2x6_ASAP7_75t_SL] {
+  set inst [$block findInst $name]
+  $inst swapMaster [$db findMaster $master]
+  $inst setPlacementStatus PLACED
+}
+
+proc ulsg::clock_buffer { name master x y input } {
+  set block [ulsg::block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc ulsg::channel_centre { column } {
+  lassign [ulsg::channel $column] x_low x_high
+  return [ulsg::dbu [expr { ($x_low + $x_high) / 2 }]]
+}
+
+proc ulsg::clock_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc ulsg::move_pins { pins net } {
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc ulsg::centre { pins } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set count [llength $pins]
+  return [list [expr { round($x / $count) }] [expr { round($y / $count) }]]
+}
+
+# Core trunk
+# Two buffers carry the core clock from the mux to the centre of its
+# registers, the first in the mux's channel, halfway up.
+set mux [$block findInst clock_mux.combine]
+lassign [$mux getLocation] mux_x mux_y
+set core_net [[$mux findITerm Y] getNet]
+set core_pins [ulsg::clock_pins $core_net]
+lassign [ulsg::centre $core_pins] centre_x centre_y
+set channel_x ""
+for { set column 0 } { $column < $ulsg::banks } { incr column } {
+  lassign [ulsg::channel $column] x_low x_high
+  if { [ulsg::um $mux_x] >= $x_low && [ulsg::um $mux_x] <= $x_high } {
+    set channel_x [ulsg::channel_centre $column]
+  }
+}
+if { $channel_x == "" } {
+  utl::error FLW 907 "clock_mux.combine is not in a macro channel."
+}
+set trunk_master BUFx24_ASAP7_75t_SL
+set trunk [ulsg::clock_buffer core_trunk_0 $trunk_master $channel_x [expr { ($mux_y + $centre_y) / 2 }] $core_net]
+set trunk_end [ulsg::clock_buffer core_trunk_1 $trunk_master $centre_x $centre_y $trunk]
+
+# Core tree
+# The tree builder gave the core eight levels and 516 ps of insertion, so the
+# core tree is built here. Each level splits every group of registers into
+# equal halves across its longer side until it has its fan-out, and puts the
+# group's buffer at its centre. Its 256 leaves take about 65 registers each.
+set core_tree_levels {
+  4 BUFx24_ASAP7_75t_SL
+  8 BUFx24_ASAP7_75t_SL
+  8 BUFx16f_ASAP7_75t_SL
+}
+
+proc ulsg::split { pins parts } {
+  if { $parts <= 1 } {
+    return [list $pins]
+  }
+  set points {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat \
+    [ulsg::split [lrange $sorted 0 [expr { $half - 1 }]] [expr { $parts / 2 }]] \
+    [ulsg::split [lrange $sorted $half end] [expr { $parts / 2 }]]]
+}
+
+proc ulsg::core_tree { pins source levels path } {
+  if { [llength $levels] == 0 } {
+    ulsg::move_pins $pins $source
+    return
+  }
+  lassign $levels fanout master
+  set index 0
+  foreach group [ulsg::split $pins $fanout] {
+    lassign [ulsg::centre $group] x y
+    set output [ulsg::clock_buffer core_tree_${path}_$index $master $x $y $source]
+    ulsg::core_tree $group $output [lrange $levels 2 end] ${path}_$index
+    incr index
+  }
+}
+
+ulsg::core_tree $core_pins $trunk_end $core_tree_levels 0
+
+# cfg_clk trunk
+# The test mux output also drives the cfg_clk_out port, which stays ahead
+# of the trunk.
+set cfg_mux [$block findInst clock_div2.test_mux.combine]
+set cfg_net [[$cfg_mux findITerm Y] getNet]
+set cfg_pins [ulsg::clock_pins $cfg_net]
+lassign [ulsg::centre $cfg_pins] centre_x centre_y
+set cfg_master BUFx16f_ASAP7_75t_SL
+set cfg_trunk [ulsg::clock_buffer cfg_trunk_0 $cfg_master {*}[$cfg_mux getLocation] $cfg_net]
+set cfg_root [ulsg::clock_buffer cfg_trunk_1 $cfg_master $centre_x $centre_y $cfg_trunk]
+ulsg::move_pins $cfg_pins $cfg_root
+
+# Tree builder roots
+# The builder builds only the cfg_clk and fh_clk trees, below the nets named
+# here. Without the list it would buffer the core trunk and tree again.
+set fh_net [[[$block findInst fh_clock_mux.combine] findITerm Y] getNet]
+set ::env(CTS_ARGS) [concat [list -clk_nets [list [$cfg_root getName] [$fh_net getName]]] $::env(CTS_ARGS)]

@@ -21,7 +21,6 @@ namespace eval ulsg {
   # Cells that sit with the clock pins
   variable clock_cell_pattern {^(clock_mux|clock_div2|fh_clock_mux)\.}
   variable clock_ports {clk_fr2 clk_fr1 fh_clk scan_clk cfg_clk_out clk_sel}
-  variable macro_clock_buffer BUFx4_ASAP7_75t_SL
 }
 
 proc ulsg::block {} {
