@@ -43,7 +43,7 @@ final: $(STAMPS)/final.done
 # own part of the design config.
 SYNTH_INPUTS = $(wildcard rtl/*.sv) --config flow/config.mk - Floorplan --value "$(DONT_USE)"
 FLOORPLAN_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/outline.py \
-  $(addprefix flow/ulsg/,setup.tcl floorplan.tcl pins.tcl taps.tcl pdn.tcl scan_swap.tcl) \
+  $(addprefix flow/ulsg/,setup.tcl floorplan.tcl pins.tcl taps.tcl pdn.tcl pdn_pins.tcl scan_swap.tcl) \
   --config flow/config.mk Floorplan Placement
 PLACE_INPUTS = flow/ulsg/scan_stitch.tcl --config flow/config.mk Placement "Clock tree"
 CTS_INPUTS = flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/repair_tree.tcl --config flow/config.mk "Clock tree" Routing

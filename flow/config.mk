@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(ULSG_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(ULSG_FLOW)/pins.tcl
 export TAPCELL_TCL = $(ULSG_FLOW)/taps.tcl
 export PDN_TCL = $(ULSG_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ULSG_FLOW)/pdn_pins.tcl
 ifneq ($(ULSG_SCAN),0)
 export POST_FLOORPLAN_TCL = $(ULSG_FLOW)/scan_swap.tcl
 endif
