@@ -13,17 +13,21 @@ flow on OpenROAD and Yosys.
 
 The RTL is frozen at commit d2de37c (see the block plan), and has changed
 since only in e74f122, which registers the C-plane crossing word for timing.
-The block is **not signed off**. It is placed on its floorplan with fr2
-setup met before the clock tree (the picture is the placement of run 002).
-The clock tree, routing and the sign-off of the layout are open, and the
-table below says where each target stands.
+The block is **not signed off**. The first full pass (runs 007 and 010) is
+placed, scanned, clock-tree built and repaired, and globally routed with no
+overflow. Its detailed routing stopped twice on macro pins that the supply
+via stacks fenced off; the grid hook that clears them is in the flow, and
+the third attempt was routing when these figures were written. No GDS and
+no whole sign-off run exist yet. The table below says where each target
+stands.
 
 ## Targets
 
 Each figure names the run or check behind it and the commit it ran on.
 Runs are recorded in `runs/`, open items stand in `signoff/pending`, and RTL
 figures come from the bench through `signoff run --only` on the commit
-named.
+named. Timing near the SRAMs rests on the macro's typical-only Liberty with
+a 10% derate, so those figures are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -31,44 +35,42 @@ named.
 | FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, e74f122 | met |
 | FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, e74f122 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, e74f122 | met |
-| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 0.5 ns, 3,850 PRBs once each | `make clock-switch-rtl`, e74f122 | met on the RTL, open on the routed netlist |
+| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, on the synthesized netlist; 3,850 PRBs on the RTL | `make clock-switch`, 74d5ce4 | met on the RTL and the synthesized netlist, open on the routed netlist |
 | Coverage, lines and branches | 90% | passes | `signoff --only coverage`, e74f122 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, e74f122 | met |
 | Cells | about 50,000 (estimate) | 111,428 at synthesis | run 001 | reported |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
 | Aspect ratio | 1.3 at most | 1.13 | `scripts/outline.py`, 66879bc | met |
-| fr2 setup, placed, SS, ideal clocks | WNS within 50 ps | 0 ps, with scan | run 004 | met |
-| Core insertion, fr2 and fr1 | 350 ps | 551 and 541 ps | run 003, trial tree | open |
-| cfg_clk insertion, fr2 and fr1 | 420 ps | 620 and 610 ps | run 003, trial tree | open |
-| Skew per domain | 80 ps | 94 ps core, 71 ps cfg_clk, 24 ps fh_clk | run 003, trial tree | open |
-| fr2 setup and hold after global route | 0 ps | -228 ps setup at SS, -26 ps hold at FF | run 005, unscanned trial | open |
-| Global route overflow | none | none | run 005 | met |
+| Core insertion, fr2 and fr1 | 350 ps | 365.7 and 356.3 ps with the own tree; 516.5 ps in fr2 with the builder's tree | run 009, a73368f; run 007, 2eb8c1c | open |
+| cfg_clk insertion | 420 ps | 375.2 ps with the own tree; 588.1 ps with the builder's | run 009; run 007 | met with the own tree |
+| Skew per domain | 80 ps | core 73.7, cfg_clk 9.4, fh_clk 22.5 ps | run 009 | met before routing |
+| Macros clocked no later than their lane registers | 0 ps | 11 to 53 ps early with the own tree; up to 47 ps late with the builder's | run 009; run 007 | met with the own tree |
+| fr2 setup and hold after the tree | 0 ps | +1.5 ps at SS, +9.9 ps at FF | run 007, 2eb8c1c | met |
+| fr2 setup and hold at global route | 0 ps | -59.7 ps at SS (TNS -8,565), -15.3 ps at FF | run 007 | open, for the ECO stage |
+| Global route overflow | none | none | run 007 | met |
 | SLVT share | 35% of cells | 4.0% | run 003 | met |
-| Setup and hold in every mode at both corners, routed | 0 ps | not routed in detail | | open |
+| Setup and hold in every mode at both corners, routed | 0 ps | not routed in detail yet | run 010 | open |
 | Static IR drop per rail | 3%, of which the block takes 2% | not run | | open |
-| DRC, LVS, antennas | clean | not routed in detail | | open |
-
-The trial clock tree and global route (runs 003 and 005) were made on the
-placement of run 002, whose RTL predates the read planner's set report and
-whose flops are not scan flops, so they show the clock and routing problems
-but are no candidate for sign-off. The one scanned clock-tree run (006) was
-stopped in a hold repair that did not converge. Timing near the SRAMs rests
-on the macro's typical-only Liberty with a 10% derate, so those figures are
-estimates.
+| DRC, LVS, antennas | clean | not routed in detail yet | run 010 | open |
 
 ## Known weaknesses
 
 - The block is twice the planned cell count. The count is reported as it is.
-- The clock tree is 200 ps over its insertion budget, with the builder's
-  default structure. The planned trunk from the south centre channel has not
-  been built yet.
-- In the flow's two-corner sessions the crossings between `fh_clk` and the
-  core's scan clock are timed as ordinary paths, and in shift the
-  synchronisers' first stages get hold repair they do not need (runs 003
-  and 006).
-- The gate-level clock-switch run and the sign-off's gate-level bench have
-  not run: a zero-delay Verilator build of the 112,000-cell netlist took
-  over an hour in a trial.
+- The own core tree of run 009 is 16 ps over its insertion budget in fr2,
+  and has not been routed; the routed pass uses the builder's tree.
+- Detailed routing of the full block takes 42 GB at 8 threads and over an
+  hour for its first iteration; the two stopped attempts are in run 010.
+- The supply via clearing was made on the global route database of the
+  routed pass; the flow now does it after the grid, which no whole pass has
+  run yet.
+- The routed pass's stages ran at three commits of one clean checkout
+  (runs 007 and 010 say which). `make signoff` has not run through in one
+  go.
+- The gate-level clock-switch run starts every register at zero, so it does
+  not catch unknown power-up state; the four-state reset run on the RTL does.
+  Its netlist run has been made on the synthesized netlist and a clock-tree
+  netlist, not on a routed one.
+- The sign-off's own gate-level bench (gatesim) has not run on this size.
 - The bench checks the order of sections within each stream, not across
   streams.
 - Two mutants survive and were judged, by reading the RTL, to change no
@@ -77,8 +79,8 @@ estimates.
   of a PRB into the read planner's look-ahead slot while the current slot
   takes it (that slot is read only when two PRBs are held). Neither was
   proved.
-- CI takes about 32 minutes on 8 cores, over its 20-minute aim, mostly mutants and
-  global placement.
+- CI takes about 45 minutes on 4 cores, over its 20-minute aim, mostly
+  mutants, global placement and the early sign-off run.
 
 ## Using it
 
@@ -93,18 +95,20 @@ The test command, which CI runs, is:
 
 It runs the bench with coverage and mutants, the four-state reset run, the
 latency check, the clock-switch run on the RTL, the flow through global
-placement with its constraint, macro and supply checks, the floorplan check
-and `signoff run --early` on the placed database, and prints a count of
-passed and failed steps.
+placement with its constraint, macro and supply checks, the floorplan check,
+the first-stage fan-out proof and `signoff run --early` on the placed
+database, and prints a count of passed and failed steps.
 
 | Command | What it does |
 |---|---|
 | `make bench` | The testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make mutants` | Bench, coverage and mutants |
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
-| `make reset-x`, `make latency`, `make clock-switch` | The project's own checks |
-| `make place`, `make cts`, `make route`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes |
-| `make views` | GDS, LEF, netlist, SPEF, SDC and timing models from the routed database (not run yet, since no routed database exists) |
+| `make reset-x`, `make latency`, `make clock-switch` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator) |
+| `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `eco` repairs hold at FF and then setup at SS on the routed database |
+| `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
+| `make views` | GDS, LEF, netlist, SPEF, SDC and timing models from the routed database, one corner a session (not run yet) |
 | `make signoff` | The whole block from a clean checkout to GDS, then the sign-off and the own checks (not run through yet) |
 
 Documents are in `doc/`: the block plan, the interface specification, the
