@@ -1,6 +1,9 @@
 include = "signoff/ulsg.limits.toml"
 design = "design.json"
 
+# The flat block has 112,000 cells, so every tool gets four times its usual time
+patience = 4
+
 # The flow's variant, lanes2 from a clean checkout
 [vars]
 variant = "lanes2"
