@@ -52,5 +52,44 @@ it removed 7,488 vias, and that edited database was routed again.
 Third attempt
 -------------
 
-The third attempt routes the edited ``5_1_grt.odb`` with 8 threads. It
-passed pin access and started its first iteration with no DRT-0255.
+The third attempt routed the edited ``5_1_grt.odb`` with 8 threads. Pin
+access took 17 minutes, and the errors at banks 10 and 11 were gone. At
+bank 8 the same eleven errors came back in the same boxes::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net macro_clk_1_1 in worker of routeBox ( 59850 0 ) ( 63840 3990 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net net31125 in worker of routeBox ( 59850 7980 ) ( 63840 11970 ).
+
+Both earlier attempts stopped on such errors at the end of the first
+iteration, so this one was stopped at 50% of it, after 37 minutes.
+
+What was left there was read from the database. Between x = 59 and 63.5 um
+at y = 40 to 44 um stand the two M5 straps at 62.16 and 62.35 um, their M5
+to M6 vias, 15 M3 landing patches of the removed stacks (62.17 to 62.46
+um), 15 tap cells and 6 ``BUFx16f``. The router's message for one pin::
+
+   Failed to find a path between pin symbol_buffer.g_bank\[8\].sram.macro/wd_in[31] and source aps:
+   ( 308 586 3 ) (Idx) / ( 59850 41964 ) (coords)
+   extBBox (xDim, yDim, zDim) = (928, 1180, 10)
+
+The search covered the whole extended box on every layer, so the pin
+itself, 1.1 um east of the straps, has no way in at bank 8. Bank 1 stands
+at the same x in the north row and has the same straps; the attempts never
+reached the north row, so it is not known whether it fails too. Why bank 8
+and not banks 7, 9, 12 and 13, with straps 2 to 5 um from their edges, was
+not settled.
+
+The same CI run that followed showed the landing patches left unconnected
+(PSM-0069 in the placed checks' grid check). The hook now removes them with
+their vias, which leaves both nets connected on the global route database
+(PSM-0040): 9,984 vias and patches in all.
+
+Fourth attempt
+--------------
+
+The fourth attempt routes the global route database with the vias and
+patches removed, 8 threads. It was running when this record was written.
+
+For the next pass, beyond this hook: keep the channel straps themselves 3
+to 4 um clear of the pin edges (a strap offset or a pin-side halo in the
+grid), and keep the band of the channel next to the pins free of cells, so
+that the pins have both M4 and the layers above free.

@@ -129,3 +129,13 @@ violations.
      -
      -
      - 1,636 hold buffers
+   * - 010
+     - 2026-12-21
+     - 2eb8c1c flow, 44e4409 and 859b806 grid hook
+     - detailed routing, stopped three times on DRT-0255; a fourth attempt running
+     -
+     -
+     -
+     -
+     - 21,431 at 60% of the first iteration
+     -

@@ -15,11 +15,12 @@ The RTL is frozen at commit d2de37c (see the block plan), and has changed
 since only in e74f122, which registers the C-plane crossing word for timing.
 The block is **not signed off**. The first full pass (runs 007 and 010) is
 placed, scanned, clock-tree built and repaired, and globally routed with no
-overflow. Its detailed routing stopped twice on macro pins that the supply
-via stacks fenced off; the grid hook that clears them is in the flow, and
-the third attempt was routing when these figures were written. No GDS and
-no whole sign-off run exist yet. The table below says where each target
-stands.
+overflow. Its detailed routing stopped three times on macro pins that the
+router could not reach (DRT-0255), at banks 8, 10 and 11 and then at bank 8
+alone; the grid hook that clears the supply via stacks beside the pin edges
+is in the flow, and a fourth attempt was routing when these figures were
+written. No GDS and no whole sign-off run exist yet. The table below says
+where each target stands.
 
 ## Targets
 
@@ -59,7 +60,10 @@ a 10% derate, so those figures are estimates.
 - The own core tree of run 009 is 16 ps over its insertion budget in fr2,
   and has not been routed; the routed pass uses the builder's tree.
 - Detailed routing of the full block takes 42 GB at 8 threads and over an
-  hour for its first iteration; the two stopped attempts are in run 010.
+  hour for its first iteration. Bank 8's west pins were still unreachable
+  with the via stacks cleared (run 010), and the cause was not settled: the
+  channel straps 1.1 um from those pins and the cells beside them are the
+  suspects.
 - The supply via clearing was made on the global route database of the
   routed pass; the flow now does it after the grid, which no whole pass has
   run yet.
