@@ -74,9 +74,15 @@ um), 15 tap cells and 6 ``BUFx16f``. The router's message for one pin::
 The search covered the whole extended box on every layer, so the pin
 itself, 1.1 um east of the straps, has no way in at bank 8. Bank 1 stands
 at the same x in the north row and has the same straps; the attempts never
-reached the north row, so it is not known whether it fails too. Why bank 8
-and not banks 7, 9, 12 and 13, with straps 2 to 5 um from their edges, was
-not settled.
+reached the north row.
+
+A count of the macros' west pins against the M4 track grid (tracks at
+12 nm + 48k nm) then gave the cause that the straps only sharpen. The
+north row (R0) has all 523 of its pins on tracks in every macro. The south
+row is mirrored and flush with the core's south edge, and there every pin
+of every macro lies half a pitch (24 nm) off the tracks: 0 of 523 on
+tracks. Off-track pins need a jog to be reached, and where a strap or via
+stack stands within a few microns the router found none.
 
 The same CI run that followed showed the landing patches left unconnected
 (PSM-0069 in the placed checks' grid check). The hook now removes them with
@@ -89,7 +95,10 @@ Fourth attempt
 The fourth attempt routes the global route database with the vias and
 patches removed, 8 threads. It was running when this record was written.
 
-For the next pass, beyond this hook: keep the channel straps themselves 3
-to 4 um clear of the pin edges (a strap offset or a pin-side halo in the
-grid), and keep the band of the channel next to the pins free of cells, so
-that the pins have both M4 and the layers above free.
+For the next pass: place the south row so that its mirrored pins fall on
+the M4 tracks. Raising it by four cell rows (1.08 um, 24 nm modulo the
+48 nm pitch) does that and keeps it on the row grid; the strip below it
+then needs a hard placement blockage, and the pin, clock and floorplan
+scripts that take the south row's top edge from the core's edge must take
+it from the macros. Keeping the channel straps 3 to 4 um clear of the pin
+edges would give the pins more room still.

@@ -60,10 +60,10 @@ a 10% derate, so those figures are estimates.
 - The own core tree of run 009 is 16 ps over its insertion budget in fr2,
   and has not been routed; the routed pass uses the builder's tree.
 - Detailed routing of the full block takes 42 GB at 8 threads and over an
-  hour for its first iteration. Bank 8's west pins were still unreachable
-  with the via stacks cleared (run 010), and the cause was not settled: the
-  channel straps 1.1 um from those pins and the cells beside them are the
-  suspects.
+  hour for its first iteration. The south row of macros is mirrored and
+  flush with the core's edge, which puts every one of its pins half an M4
+  pitch off the track grid; with channel straps close by, the router could
+  not reach them (run 010). The floorplan has not been changed for it yet.
 - The supply via clearing was made on the global route database of the
   routed pass; the flow now does it after the grid, which no whole pass has
   run yet.
