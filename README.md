@@ -67,6 +67,8 @@ a 10% derate, so those figures are estimates.
 - The supply via clearing was made on the global route database of the
   routed pass; the flow now does it after the grid, which no whole pass has
   run yet.
+- The ECO stage (`make eco`) and `make views` have not run, since no routed
+  database exists; both are written but untried.
 - The routed pass's stages ran at three commits of one clean checkout
   (runs 007 and 010 say which). `make signoff` has not run through in one
   go.
