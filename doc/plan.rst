@@ -302,10 +302,14 @@ pin tracks share. The aspect ratio is 1.13 and the band between the macro
 rows is 291.60 - 2 x 84 = 123.60 um high.
 
 Set A stands in a row along the north edge and set B along the south edge,
-bank ``k`` of both sets in column ``k``, each row flush with its edge so that
-no row beside a macro is too short for taps. Every macro turns its pin edge
-west to its 14 um channel, and set B is mirrored (MX) so that both rows bring
-``rd_out`` toward the band. The channels are wide enough for tapped rows,
+bank ``k`` of both sets in column ``k``. Every macro turns its pin edge west
+to its 14 um channel, and set B is mirrored (MX) so that both rows bring
+``rd_out`` toward the band. Set A is flush with its edge. Mirrored and flush
+with the south edge, set B's pins would lie half a track (24 nm) off the M4
+grid, which the router could not reach beside the channel straps (run 010),
+so set B is raised by four cell rows (1.08 um) onto the tracks, and the
+strip below it carries a hard placement blockage. The grid's via stacks
+keep 3.5 um clear of every macro's pin edge. The channels are wide enough for tapped rows,
 repeaters and the hold buffers on macro inputs, and carry soft placement
 blockages except for those cells. The band holds the logic in data-flow
 order: the ingress writer at the west end, the write bus running east with a

@@ -38,7 +38,6 @@ puts "Removed [llength $delay_buffers] delay buffers."
 # trunk buffer. The south row is nearer the mux, and its row buffer drives two
 # more at the row's quarter points to keep its macros level with the north row's.
 set core [$block getCoreArea]
-set macro_height [[$db findMaster $ulsg::macro_master] getHeight]
 set mux_net [[[$block findInst clock_mux.combine] findITerm Y] getNet]
 set mux_y [lindex [[$block findInst clock_mux.combine] getLocation] 1]
 set near_set [expr { 2 * $mux_y < [$core yMin] + [$core yMax] ? 1 : 0 }]
@@ -49,7 +48,8 @@ set west_x [ulsg::channel_centre 0]
 set east_x [ulsg::channel_centre [expr { $ulsg::banks - 1 }]]
 set centre_x [expr { ($west_x + $east_x) / 2 }]
 set row_feeds [dict create]
-set edges [dict create 0 [expr { [$core yMax] - $macro_height }] 1 [expr { [$core yMin] + $macro_height }]]
+lassign [ulsg::band] band_bottom band_top
+set edges [dict create 0 $band_top 1 $band_bottom]
 dict for {set edge} $edges {
   set row [ulsg::clock_buffer macro_row_$set $row_master $centre_x $edge $macro_trunk]
   if { $set == $near_set } {

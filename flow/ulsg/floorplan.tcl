@@ -6,13 +6,19 @@ set core_bottom [ulsg::um [$core yMin]]
 set core_top [ulsg::um [$core yMax]]
 
 # Macro rows
-# Set A is flush with the north edge, set B with the south edge and mirrored,
+# Set A is flush with the north edge, set B near the south edge and mirrored,
 # so both rows turn rd_out toward the band. Bank k of both sets is column k,
-# its pin edge facing the channel west of it.
+# its pin edge facing the channel west of it. The strip below set B is kept
+# free of cells.
 set macros [ulsg::macros]
 if { [llength $macros] != 2 * $ulsg::banks } {
   utl::error FLW 902 "Found [llength $macros] $ulsg::macro_master macros, expected [expr { 2 * $ulsg::banks }]."
 }
+
+set row_height [ulsg::um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set south_rows [ulsg::south_rows]
+set set_b_y [expr { $core_bottom + $south_rows * $row_height }]
+utl::info FLW 917 "South macros raised by $south_rows cell rows onto the M4 tracks."
 foreach inst $macros {
   lassign [ulsg::macro_slot $inst] set bank
   set x [lindex [ulsg::channel $bank] 1]
@@ -20,11 +26,15 @@ foreach inst $macros {
     set y [expr { $core_top - [ulsg::um [[$inst getMaster] getHeight]] }]
     set orientation R0
   } else {
-    set y $core_bottom
+    set y $set_b_y
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  if { $set == 1 && $south_rows > 0 } {
+    set box [$inst getBBox]
+    create_blockage -region [list [ulsg::um [$box xMin]] $core_bottom [ulsg::um [$box xMax]] $set_b_y]
+  }
 }
 
 # Pin channels
@@ -35,5 +45,5 @@ set macro_height [ulsg::um [[[ord::get_db] findMaster $ulsg::macro_master] getHe
 for { set column 0 } { $column < $ulsg::banks } { incr column } {
   lassign [ulsg::channel $column] x_low x_high
   create_blockage -region [list $x_low [expr { $core_top - $macro_height }] $x_high $core_top] -soft
-  create_blockage -region [list $x_low $core_bottom $x_high [expr { $core_bottom + $macro_height }]] -soft
+  create_blockage -region [list $x_low $core_bottom $x_high [expr { $set_b_y + $macro_height }]] -soft
 }

@@ -1,11 +1,8 @@
 # Pin sides, following the data flow across the block
 
 set block [ulsg::block]
-set core [$block getCoreArea]
-set macro_height [ulsg::um [[[ord::get_db] findMaster $ulsg::macro_master] getHeight]]
-set band_bottom [expr { [ulsg::um [$core yMin]] + $macro_height }]
-set band_top [expr { [ulsg::um [$core yMax]] - $macro_height }]
-set band "[format %.3f $band_bottom]-[format %.3f $band_top]"
+lassign [ulsg::band] band_bottom band_top
+set band "[format %.3f [ulsg::um $band_bottom]]-[format %.3f [ulsg::um $band_top]]"
 
 # FFT ingress on the west face of the band
 set_io_pin_constraint -pin_names [ulsg::ports fft_*] -region left:$band

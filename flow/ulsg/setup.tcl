@@ -48,6 +48,45 @@ proc ulsg::macro_slot { inst } {
   return [list [expr { $index / $banks }] [expr { $index % $banks }]]
 }
 
+# South macro row
+# Mirrored and flush with the south edge, set B's pins would lie half a
+# track off the M4 grid, and the router could not reach them beside the
+# channel straps (run 010). The row is raised by the fewest whole cell rows
+# that put them on the tracks. This gives that count, from the macro's pin
+# geometry, before or after the macros are placed.
+proc ulsg::south_rows {} {
+  variable macro_master
+  set block [ulsg::block]
+  set master [[ord::get_db] findMaster $macro_master]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_centre [expr { [$master getHeight] - ([$box yMin] + [$box yMax]) / 2 }]
+      break
+    }
+  }
+  set bottom [[$block getCoreArea] yMin]
+  for { set rows 0 } { $rows < 8 } { incr rows } {
+    if { ($bottom + $rows * $row_height + $pin_centre - $origin) % $step == 0 } {
+      return $rows
+    }
+  }
+  utl::error FLW 909 "No row offset puts the south macros' pins on the M4 tracks."
+}
+
+# Band between the macro rows, in database units: {bottom top}
+proc ulsg::band {} {
+  set block [ulsg::block]
+  set core [$block getCoreArea]
+  set height [[[ord::get_db] findMaster $ulsg::macro_master] getHeight]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bottom [expr { [$core yMin] + [ulsg::south_rows] * $row_height + $height }]
+  return [list $bottom [expr { [$core yMax] - $height }]]
+}
+
 proc ulsg::clock_cells {} {
   variable clock_cell_pattern
   set found {}

@@ -15,6 +15,7 @@ CHANNEL_UM = 14.0
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_ASPECT = 1.3
+SOUTH_ROWS = 8
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 SUPPLY_PIN_LAYER = "M9"
@@ -71,8 +72,38 @@ def check_utilization(block):
         fail(f"core aspect {aspect:.3f} is over {MAX_ASPECT}")
 
 
+def pins_off_tracks(block, inst):
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+    tracks = set(grid.getGridY())
+    count = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        if (box.yMin() + box.yMax()) // 2 not in tracks:
+            count += 1
+    return count
+
+
+def band_edges(block):
+    bottom = top = None
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != MACRO:
+            continue
+        index = macro_index(inst)
+        if index is None:
+            continue
+        box = inst.getBBox()
+        if index < BANKS:
+            top = box.yMin() if top is None else min(top, box.yMin())
+        else:
+            bottom = box.yMax() if bottom is None else max(bottom, box.yMax())
+    return bottom, top
+
+
 def check_macros(block, units):
     core = block.getCoreArea()
+    row_height = block.getRows()[0].getSite().getHeight()
     channel = round(CHANNEL_UM * units)
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO]
     if len(macros) != 2 * BANKS:
@@ -95,8 +126,11 @@ def check_macros(block, units):
         else:
             if inst.getOrient() != "MX":
                 fail(f"set B macro {name} is {inst.getOrient()}, not MX")
-            if box.yMin() != core.yMin():
-                fail(f"set B macro {name} is not flush with the south edge")
+            if not core.yMin() <= box.yMin() < core.yMin() + SOUTH_ROWS * row_height:
+                fail(f"set B macro {name} is not within {SOUTH_ROWS} cell rows of the south edge")
+        off_track = pins_off_tracks(block, inst)
+        if off_track:
+            fail(f"macro {name} has {off_track} signal pins off the M4 tracks")
         if box.xMin() != core.xMin() + bank * pitch + channel:
             fail(f"macro {name} is not in column {bank}")
         covered = any(
@@ -133,7 +167,7 @@ def pin_layers(bterm):
 def check_pins(block, units):
     core = block.getCoreArea()
     master = block.getDataBase().findMaster(MACRO)
-    band = (core.yMin() + master.getHeight(), core.yMax() - master.getHeight())
+    band = band_edges(block)
     pitch = round(CHANNEL_UM * units) + master.getWidth()
     centre_low = core.xMin() + (BANKS // 2) * pitch
     centre_high = centre_low + round(CHANNEL_UM * units)

@@ -15,12 +15,11 @@ The RTL is frozen at commit d2de37c (see the block plan), and has changed
 since only in e74f122, which registers the C-plane crossing word for timing.
 The block is **not signed off**. The first full pass (runs 007 and 010) is
 placed, scanned, clock-tree built and repaired, and globally routed with no
-overflow. Its detailed routing stopped three times on macro pins that the
-router could not reach (DRT-0255), at banks 8, 10 and 11 and then at bank 8
-alone; the grid hook that clears the supply via stacks beside the pin edges
-is in the flow, and a fourth attempt was routing when these figures were
-written. No GDS and no whole sign-off run exist yet. The table below says
-where each target stands.
+overflow. Its detailed routing stopped four times on macro pins of the
+south row that the router could not reach (DRT-0255). Those pins lie half
+an M4 pitch off the track grid; the floorplan now raises the south row onto
+the tracks, which needs a new pass from the floorplan. No GDS and no whole
+sign-off run exist yet. The table below says where each target stands.
 
 ## Targets
 
@@ -63,7 +62,9 @@ a 10% derate, so those figures are estimates.
   hour for its first iteration. The south row of macros is mirrored and
   flush with the core's edge, which puts every one of its pins half an M4
   pitch off the track grid; with channel straps close by, the router could
-  not reach them (run 010). The floorplan has not been changed for it yet.
+  not reach them (run 010). The floorplan now raises that row by four cell
+  rows onto the tracks, which the floorplan check holds, but no pass has
+  been routed with it yet.
 - The supply via clearing was made on the global route database of the
   routed pass; the flow now does it after the grid, which no whole pass has
   run yet.
