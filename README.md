@@ -86,9 +86,9 @@ a 10% derate, so those figures are estimates.
   of a PRB into the read planner's look-ahead slot while the current slot
   takes it (that slot is read only when two PRBs are held). Neither was
   proved.
-- CI takes about 40 minutes on 4 cores, over its 20-minute aim, mostly
-  mutants, global placement and the early sign-off run. Its last run, from
-  a clean clone of 859b806 with an empty HOME, passed 8 steps of 8.
+- CI takes about 32 minutes on 8 cores (40 on 4), over its 20-minute aim,
+  mostly mutants, global placement and the early sign-off run. Its last run,
+  from a clean clone of 8612ad5 with an empty HOME, passed 8 steps of 8.
 
 ## Using it
 
