@@ -1,7 +1,6 @@
 # After the clock tree: delay buffers out, macros and divider in, scan legs padded
 
 set block [ulsg::block]
-set db [ord::get_db]
 
 # Delay buffers
 # The builder pads whole trees to the latest tree of the same clock: the mux

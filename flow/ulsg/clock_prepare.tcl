@@ -46,23 +46,6 @@ foreach {name master} [list \
   $inst setPlacementStatus PLACED
 }
 
-proc ulsg::clock_buffer { name master x y input } {
-  set block [ulsg::block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
-proc ulsg::channel_centre { column } {
-  lassign [ulsg::channel $column] x_low x_high
-  return [ulsg::dbu [expr { ($x_low + $x_high) / 2 }]]
-}
-
 proc ulsg::clock_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {

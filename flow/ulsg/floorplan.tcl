@@ -15,9 +15,8 @@ if { [llength $macros] != 2 * $ulsg::banks } {
   utl::error FLW 902 "Found [llength $macros] $ulsg::macro_master macros, expected [expr { 2 * $ulsg::banks }]."
 }
 
-set row_height [ulsg::um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set south_rows [ulsg::south_rows]
-set set_b_y [expr { $core_bottom + $south_rows * $row_height }]
+set set_b_y [ulsg::um [ulsg::south_row_y]]
 utl::info FLW 917 "South macros raised by $south_rows cell rows onto the M4 tracks."
 foreach inst $macros {
   lassign [ulsg::macro_slot $inst] set bank

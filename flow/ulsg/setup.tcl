@@ -60,7 +60,7 @@ proc ulsg::south_rows {} {
   set master [[ord::get_db] findMaster $macro_master]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
   lassign [$grid getGridPatternY 0] origin count step
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_height [ulsg::row_height]
   foreach mterm [$master getMTerms] {
     if { [$mterm getSigType] ni {POWER GROUND} } {
       set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
@@ -77,14 +77,33 @@ proc ulsg::south_rows {} {
   utl::error FLW 909 "No row offset puts the south macros' pins on the M4 tracks."
 }
 
+proc ulsg::row_height {} {
+  return [[[lindex [[ulsg::block] getRows] 0] getSite] getHeight]
+}
+
+# Bottom edge of the south macro row, in database units
+proc ulsg::south_row_y {} {
+  return [expr { [[[ulsg::block] getCoreArea] yMin] + [ulsg::south_rows] * [ulsg::row_height] }]
+}
+
 # Band between the macro rows, in database units: {bottom top}
 proc ulsg::band {} {
-  set block [ulsg::block]
-  set core [$block getCoreArea]
   set height [[[ord::get_db] findMaster $ulsg::macro_master] getHeight]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set bottom [expr { [$core yMin] + [ulsg::south_rows] * $row_height + $height }]
-  return [list $bottom [expr { [$core yMax] - $height }]]
+  set top [[[ulsg::block] getCoreArea] yMax]
+  return [list [expr { [ulsg::south_row_y] + $height }] [expr { $top - $height }]]
+}
+
+# A clock buffer placed at x y (database units) on input, returning its output net
+proc ulsg::clock_buffer { name master x y input } {
+  set block [ulsg::block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 proc ulsg::clock_cells {} {
@@ -113,6 +132,11 @@ proc ulsg::channel { column } {
   set pitch [expr { $::env(ULSG_CHANNEL) + [ulsg::um [$master getWidth]] }]
   set x_low [expr { [ulsg::um [$core xMin]] + $column * $pitch }]
   return [list $x_low [expr { $x_low + $::env(ULSG_CHANNEL) }]]
+}
+
+proc ulsg::channel_centre { column } {
+  lassign [ulsg::channel $column] x_low x_high
+  return [ulsg::dbu [expr { ($x_low + $x_high) / 2 }]]
 }
 
 proc ulsg::row_orientation { y } {

@@ -72,9 +72,12 @@ def check_utilization(block):
         fail(f"core aspect {aspect:.3f} is over {MAX_ASPECT}")
 
 
-def pins_off_tracks(block, inst):
+def m4_tracks(block):
     grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
-    tracks = set(grid.getGridY())
+    return set(grid.getGridY())
+
+
+def pins_off_tracks(tracks, inst):
     count = 0
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
@@ -104,6 +107,7 @@ def band_edges(block):
 def check_macros(block, units):
     core = block.getCoreArea()
     row_height = block.getRows()[0].getSite().getHeight()
+    tracks = m4_tracks(block)
     channel = round(CHANNEL_UM * units)
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO]
     if len(macros) != 2 * BANKS:
@@ -128,7 +132,7 @@ def check_macros(block, units):
                 fail(f"set B macro {name} is {inst.getOrient()}, not MX")
             if not core.yMin() <= box.yMin() < core.yMin() + SOUTH_ROWS * row_height:
                 fail(f"set B macro {name} is not within {SOUTH_ROWS} cell rows of the south edge")
-        off_track = pins_off_tracks(block, inst)
+        off_track = pins_off_tracks(tracks, inst)
         if off_track:
             fail(f"macro {name} has {off_track} signal pins off the M4 tracks")
         if box.xMin() != core.xMin() + bank * pitch + channel:
