@@ -126,3 +126,10 @@ sections. The worst has 12 levels of logic behind a ``BUFx2`` that drives
 
 Global route was judged good enough to go on to detailed routing, with its
 setup misses left to the ECO stage on extracted parasitics.
+
+The global route database, cells without the supply grid
+(``scripts/layout_image.tcl`` on ``5_1_grt.odb`` before run 010's via
+clearing). The south macros (``g_bank[7]`` to ``[13]``) sit flush with the
+south edge, where run 010 found their pins off the M4 tracks.
+
+.. image:: pictures/run007-global-route.png

@@ -90,5 +90,11 @@ In shift at the fast corner hold is +1.15 ps (``fft_tdata[104]`` to
 ``place30618/A`` at 348.6 ps against 320 ps, a data net that placement
 already left at 347.3 ps.
 
+The tree stage's database before repair, as the tree stage of 1878647 gives
+it again on the same placement (the scan legs take the same 4 and 0
+buffers):
+
+.. image:: pictures/run009-clock-tree.png
+
 This tree is the flow's from here on. The routed database of the first
 full pass (runs 007 and 010) was built with the builder's tree.
