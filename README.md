@@ -88,7 +88,7 @@ a 10% derate, so those figures are estimates.
   proved.
 - CI takes about 32 minutes on 8 cores (40 on 4), over its 20-minute aim,
   mostly mutants, global placement and the early sign-off run. Its last run,
-  from a clean clone of 8612ad5 with an empty HOME, passed 8 steps of 8.
+  from a clean clone of 1878647 with an empty HOME, passed 8 steps of 8.
 
 ## Using it
 
