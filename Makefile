@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) LANES=$(LANES) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(VARIANT) $(ORFS_EXTRA)
 
-.PHONY: all synth floorplan place cts global-route grt-repair route eco eco-hold eco-shift final ci-flow floorplan-check timing-report layout-image clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route grt-repair route eco eco-edits final ci-flow floorplan-check timing-report layout-image clean-flow FORCE
 .PHONY: views views-check ci bench mutants mutant-proofs model reset-x latency clock-switch clock-switch-seeds clock-switch-rtl scan-shift early clock-tree slvt first-stages signoff signoff-run
 all: place
 
@@ -36,8 +36,7 @@ global-route: $(STAMPS)/global-route.done
 grt-repair: $(STAMPS)/grt-repair.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
-eco-hold: $(STAMPS)/eco-hold.done
-eco-shift: $(STAMPS)/eco-shift.done
+eco-edits: $(STAMPS)/eco-edits.done
 final: $(STAMPS)/final.done
 
 # Content stamps
@@ -154,30 +153,61 @@ $(STAMPS)/route.done: $(STAMPS)/grt-repair.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO passes: name, corner, check, input, output, and the constraints of a
-# sign-off mode for a pass that does not read the flow SDC
-ECO_PHASE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/eco.tcl RUN_LOG_NAME_STEM=$(1)_$(7) \
-  CORNERS=$(2) ECO_CHECK=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_SDC=$(6) ECO_PHASE=$(7)
-ECO = $(call ECO_PHASE,$(1),$(2),$(3),$(4),$(5),$(6),edit) && grep -q '^eco edits done$$' $(LOGS)/$(1)_edit.log && \
-  $(call ECO_PHASE,$(1),$(2),$(3),$(4),$(5),$(6),route) && grep -q '^eco route done$$' $(LOGS)/$(1)_route.log && \
-  $(call ECO_PHASE,$(1),$(2),$(3),$(4),$(5),$(6),report) && grep -q '^eco done$$' $(LOGS)/$(1)_report.log && \
-  test -s $(RESULTS)/$(5)
+# ECO phases: a log name, the phase and the phase's settings
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_PHASE=$(2) $(3) && \
+  grep -q '^eco $(4) done$$' $(LOGS)/$(1).log
+# An edit: name, corner, check, input, and the constraints of a sign-off
+# mode, or none for the flow SDC. It writes NAME.odb and NAME_changes.txt.
+ECO_EDIT = $(call ECO_RUN,$(1)_edit,edit,CORNERS=$(2) ECO_CHECK=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(1).odb ECO_SDC=$(5),edits) && \
+  test -s $(RESULTS)/$(1).odb
+# Every mode at both corners on one database (name, database): the first
+# session extracts it, and the other five run up to three at a time.
+ECO_REPORT_ONE = $(call ECO_RUN,$(1)_$(3)_$(4),report,CORNERS=$(4) ECO_INPUT=$(2) ECO_SPEF=$(1).spef ECO_SDC=5_1_$(3).sdc ECO_EXTRACT=$(5),report)
+ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
+  { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,slow,0) ) & a=$$!; \
+    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,slow,0) ) & b=$$!; \
+    ( $(call ECO_REPORT_ONE,$(1),$(2),fr2,fast,0) ) & c=$$!; \
+    wait $$a; x=$$?; wait $$b; y=$$?; wait $$c; z=$$?; test $$x$$y$$z = 000; } && \
+  { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,fast,0) ) & a=$$!; \
+    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,fast,0) ) & b=$$!; \
+    wait $$a; x=$$?; wait $$b; y=$$?; test $$x$$y = 00; }
 
 # The timing ECO reads the routed and filled database and writes the one
-# that finishing reads, so it can be run again from the same input. The
-# flow SDC has none of shift's port budgets, so hold in shift has a pass of
-# its own, with the constraints written at global route.
-$(STAMPS)/eco-hold.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
+# that finishing reads, so it can be run again from the same input. Hold is
+# repaired at FF in fr2, fr1 and shift, each with the constraints written at
+# global route, and setup at SS with the flow SDC. The edits run one after
+# another on the unrouted changes, each under its own stamp; every mode is
+# reported at both corners, and the changes are routed once.
+ECO_EDITS = 5_4_eco_hold_fr2 5_4_eco_hold_fr1 5_4_eco_hold_shift 5_4_eco_setup
+$(STAMPS)/eco-hold-fr2.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_route.odb
-	$(call ECO,5_4_eco_hold,fast,hold,5_3_fillcell.odb,5_4_eco_hold.odb)
+	$(call ECO_EDIT,5_4_eco_hold_fr2,fast,hold,5_3_fillcell.odb,5_1_fr2.sdc)
 	touch $@
 
-$(STAMPS)/eco-shift.done: $(STAMPS)/eco-hold.done
-	$(call ECO,5_5_eco_shift,fast,hold,5_4_eco_hold.odb,5_5_eco_shift.odb,5_1_shift.sdc)
+$(STAMPS)/eco-hold-fr1.done: $(STAMPS)/eco-hold-fr2.done
+	$(call ECO_EDIT,5_4_eco_hold_fr1,fast,hold,5_4_eco_hold_fr2.odb,5_1_fr1.sdc)
 	touch $@
 
-$(STAMPS)/eco.done: $(STAMPS)/eco-shift.done
-	$(call ECO,5_6_eco_setup,slow,setup,5_5_eco_shift.odb,5_route.odb)
+$(STAMPS)/eco-hold-shift.done: $(STAMPS)/eco-hold-fr1.done
+	$(call ECO_EDIT,5_4_eco_hold_shift,fast,hold,5_4_eco_hold_fr1.odb,5_1_shift.sdc)
+	touch $@
+
+$(STAMPS)/eco-setup.done: $(STAMPS)/eco-hold-shift.done
+	$(call ECO_EDIT,5_4_eco_setup,slow,setup,5_4_eco_hold_shift.odb,)
+	touch $@
+
+$(STAMPS)/eco-edits.done: $(STAMPS)/eco-setup.done
+	$(call ECO_REPORT,5_4_eco_edited,5_4_eco_setup.odb)
+	touch $@
+
+$(STAMPS)/eco-route.done: $(STAMPS)/eco-edits.done
+	$(call ECO_RUN,5_5_eco_route,route,ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
+	  ECO_CHANGES='$(addsuffix _changes.txt,$(ECO_EDITS))',route)
+	test -s $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco-route.done
+	$(call ECO_REPORT,5_6_eco_routed,5_route.odb)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.sha

@@ -1,18 +1,21 @@
-# Timing ECO on the routed database, one check at one corner a pass
+# Timing ECO on the routed database
 
 # With both corners loaded, cfg_clk takes the slow corner's latency up to its
 # divider at the fast corner too, so setup is repaired at the slow corner and
-# hold at the fast one, as after the tree. A pass reads the flow SDC unless
-# ECO_SDC names the constraints of one sign-off mode. Its phases (ECO_PHASE)
-# edit, route and report each run in a session of their own.
+# hold at the fast one, as after the tree. Each edit reads the constraints of
+# one sign-off mode (ECO_SDC), or the flow SDC where ECO_SDC is empty. The
+# stage runs its edits one after another without routing, routes once, and
+# reports every mode at both corners before and after the route. Each phase
+# (ECO_PHASE: edit, route or report) runs in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Extracted timing
+namespace eval ulsg {}
+
+# Extraction
 # Extraction reorders the wires that it reads and leaves broken nets, which
-# stop the detailed route below (DRT-0206). The input is therefore extracted
-# by this script in a second session, which reads only the database, and
-# this one only reads the SPEF.
-set stem [file rootname $::env(ECO_OUTPUT)]
+# stop the detailed route (DRT-0206). A database is therefore extracted in a
+# session of its own, which reads only the database. Nets that an edit left
+# unrouted have no wires and are not in the SPEF.
 if { [env_var_equals ECO_EXTRACT_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_DB)
   define_process_corner -ext_model_index 0 X
@@ -21,8 +24,7 @@ if { [env_var_equals ECO_EXTRACT_ONLY 1] } {
   exit
 }
 
-# Fill and write the pass's database
-namespace eval ulsg {}
+# Fill and write the routed database
 proc ulsg::write_output {} {
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -34,11 +36,12 @@ proc ulsg::write_output {} {
 }
 
 # Routing session
-# Each detailed route runs in a session of its own on the edited database,
-# so that the router has the memory to itself and a failed route can run
-# again.
+# The detailed route runs in a session of its own on a working copy of the
+# edited database, so that the router has the memory to itself and a failed
+# route can run again.
+set stem [file rootname [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : {} }]]
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
-  read_db $::env(RESULTS_DIR)/${stem}_edited.odb
+  read_db $::env(RESULTS_DIR)/${stem}_work.odb
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -50,7 +53,7 @@ if { [env_var_equals ECO_ROUTE_ONLY 1] } {
 
 # A net whose pin the router found without access loses its wires
 if { [env_var_exists_and_non_empty ECO_CLEAR_PIN] } {
-  read_db $::env(RESULTS_DIR)/${stem}_edited.odb
+  read_db $::env(RESULTS_DIR)/${stem}_work.odb
   set pin $::env(ECO_CLEAR_PIN)
   set cell_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
   set cell [[ord::get_db_block] findInst $cell_name]
@@ -66,7 +69,7 @@ if { [env_var_exists_and_non_empty ECO_CLEAR_PIN] } {
   }
   utl::warn FLW 924 "The detailed route stopped on $pin (DRT-1231), so [$net getName] loses its wires and the route runs again."
   odb::dbWire_destroy [$net getWire]
-  write_db $::env(RESULTS_DIR)/${stem}_edited.odb
+  write_db $::env(RESULTS_DIR)/${stem}_work.odb
   exit
 }
 
@@ -84,17 +87,32 @@ proc ulsg::show { log } {
   return $text
 }
 
-# Timing
-# The SPEF is read ahead of the constraints, as at sign-off, because the
-# port budgets count from the register nearest the mean clock arrival, which
-# the constraints find when they are read. Each SPEF comes from a session of
-# its own, which reads only the database.
-proc ulsg::load_timing { database spef } {
+proc ulsg::extract { database spef } {
   set log $::env(LOG_DIR)/[file rootname $spef]_extract.log
   if { [ulsg::session $log ECO_EXTRACT_ONLY=1 ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef] } {
     ulsg::show $log
     utl::error FLW 925 "Extraction of $database failed (see $log)."
   }
+}
+
+proc ulsg::unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Timing
+# The SPEF is read ahead of the constraints, as at sign-off, because the
+# port budgets count from the register nearest the mean clock arrival, which
+# the constraints find when they are read. On an edited database the nets
+# that the edits left unrouted are first estimated from their global routes;
+# the SPEF then replaces the estimate on every routed net.
+proc ulsg::load_timing { database spef } {
   set sdc 5_route.sdc
   if { [env_var_exists_and_non_empty ECO_SDC] } {
     set sdc $::env(ECO_SDC)
@@ -107,6 +125,14 @@ proc ulsg::load_timing { database spef } {
   }
   read_db $::env(RESULTS_DIR)/$database
   uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
+  set unrouted [ulsg::unrouted_nets]
+  if { $unrouted > 0 } {
+    if { ![grt::have_routes] } {
+      utl::error FLW 928 "$database has $unrouted unrouted nets and no global routing guides."
+    }
+    puts "ECO: $unrouted unrouted nets of $database estimated from global routing"
+    estimate_parasitics -global_routing
+  }
   read_spef $::env(RESULTS_DIR)/$spef
   uplevel #0 [list read_sdc $::env(RESULTS_DIR)/$sdc]
   set_propagated_clock [all_clocks]
@@ -114,14 +140,13 @@ proc ulsg::load_timing { database spef } {
 }
 
 proc ulsg::report_timing { when } {
-  puts "$when the $::env(ECO_CHECK) ECO, corner $::env(CORNERS)"
+  puts "$when, corner $::env(CORNERS), constraints [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {5_route.sdc} }]"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
 
 set phase $::env(ECO_PHASE)
-set changes_file $::env(RESULTS_DIR)/${stem}_changes.txt
 
 proc ulsg::placement_state {} {
   set state [dict create]
@@ -134,9 +159,12 @@ proc ulsg::placement_state {} {
 }
 
 # Edits
+# An edit writes its database with fillers removed and the changed nets
+# without wires, and the count of changed nets beside it.
 if { $phase == "edit" } {
+  ulsg::extract $::env(ECO_INPUT) ${stem}_before.spef
   ulsg::load_timing $::env(ECO_INPUT) ${stem}_before.spef
-  ulsg::report_timing Before
+  ulsg::report_timing "Before the $::env(ECO_CHECK) edit"
 
   # Repair
   # Fillers come out so that new and resized cells find room. Unchanged cells
@@ -214,30 +242,38 @@ if { $phase == "edit" } {
     }
   }
   global_route -end_incremental
+  ulsg::report_timing "After the $::env(ECO_CHECK) edit, before routing"
 
-  # Changed cells go to routing, and an unchanged database straight out
-  set changes [open $changes_file w]
+  set changes [open $::env(RESULTS_DIR)/${stem}_changes.txt w]
   puts $changes [dict size $changed_nets]
   close $changes
-  if { [dict size $changed_nets] > 0 } {
-    write_db $::env(RESULTS_DIR)/${stem}_edited.odb
-  } else {
-    ulsg::write_output
-  }
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   puts "eco edits done"
   exit
 }
 
 # Routing
-# The router can stop with DRT-1231 on a pin of a cell that the ECO did not
-# touch, after new cells have taken its access. That pin's net then loses
-# its wires too and the route runs again, up to three times.
+# One detailed route for every edit. The router can stop with DRT-1231 on a
+# pin of a cell that no edit touched, after new cells have taken its access.
+# That pin's net then loses its wires too and the route runs again, up to
+# three times.
 if { $phase == "route" } {
-  set changes [open $changes_file]
-  set count [string trim [read $changes]]
-  close $changes
-  if { ![string is integer -strict $count] } {
-    utl::error FLW 926 "$changes_file holds no count of changed nets."
+  set count 0
+  foreach name $::env(ECO_CHANGES) {
+    set changes [open $::env(RESULTS_DIR)/$name]
+    set edit_count [string trim [read $changes]]
+    close $changes
+    if { ![string is integer -strict $edit_count] } {
+      utl::error FLW 926 "$name holds no count of changed nets."
+    }
+    puts "ECO: $name: $edit_count changed nets"
+    incr count $edit_count
+  }
+  if { $count == 0 } {
+    read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+    ulsg::write_output
+  } else {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/${stem}_work.odb
   }
   for { set attempt 1 } { $count > 0 } { incr attempt } {
     set log $::env(LOG_DIR)/${stem}_route_$attempt.log
@@ -256,15 +292,22 @@ if { $phase == "route" } {
       utl::error FLW 923 "Clearing the net of $pin failed (see $log)."
     }
   }
+  file delete $::env(RESULTS_DIR)/${stem}_work.odb
   puts "eco route done"
   exit
 }
 
-# Timing after the ECO
+# Timing of one mode at one corner, with its worst paths. ECO_SPEF names the
+# extraction of ECO_INPUT, made by the first report of the database.
 if { $phase == "report" } {
-  ulsg::load_timing $::env(ECO_OUTPUT) ${stem}_after.spef
-  ulsg::report_timing After
-  puts "eco done"
+  if { [env_var_equals ECO_EXTRACT 1] } {
+    ulsg::extract $::env(ECO_INPUT) $::env(ECO_SPEF)
+  }
+  ulsg::load_timing $::env(ECO_INPUT) $::env(ECO_SPEF)
+  ulsg::report_timing "$::env(ECO_INPUT)"
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  puts "eco report done"
   exit
 }
 
