@@ -138,7 +138,7 @@ database, and prints a count of passed and failed steps.
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics; `eco` repairs hold at FF with the flow constraints, then in shift, then setup at SS on the routed database, each pass under its own stamp (`eco-hold`, `eco-shift`) |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 012's routed database, where the check passed) |
 | `make signoff` | The whole block from a clean checkout to GDS, then the sign-off and the own checks (run 013 took 3 h 23 min on 8 cores from synthesis to a clean detailed route, with about an hour for each ECO pass and an hour for the sign-off run to come) |
