@@ -241,7 +241,12 @@ if { $phase == "edit" } {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # From the second edit on, the guides that the earlier edits wrote count as
+  # the earlier nets' usage, and the incremental route then ends with
+  # GRT-0116 on a few new nets (seen with 14 nets after 362). The detailed
+  # route decides where they go, so congestion is allowed here and its
+  # figures are printed.
+  global_route -end_incremental -allow_congestion -verbose
   ulsg::report_timing "After the $::env(ECO_CHECK) edit, before routing"
 
   set changes [open $::env(RESULTS_DIR)/${stem}_changes.txt w]
