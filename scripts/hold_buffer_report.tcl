@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
       set class "scan $pin"
     } elseif { [regexp {_sync|abort_sync|pointer_sync} [$sink getName]] } {
       set class "synchronizer"
+    } elseif { ![regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master] } {
+      # A gate ahead of a register; flat synthesis leaves it without a unit
+      set class "logic cell $pin"
+      regsub {[0-9]+$} $class {} class
     } else {
       regexp {^([^.]+)\.} [$sink getName] -> unit
       if { ![info exists unit] } {
