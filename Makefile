@@ -51,7 +51,7 @@ PLACE_INPUTS = flow/ulsg/scan_stitch.tcl flow/ulsg/port_buffers.tcl --config flo
 CTS_INPUTS = flow/ulsg/clock_rc.tcl flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/scan_order.tcl flow/ulsg/repair_tree.tcl --config flow/config.mk "Clock tree" Routing
 ROUTE_INPUTS = --config flow/config.mk Routing Finishing
 GRT_REPAIR_INPUTS = flow/ulsg/repair_route.tcl
-ECO_INPUTS = flow/ulsg/eco.tcl
+ECO_INPUTS = flow/ulsg/eco.tcl scripts/merge_spef.py
 FINAL_INPUTS = --config flow/config.mk Finishing -
 
 $(STAMPS)/synth.sha: FORCE
@@ -173,15 +173,20 @@ ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
     wait $$a; x=$$?; wait $$b; y=$$?; test $$x$$y = 00; }
 
 # The timing ECO reads the routed and filled database and writes the one
-# that finishing reads, so it can be run again from the same input. Hold is
-# repaired at FF in fr2, fr1 and shift, each with the constraints written at
+# that finishing reads, so it can be run again from the same input. Slew,
+# capacitance and fanout are repaired at SS with the flow SDC, hold at FF in
+# fr2, fr1 and shift, each with the constraints written at
 # global route, and setup at SS with the flow SDC. The edits run one after
 # another on the unrouted changes, each under its own stamp; every mode is
 # reported at both corners, and the changes are routed once.
-ECO_EDITS = 5_4_eco_hold_fr2 5_4_eco_hold_fr1 5_4_eco_hold_shift 5_4_eco_setup
-$(STAMPS)/eco-hold-fr2.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
+ECO_EDITS = 5_4_eco_design 5_4_eco_hold_fr2 5_4_eco_hold_fr1 5_4_eco_hold_shift 5_4_eco_setup
+$(STAMPS)/eco-design.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_route.odb
-	$(call ECO_EDIT,5_4_eco_hold_fr2,fast,hold,5_3_fillcell.odb,5_1_fr2.sdc)
+	$(call ECO_EDIT,5_4_eco_design,slow,design,5_3_fillcell.odb,)
+	touch $@
+
+$(STAMPS)/eco-hold-fr2.done: $(STAMPS)/eco-design.done
+	$(call ECO_EDIT,5_4_eco_hold_fr2,fast,hold,5_4_eco_design.odb,5_1_fr2.sdc)
 	touch $@
 
 $(STAMPS)/eco-hold-fr1.done: $(STAMPS)/eco-hold-fr2.done

@@ -2,7 +2,8 @@
 
 # With both corners loaded, cfg_clk takes the slow corner's latency up to its
 # divider at the fast corner too, so setup is repaired at the slow corner and
-# hold at the fast one, as after the tree. Each edit reads the constraints of
+# hold at the fast one, as after the tree. The first edit repairs slew,
+# capacitance and fanout (repair_design) at the slow corner. Each edit reads the constraints of
 # one sign-off mode (ECO_SDC), or the flow SDC where ECO_SDC is empty. The
 # stage runs its edits one after another without routing, routes once, and
 # reports every mode at both corners before and after the route. Each phase
@@ -109,9 +110,10 @@ proc ulsg::unrouted_nets {} {
 # Timing
 # The SPEF is read ahead of the constraints, as at sign-off, because the
 # port budgets count from the register nearest the mean clock arrival, which
-# the constraints find when they are read. On an edited database the nets
-# that the edits left unrouted are first estimated from their global routes;
-# the SPEF then replaces the estimate on every routed net.
+# the constraints find when they are read. A SPEF read replaces every
+# estimate, so on an edited database the estimates of the nets that the
+# edits left unrouted (from their global routes) are written as a SPEF and
+# added to the extracted one, which is then read.
 proc ulsg::load_timing { database spef } {
   set sdc 5_route.sdc
   if { [env_var_exists_and_non_empty ECO_SDC] } {
@@ -125,15 +127,28 @@ proc ulsg::load_timing { database spef } {
   }
   read_db $::env(RESULTS_DIR)/$database
   uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
-  set unrouted [ulsg::unrouted_nets]
-  if { $unrouted > 0 } {
-    if { ![grt::have_routes] } {
-      utl::error FLW 928 "$database has $unrouted unrouted nets and no global routing guides."
-    }
-    puts "ECO: $unrouted unrouted nets of $database estimated from global routing"
-    estimate_parasitics -global_routing
+  # The global routes' estimate is also what repair uses for the nets that it
+  # changes.
+  if { ![grt::have_routes] } {
+    utl::error FLW 928 "$database has no global routing guides."
   }
-  read_spef $::env(RESULTS_DIR)/$spef
+  set unrouted [ulsg::unrouted_nets]
+  if { $unrouted == 0 } {
+    estimate_parasitics -global_routing
+  } else {
+    puts "ECO: $unrouted unrouted nets of $database estimated from global routing"
+    # Sessions that report one database side by side each write their own
+    set estimate $::env(RESULTS_DIR)/[file rootname $spef]_estimate_[pid].spef
+    estimate_parasitics -global_routing -spef_file $estimate
+    set merged $::env(RESULTS_DIR)/[file rootname $spef]_merged_[pid].spef
+    puts [exec python3 $::env(ULSG_ROOT)/scripts/merge_spef.py \
+      $::env(RESULTS_DIR)/$spef $estimate $merged]
+    read_spef $merged
+    file delete $estimate $merged
+  }
+  if { $unrouted == 0 } {
+    read_spef $::env(RESULTS_DIR)/$spef
+  }
   uplevel #0 [list read_sdc $::env(RESULTS_DIR)/$sdc]
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
@@ -144,6 +159,8 @@ proc ulsg::report_timing { when } {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  puts "slew, capacitance and fanout violations"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 set phase $::env(ECO_PHASE)
@@ -182,6 +199,9 @@ if { $phase == "edit" } {
   }
   global_route -start_incremental
   switch $::env(ECO_CHECK) {
+    design {
+      repair_design_helper
+    }
     setup {
       repair_timing_helper -setup
     }
@@ -189,7 +209,7 @@ if { $phase == "edit" } {
       repair_timing_helper -hold
     }
     default {
-      utl::error FLW 921 "ECO_CHECK is setup or hold, not $::env(ECO_CHECK)."
+      utl::error FLW 921 "ECO_CHECK is design, setup or hold, not $::env(ECO_CHECK)."
     }
   }
 
