@@ -128,18 +128,24 @@ proc ulsg::load_timing { database spef } {
   read_db $::env(RESULTS_DIR)/$database
   uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
   # The global routes' estimate is also what repair uses for the nets that it
-  # changes.
+  # changes. repair_design builds its buffer trees from them too, and stops
+  # (RSZ-0074) on a net whose guides miss a pin, as three nets' do on run
+  # 013, so the design edit takes the placement's Steiner trees instead.
   if { ![grt::have_routes] } {
     utl::error FLW 928 "$database has no global routing guides."
   }
+  set source -global_routing
+  if { [env_var_equals ECO_CHECK design] } {
+    set source -placement
+  }
   set unrouted [ulsg::unrouted_nets]
   if { $unrouted == 0 } {
-    estimate_parasitics -global_routing
+    estimate_parasitics $source
   } else {
-    puts "ECO: $unrouted unrouted nets of $database estimated from global routing"
+    puts "ECO: $unrouted unrouted nets of $database estimated ($source)"
     # Sessions that report one database side by side each write their own
     set estimate $::env(RESULTS_DIR)/[file rootname $spef]_estimate_[pid].spef
-    estimate_parasitics -global_routing -spef_file $estimate
+    estimate_parasitics $source -spef_file $estimate
     set merged $::env(RESULTS_DIR)/[file rootname $spef]_merged_[pid].spef
     puts [exec python3 $::env(ULSG_ROOT)/scripts/merge_spef.py \
       $::env(RESULTS_DIR)/$spef $estimate $merged]
