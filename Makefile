@@ -328,11 +328,15 @@ scan-shift:
 
 # Sign-off
 # The block is rebuilt to GDS first. Every check then runs, whatever the
-# verdict of the others, and the target fails if any of them failed.
+# verdict of the others, up to SIGNOFF_JOBS side by side (each has its own
+# build folder), and the views' check after the views; the target fails if
+# any of them failed.
 SIGNOFF_STEPS = signoff-run floorplan-check clock-tree slvt first-stages reset-x latency clock-switch-seeds scan-shift views views-check
+SIGNOFF_JOBS ?= 4
 
 signoff: $(STAMPS)/final.done
-	$(MAKE) -k $(SIGNOFF_STEPS)
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) $(filter-out views-check,$(SIGNOFF_STEPS)) || status=1; \
+	  $(MAKE) views-check || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
