@@ -8,11 +8,15 @@ the chip team must provide around it and what it receives. What is seen at
 the ports and registers is specified in the *Interface specification*, and
 the constraints are explained in *Timing constraints*.
 
-The block is not signed off yet. Every measured figure below names the run
-and commit that made it, from runs 011 and 012. Run 013 changes the clock
-trunk, the port buffers and the scan order, and its figures replace these
-once its sign-off run is recorded. Figures that rest
-on the SRAM's typical-only Liberty are marked as estimates.
+The block is not signed off yet. The last whole sign-off run is run 012's,
+which ended SIGNOFF FAIL. Run 013, the closure pass, has a clean detailed
+route at 45ff0a0, and its ECO stage, finishing and sign-off run are still to
+come. The clock insertion, skew and scan chains below are run 013's. The
+IR drop, the clock slew, the gate-level runs and the views are run 012's,
+the last run with a finished database, and run 013's sign-off run will
+replace them.
+Every measured figure names the run and commit that made it, and figures
+that rest on the SRAM's typical-only Liberty are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -173,9 +177,10 @@ must keep two ports quiet around every change of ``clk_sel``:
 The C-plane and U-plane ports are unaffected. ``cfg_clk_out`` follows the
 core clock to its new period, and ``CARRIER`` must be written for the new
 carrier before its first symbol arrives. The clock-switch run passes on the
-RTL (3,850 PRBs), and on run 011's routed netlist from a random register
-state (324 of 324 PRBs, shortest core clock phase 0.500 ns in both
-directions, 0f67ba8).
+RTL at 9cb2264 (3,850 PRBs), and on run 012's routed netlist from a random
+register state (seed 1, 324 of 324 PRBs, shortest core clock phase
+0.500 ns in both directions, 886802a with the ECO script of 154a0f3). The
+run on run 013's netlist waits for its finished database.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -186,8 +191,9 @@ core clock to its interface registers when this block's registers get it,
 that is at the block's mean core arrival, which the ``.arrival`` files of
 the views give per mode and corner. This is why the specification caps the
 block's core insertion at 350 ps, ``cfg_clk`` at 420 ps and the skew at
-80 ps in each domain. The latest figures, at the slow corner with the 5%
-derates (``tests/clock_tree``):
+80 ps in each domain. Run 013's figures come from the clock-tree check
+(``tests/clock_tree``) at the slow corner with the 5% derates, on the
+routed database before the ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -195,38 +201,46 @@ derates (``tests/clock_tree``):
 
    * - Figure (ps)
      - Limit
-     - Run 011, routed, extracted parasitics (f030f88)
+     - Run 013, routed, extracted parasitics, before the ECO (45ff0a0)
    * - Core insertion, fr2 (estimate)
      - 350
-     - 388.1
+     - 349.9
    * - Core insertion, fr1 (estimate)
      - 350
-     - 377.1
+     - 345.3
    * - Core skew (estimate)
      - 80
-     - 108.5
+     - 56.5
    * - ``cfg_clk`` insertion, fr2
      - 420
-     - 365.7
+     - 343.8
    * - ``cfg_clk`` insertion, fr1
      - 420
-     - 354.7
+     - 339.2
    * - ``cfg_clk`` skew
      - 80
-     - 13.4
+     - 10.2
    * - ``fh_clk`` insertion
      - none
-     - 344.9
+     - 327.1
    * - ``fh_clk`` skew
      - 80
-     - 26.5
+     - 20.8
 
-The core insertion and skew are over their caps, so the FFT block's tree
-has no final figure to match yet. The sign-off also finds clock slew at
-the typical corner up to 134.5 ps against 60 ps on some leaf nets of the
-core tree. The core domain counts the fourteen SRAM clock pins among its
-sinks, whose timing comes from the macro's typical-only Liberty, so the
+Every limit is met on that database, the core insertion in fr2 by only
+0.1 ps. The ECO adds no clock cells, so the figures should hold on the
+finished database, where ``make signoff`` checks them again, and the
+sign-off run's figures will replace these. Until then the FFT block's tree
+has no final figure to match. The core skew is set by the SRAMs, which are
+clocked 10 to 19 ps ahead of their lane registers (the registers alone
+span 37.1 ps). The core domain counts the fourteen SRAM clock pins among
+its sinks, whose timing comes from the macro's typical-only Liberty, so the
 core figures are estimates.
+
+Clock slew at the typical corner is judged by the sign-off run and not by
+the check above. Run 012's sign-off found 61.6 ps against 60 ps at 11 of
+18,120 clock pins, on the ``fh_clk`` tree that the tree builder makes.
+Run 013 builds that tree from smaller clusters, and its figure is to come.
 
 Forwarded register clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,8 +313,7 @@ Note that ``irq`` has a synchronous reset. While ``cfg_clk`` is stopped it
 keeps whatever value it powered up with, and it is cleared only at the
 first ``cfg_clk`` edge after the release. The SoC should ignore ``irq``
 during power-on, until ``cfg_clk_out`` has risen once after the release.
-The gate-level clock-switch run showed this from a random and from an
-unknown start.
+This follows from the RTL; no run checks ``irq`` before that edge.
 
 Scan
 ----
@@ -313,12 +326,21 @@ synchronisers. The PLL and framer clocks may keep running. With
 This is the shift mode, timed on ``scan_clk`` at 10,000 ps with 5,000 ps for
 the tester on each side.
 
-The registers become ``SDFH`` scan flops after the floorplan, and eight
-chains are stitched by location after global placement
-(``scan_stitch.tcl``). No chain changes clock domain. In run 004 (flow of
-66879bc, RTL of d2de37c) 17,990 flops were swapped and 40 kept off the
-chains (23 with an asynchronous clear and 17 crossing synchroniser first
-stages):
+The registers become ``SDFH`` scan flops after the floorplan
+(``scan_swap.tcl``), and eight chains are stitched by location after global
+placement (``scan_stitch.tcl``). No chain changes clock domain. Once the
+clock tree is built, ``scan_order.tcl`` stitches each chain again with the
+same flops and the same ends, leaf by leaf and short within a leaf, so that
+fewer shift paths cross between clock leaves and need hold buffers.
+
+In run 013 (synthesis at f1152ac, placement at 8b80782, tree at 8f85529)
+18,570 of the 18,610 flops were swapped and 40 kept off the chains. The 23
+flops with an asynchronous clear have no scan twin in the kit. They are
+the clock mux and divider, the reset synchronisers, and the port registers
+and U-plane message state that the resets clear without a clock. The 17
+first stages of the crossing synchronisers (the Gray pointers of both
+crossing FIFOs and the abort event) stay plain flops, so that each feeds
+its second stage and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +351,7 @@ stages):
      - Flops per chain
    * - 0 to 5
      - core clock
-     - 2,756 or 2,757
+     - 2,853 (2,854 on chain 5)
    * - 6
      - ``cfg_clk``
      - 90
@@ -337,23 +359,57 @@ stages):
      - ``fh_clk``
      - 1,361
 
-A full load therefore takes 2,757 ``scan_clk`` cycles. The ``SDFH`` has
+A full load therefore takes 2,854 ``scan_clk`` cycles. The ``SDFH`` has
 only an inverted output, so every stage inverts, and a bit leaves a chain
 inverted once per flop. The stitch writes ``scan_chains.txt`` in the flow's
-reports, with each chain's length, inversion count and flop order.
+reports, with each chain's length, inversion count and flop order, and the
+reorder after the tree writes the final order to
+``scan_chains_ordered.txt``. Lengths and inversion counts are the same in
+both.
 
-The shift run (``tests/scan_shift``) passed through all eight chains on the
-placed netlist of run 004, each chain measured at its reported length, with
-all three resets released and the functional clocks running. It has not run
-on a routed netlist. Only shift has been simulated, and the hand-off holds
-no test patterns.
+The shift run (``tests/scan_shift``) measures each chain at its reported
+length, with all three resets released and the functional clocks running.
+It passed through all eight chains in 2,900 shift cycles on run 012's
+routed netlist (886802a with the ECO script of 154a0f3). Run 013's shift
+run waits for its finished database. Only shift has been simulated, and
+the hand-off holds no test patterns.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Signal
-and clock routing stays on M1 to M7, and the grid runs on M8 and M9 above
-rails on M1 and M2 and straps on M5 and M6.
+and clock routing stays on M1 to M7. The grid is built with the
+floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Layer
+     - Straps
+     - Purpose
+   * - M1, M2
+     - rails along the cell rows
+     - supply of the standard cells
+   * - M5
+     - 0.12 um, a ``VDD`` and ``VSS`` pair every 5.4 um
+     - connects to the SRAMs' M4 supply pins
+   * - M6
+     - 0.288 um, a pair every 5.4 um
+     - ties the M5 straps together over the band and the channels
+   * - M7
+     - 0.544 um, a pair every 21.6 um
+     - carries M6 up to M8, leaving most M7 tracks to signals
+   * - M8, M9
+     - 2 um at 1 um spacing, ``VSS``, ``VDD``, ``VSS`` in every 9 um
+     - main grid, the M9 straps being the block's supply pins
+
+``VSS`` has 44% of each M8 and M9 layer and ``VDD`` 22%. ``VSS`` gets two
+straps to ``VDD``'s one because it has 9 bumps to ``VDD``'s 12 and none
+south of y = 75 um. Each SRAM has its signal pins on M4 along its west
+edge, so after the grid is built the M2 to M5 via stacks of the channel
+straps within 3.5 um of that edge are removed, to leave M4 tracks for pin
+access (``pdn_pins.tcl``).
 
 The SoC feeds the block from the bumps over it, on a 50 um checkerboard.
 Positions are from the block's lower-left corner, for every point inside
@@ -367,23 +423,28 @@ the block:
      - Bumps
      - Pitch
    * - ``VDD``
-     - (25 + 100i, 25 + 100j) um
+     - (25 + 100i, 25 + 100j) um, 12 in the block
      - 100 um in x and y
    * - ``VSS``
-     - (75 + 100i, 75 + 100j) um
+     - (75 + 100i, 75 + 100j) um, 9 in the block
      - 100 um in x and y
 
-In every 9 um of M8 and M9 the grid has two 2 um VSS straps and one VDD
-strap, since VSS has fewer bumps. Each bump feeds the M9 strap of its net
-nearest to it, at most 5.4 um away, which the bump's pad covers. The
-sign-off configuration lists these points, 12 for ``VDD`` and 9 for
-``VSS``. The block is fed there and nowhere else.
+Each bump feeds the M9 strap of its net nearest to it. The feed point is on
+that strap's centre line at the bump's y, at most 5.4 um from the bump,
+which the bump's pad covers. ``scripts/bump_sources.py`` finds the points
+on the floorplan database and writes them into the ``[power]`` table of the
+sign-off configuration. The points there are each within 2.2 um of their
+bump (``VDD`` at x = 25.86, 124.86, 223.86 and 322.86 um, ``VSS`` at
+x = 73.86, 175.86 and 274.86 um). The block is fed there and nowhere
+else.
 
 Static IR drop is judged at the slow corner with every SRAM at 3 mW. The
 analysis starts at the bumps, so the figure is the whole drop from bump to
 cell, and the specification's 3% per rail applies to it whole. The SoC must
 therefore connect the bumps straight to these straps, with no grid of its
-own between them. We aim the grid at 2%.
+own between them. We aim the grid at 2%. The figures below are run 012's
+sign-off (886802a with the ECO script of 154a0f3), on the grid that run
+013 also has. Run 013's sign-off figures will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -391,61 +452,85 @@ own between them. We aim the grid at 2%.
 
    * - Figure
      - Limit
-     - Measured
-   * - Static IR drop, each rail
+     - Run 012, sign-off, slow corner
+   * - Static IR drop, ``VDD``
      - 3% (grid aimed at 2%)
-     - VDD 4.08%, VSS 7.64% (run 011 sign-off, slow corner); over the limit
+     - 2.86%, worst at (204.7, 281.6) um, north of the last bump row
+   * - Static IR drop, ``VSS``
+     - 3% (grid aimed at 2%)
+     - 2.30%, worst at (63.1, 37.3) um, south of the first bump row
    * - Current, each rail
      -
-     - about 0.19 A (119 mW at 0.63 V in the same run; an estimate, since
+     - about 0.19 A, from the run's 121.9 mW at 0.63 V (an estimate, since
        the macros are counted at 3 mW each)
+
+Both rails are within the limit and over the aim.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into
-``build/views/``, one corner a session. The slow corner is SS, 0.63 V,
-100 C, and the fast corner FF.
+``make views`` writes the views from the finished database into
+``build/views/``. Every plain SDC and every timing model is written in a
+session of its own with one corner loaded, because with both corners
+loaded every model would take the slow corner's clock-to-output. The plain
+SDC files of fr2, fr1 and shift come first, at the slow corner, then the
+timing models of fr2 and fr1 at the slow and the fast corner. The first
+session of a corner extracts its parasitics, and the later ones read them.
+The slow corner is SS, 0.63 V, 100 C, and the fast corner FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 14 16
+   :widths: 24 22 34 10 10
 
    * - File
      - Content
+     - Made by
      - Modes
      - Corners
    * - ``ulsg.gds``
      - layout
+     - copied from the finished database's GDS, with the SRAMs as empty
+       cells, since the kit has no layout for them
      -
      -
    * - ``ulsg.lef``
-     - abstract, written with ``-bloat_occupied_layers``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, in the first SDC
+       session
      -
      -
    * - ``ulsg.v``
      - routed netlist
+     - copied from the finished database's netlist
      -
      -
    * - ``ulsg_slow.spef``, ``ulsg_fast.spef``
      - extracted parasitics
+     - ``extract_parasitics`` with the kit's rule file, in the first
+       session of each corner
      -
      - slow, fast
    * - ``ulsg_fr2.sdc``, ``ulsg_fr1.sdc``, ``ulsg_shift.sdc``
      - plain SDC
+     - the committed constraints read with the tree built and propagated
+       clocks, then ``write_sdc``
      - fr2, fr1, shift
      - written at slow
    * - ``ulsg_MODE_CORNER.lib``
      - timing model
+     - ``write_timing_model`` on the mode's plain SDC, with the core clock
+       moved to its pin (see Caveats)
      - fr2, fr1
      - slow, fast
    * - ``ulsg_MODE_CORNER.arrival``
      - mean clock arrival at the block's registers per domain
+     - the sign-off's ``mean_clock_arrival``, in the model's session
      - fr2, fr1
      - slow, fast
    * - ``constraints/``
      - the committed ``fr2.sdc``, ``fr1.sdc``, ``shift.sdc`` and
        ``common.tcl``
+     - copied from the repository
      - fr2, fr1, shift
      -
 
@@ -456,11 +541,32 @@ commands, with propagated clocks and every reference pin resolved. Its port
 delays hold that database's mean arrivals, so it belongs to the netlist it
 was written with. Shift has no timing model.
 
-An ``.arrival`` file has three lines, the core clock pin (``clk_fr2`` or
-``clk_fr1``), ``cfg_clk_out`` and ``fh_clk``, each with the mean arrival in
-ps after the edge at the pin named. The ``cfg_clk_out`` figure counts from
-the edge at the core clock pin, as its arcs do. No ``.arrival`` figure is
-quoted here, because none has been written from a routed database.
+An ``.arrival`` file has three figures, for the core clock pin
+(``clk_fr2`` or ``clk_fr1``), ``cfg_clk_out`` and ``fh_clk``, each the mean
+arrival in ps after the edge at the pin named. The ``cfg_clk_out`` figure
+counts from the edge at the core clock pin, as its arcs do. Run 012's views,
+written from its finished database, gave these fr2 figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pin (ps)
+     - fr2, slow
+     - fr2, fast
+   * - ``clk_fr2``
+     - 309.4
+     - 228.5
+   * - ``cfg_clk_out`` (from the ``clk_fr2`` edge)
+     - 312.2
+     - 197.5
+   * - ``fh_clk``
+     - 296.0
+     - 187.8
+
+They belong to run 012's netlist, whose clock trunk run 013 has replaced,
+so the FFT block's tree must not be matched to them. Run 013's views will
+be written from its finished database.
 
 Caveats
 ~~~~~~~
@@ -509,5 +615,7 @@ commands and then read in OpenSTA with the netlist and the slow SPEF.
 The stand-in shows what an OpenSTA user of the views must do. It cuts the
 clock arc of the FFT mux leg that is off in the mode, as our constraints
 cut ours, and leaves ``clk_sel`` free, because a constant on the enable of
-the open gate stops its rising edges in OpenSTA. Neither ``make views`` nor
-``make views-check`` has run on a routed database yet.
+the open gate stops its rising edges in OpenSTA. Both targets ran on run
+012's finished database, where the check passed and the plain SDC in a
+plain timer gave the sign-off's fr2 figures again (setup -49.9 ps, TNS
+-3,110.4 ps at the slow corner). Neither has run on run 013's yet.

@@ -217,11 +217,11 @@ leaf by leaf and short within a leaf, with the same flops and ends:
      - 443
    * - 7 (``fh_clk``)
      - 1,361
-     - 24
-     - 276
-     - 23
-     - 3,180
-     - 2,311
+     - 59
+     - 432
+     - 58
+     - 3,179
+     - 2,455
 
 The first tree run stopped with FLW-0955 on chain 4: repair had buffered a
 hop ahead of the ``scan_out`` buffer, which the script's final check did
@@ -490,9 +490,121 @@ The full retry has not been seen to run. The pass was started again at
 deterministic at a fixed thread count), wrote the edited database, and the
 route session's router had the memory to itself (37.9 GB at 01:28). That
 route could not finish within the session, so it was stopped at 01:28 to
-free the memory for the clock-tree check above, and the stage starts again
-from ``5_3_fillcell.odb`` in the next session. The shift and setup passes,
-finishing and the sign-off run follow it.
+free the memory for the clock-tree check above.
+
+Every edit first, one route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's time is most of a pass (about an hour for a few hundred
+changed nets, because it sweeps the whole die), so from de9ad9b the stage
+makes every edit first and routes once. Each edit is a session of its own
+that reads the last edit's database, repairs one check at one corner with
+one set of constraints, legalises the new and resized cells with every
+other cell locked, takes the wires off each net on a changed cell, gives
+those nets guides by incremental global routing, and writes its database
+and the count of changed nets under a stamp of its own. The stage then
+reports every mode at both corners on the edited database, routes once
+(with the DRT-1231 retry of d9ec5a2), and reports every mode at both
+corners on the routed one: ``5_4_eco_edited_MODE_CORNER.log`` and
+``5_6_eco_routed_MODE_CORNER.log``.
+
+Three faults were met on the way, each with its own commit:
+
+- The second edit (hold in fr1) stopped at the end of its incremental
+  global route with GRT-0116. The earlier edit's guides count as its nets'
+  usage, and the incremental route ended with an overflow of 3 (2 on M2,
+  1 on M3). The detailed route decides where those nets go, so the edits
+  allow congestion and print it (4660e89).
+- The reports after the edits read a scan-input path at -26.1 ps that the
+  shift edit had left at +10.0 ps. On the flow's gcd, ``read_spef`` was
+  seen to replace every estimate with the corner definitions that the flow
+  makes (without them the estimates of nets absent from the SPEF stay), so
+  every edit after the first, and every report before the route, read the
+  earlier edits' nets with no wire at all: the input buffer's 13.2 fF of
+  wire on that path was gone. ``scripts/merge_spef.py`` now adds each
+  unrouted net's global-route estimate to the extracted SPEF, scaled to its
+  units, with the capacitance that the estimate's writer leaves off the
+  pin nodes put back from the net's total; on gcd the reports on the
+  edited database then agree with the last edit's own figure (-8.73
+  against -9.14 ps), and the merge fails on an unknown unit (0025a60).
+- The routed timing report before the ECO shows a max-slew miss at SS,
+  327.7 ps against 320 ps at ``lanes[1].bfp_lane.held_value[22][3]/D``,
+  which no edit repaired, so a design-rule edit (``repair_design`` at SS
+  with the flow SDC and the 20% slew margin) runs first (0025a60). It
+  stopped with RSZ-0074 on ``_079545_``, one of three nets whose guides
+  miss a pin (EST-0026), while building a buffer tree from the global
+  routes; the design edit now estimates on the placement's Steiner trees
+  (1afaa98).
+
+The first full stage (4660e89) was stopped 11 minutes into its route for
+the last two faults. The stage at 1afaa98, from ``5_3_fillcell.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Corner, constraints
+     - Before
+     - Repair
+     - After (edit's own figure)
+   * - Design rules
+     - SS, flow
+     - 1 slew miss (327.7 against 320 ps); setup -3.28 ps
+     - 21 buffers on 20 nets with slews over 256 ps; 41 nets changed
+     - no slew, capacitance or fanout miss
+   * - Hold, fr2
+     - FF, fr2
+     - -1.32 ps
+     - 181 hold buffers on 181 endpoints; 362 nets
+     - +10.01 ps
+   * - Hold, fr1
+     - FF, fr1
+     - +10.01 ps
+     - none
+     - +10.01 ps
+   * - Hold, shift
+     - FF, shift
+     - -8.74 ps (85 endpoints)
+     - 77 hold buffers; 153 nets
+     - +10.01 ps
+   * - Setup
+     - SS, flow
+     - -3.25 ps (2 endpoints, TNS -5.70 ps)
+     - 3 cells resized (1 up, 2 to a faster Vt); 9 nets
+     - +0.07 ps
+
+Each edit's figures rest on the extracted SPEF of its input with the
+earlier edits' nets estimated from their global routes.
+
+The reports on the edited database (566 unrouted nets estimated), worst
+slack in ps, with no slew, capacitance or fanout miss in any of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - fr2
+     - +0.18
+     - +31.76
+     - +364.08
+     - +10.01
+   * - fr1
+     - +401.74
+     - +31.76
+     - +723.79
+     - +10.01
+   * - shift
+     - +846.74
+     - +16.50
+     - +911.15
+     - +9.93
+
+The edits took 21 minutes (02:43 to 03:04) and the reports 12; the route
+started at 03:16 on 566 changed nets.
 
 Own checks on the routed database before the ECO: the SLVT share is 4.19%
 of 116,222 cells (limit 35%), and the first-stage check passes (17 first
