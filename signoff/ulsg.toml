@@ -171,9 +171,9 @@ reason = "Each leg's enable is taken by the other leg's two-stage synchroniser, 
 # Crossing FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["descriptor_fifo.write_gray", "descriptor_fifo.read_gray", "egress_fifo.write_gray", "egress_fifo.read_gray"]
+from = ["descriptor_fifo.write_gray", "descriptor_fifo.read_gray", "egress_fifo.write_gray", "egress_fifo.read_gray", "egress_fifo.read_binary[3]"]
 stages = 2
-reason = "The Gray-coded pointers of the C-plane and egress FIFOs, each taken by a two-stage synchroniser on the other side."
+reason = "The Gray-coded pointers of the C-plane and egress FIFOs, each taken by a two-stage synchroniser on the other side. A Gray code's top bit equals the binary count's top bit, so synthesis keeps one register for both, and the egress read pointer's top bit reaches its synchroniser from egress_fifo.read_binary[3]."
 
 # Abort events
 [[crossing]]
