@@ -2,12 +2,13 @@
 
 # With both corners loaded, cfg_clk takes the slow corner's latency up to its
 # divider at the fast corner too, so setup is repaired at the slow corner and
-# hold at the fast one, as after the tree. The first edit repairs slew,
-# capacitance and fanout (repair_design) at the slow corner. Each edit reads the constraints of
-# one sign-off mode (ECO_SDC), or the flow SDC where ECO_SDC is empty. The
-# stage runs its edits one after another without routing, routes once, and
-# reports every mode at both corners before and after the route. Each phase
-# (ECO_PHASE: edit, route or report) runs in a session of its own.
+# hold at the fast one, as after the tree. The first two edits repair slew,
+# capacitance and fanout (repair_design) at the slow and at the fast corner.
+# Each edit reads the constraints of one sign-off mode (ECO_SDC), or the flow
+# SDC where ECO_SDC is empty. The stage runs its edits one after another
+# without routing, routes once, and reports every mode at both corners before
+# and after the route. Each phase (ECO_PHASE: edit, route or report) runs in
+# a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 namespace eval ulsg {}
