@@ -606,7 +606,257 @@ slack in ps, with no slew, capacitance or fanout miss in any of them:
 The edits took 21 minutes (02:43 to 03:04) and the reports 12; the route
 started at 03:16 on 566 changed nets.
 
-Own checks on the routed database before the ECO: the SLVT share is 4.19%
-of 116,222 cells (limit 35%), and the first-stage check passes (17 first
-stages, one register load each). The scan shift, the floorplan check, the
-routed clock switch and the views wait for the finished database.
+The route (two sessions of 8 threads, 41 to 44 GB each) stopped twice
+at the start of its third iteration with DRT-1231 on the scan input of a
+flop whose net no edit had touched, and the retry of d9ec5a2 ran on the
+block for the first time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Start
+     - Iteration 0
+     - Iteration 1
+     - Iteration 2
+   * - 1
+     - 03:16
+     - 1,049 violations (32 min)
+     - 81 (24 min)
+     - stopped at once: ``ingress.stage[2][92]/SI``
+   * - 2, ``_011061_`` cleared
+     - 04:09
+     - 1,049
+     - 80 (23 min)
+     - stopped at 70% (66 violations): ``packer.ring[13][24]/SI``
+   * - 3, ``_014051_`` cleared
+     - 05:02
+     - stopped after 6 minutes
+     -
+     -
+
+::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 70% with 66 violations.
+    [ERROR DRT-1231] Pin packer.ring\[13\]\[24\]$_DFFE_PP_/SI does not have access point
+    [WARNING FLW-0924] The detailed route stopped on packer.ring\[13\]\[24\]$_DFFE_PP_/SI
+    (DRT-1231), so _014051_ loses its wires and the route runs again.
+
+The router computes pin access for every unique instance before it routes
+(568 of them, 10,565 pins), and the first two iterations route only the
+changed nets. Our reading, not checked in the router's source, is that
+from the third iteration on it also rips up untouched nets around each
+violation, and a scan input whose net has kept its wires then finds no
+access point. Clearing that net lets the router pass it, as the first
+retry showed, but each retry starts the route again from the edited
+database, about 55 minutes before the third iteration. The third attempt
+was stopped at 05:08, because it would have reached that iteration near
+05:55 and left no time for a sign-off run in the session. Both pins are
+``SDFHx1`` scan inputs. The first stands under a leaf buffer of the core
+tree (``core_tree_0_0_0_5``, a BUFx16f in the row above), 3 um from the
+nearest new cell; the second has not been looked at.
+
+Hold buffers on the edited database (``scripts/hold_buffer_report.tcl``,
+which since df8ef63 counts a chain that ends on a gate as a logic-cell
+input rather than a top-level register), with the first buffer of each
+chain counted at every pin its chain ends on (a chain that drives a gate
+and the next flop's scan input counts twice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ends on
+     - Routed, before the ECO
+     - After the edits
+   * - Scan inputs
+     - 308
+     - 429
+   * - Gate inputs (flat logic ahead of registers)
+     - 246
+     - 291
+   * - Registers in ``ingress``
+     - 102
+     - 102
+   * - Other registers and one SRAM input
+     - 13
+     - 13
+   * - Hold buffers in all (not a sum of the rows)
+     - 752
+     - 1,010
+
+The fr2 edit added 181 buffers, for functional paths (the scan inputs are
+false in fr2), and the shift edit 77, for scan inputs and input ports; fr1
+needed none. A buffer that the fr2 edit put at a driver can also delay that
+driver's scan-input load, which is why the scan-input count grows by more
+than the shift edit's 77. The design-rule edit's 21 buffers are not hold
+buffers.
+
+The ECO stage therefore stands with every edit made and stamped and its
+route open. For the next attempt, a probe should find the class of these
+pins before routing (their nets can then all lose their wires at once),
+and the router's step commands (``drt::step_dr``) may let a retry go on
+from the second iteration's result instead of from the start.
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+With the ECO's route open and under two hours of the session left, the
+routed database before the ECO (``5_3_fillcell.odb``) was finished to GDS
+by the flow's ``do-final do-gds`` (8 minutes) and signed off at 26439b2,
+so that every group is judged once on run 013. It is not the release
+database: the ECO's edits are not in it. ``make signoff``'s steps ran four
+at a time beside the sign-off run. The run started at 05:17 and took
+43 minutes::
+
+   SIGNOFF FAIL ulsg (not signed off): 21 passed; failed: rtl, crossings,
+   drc, clocks; open: slack, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable only because the kept clone has no lock beside
+it; the locked limits are the committed copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - Run 013, before the ECO
+     - Run 012
+   * - rtl
+     - fail, on its pending row only
+     - netlist and RTL equal in every compare point (39 of 61,537 on
+       20,000 random cycles); "nothing fails under the pending row"
+     - 4 outputs and 1,625 registers differ
+   * - clocks
+     - fail, on its pending row only
+     - clock slew at TT 53.4 ps (limit 60) at
+       ``scheduler.second_touched[0]``; port registers within 11.8 ps of
+       the core mean (limit 50), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk)
+     - 61.6 ps at 11 pins
+   * - crossings
+     - fail, 14 of 16
+     - ``egress_fifo.read_binary[3]`` into the read pointer's
+       synchroniser, unlisted in fr2 and fr1
+     - 16 of 16
+   * - drc
+     - fail, 3 of 5
+     - M6.W.3 at 288 places, M7.W.3 at 28 (on 204 of 1,020 windows)
+     - passed
+   * - slack
+     - open, 60 of 66
+     - fr2 setup -3.3 ps at SS (3 endpoints); hold -1.3 ps at FF in fr2
+       and fr1 (2 scan inputs of ``packer.lane_store``); shift hold -4.7,
+       -5.7 and -8.8 ps at SS, TT and FF (``scan_in[2]`` into
+       ``ingress.beat_stream[1]/SI``)
+     - -49.9 ps setup, -5.1 ps shift hold
+   * - electrical
+     - open, 13 of 19
+     - slew 327.7 ps at one pin at SS, up to 322.2 ps at 11 pins at FF only
+     - 326 ps at a port buffer
+   * - ir
+     - pass
+     - VDD 2.77%, VSS 2.38%
+     - 2.86%, 2.30%
+   * - the other 20
+     - pass
+     - size, structure, placement, design, bench, coverage, equiv, grid,
+       gatesim (24 of 24), lvs, macros, power (122.2 mW), parasitics,
+       corners, mutants, constrained (26 of 26), exceptions, sdc (32 of
+       32), routing, goals
+     -
+
+Causes and fixes:
+
+- rtl and clocks: the rows of ``signoff/pending`` that run 012 left are
+  removed.
+- crossings: a Gray code's top bit equals the binary count's, and
+  synthesis keeps one register for both, so the egress read pointer's top
+  bit reaches its synchroniser from ``read_binary[3]``. The Gray pointers'
+  entry now names that bit (2f67aed), and ``signoff run --only
+  crossings`` on the same database then passed 16 of 16.
+- drc: the deck forbids a width that is an even multiple of the layer's
+  minimum (M6.W.3, M7.W.3), and the trunk's rule of 8f85529 doubles it.
+  The rule must change to an odd multiple or to double spacing alone,
+  which reruns the tree stage and the routes, or the trunk's nets must
+  lose the rule in an ECO and be routed again. Either changes the trunk's
+  resistance, and the core insertion has 0.1 ps of margin.
+- slack: every miss is one that the ECO's edits repair (the edits' own
+  figures agree: -3.25 ps setup, -1.32 ps hold in fr2 and -8.74 ps in
+  shift before them).
+- electrical: the SS pin is the one that the design-rule edit repairs; the
+  11 FF pins sit on one 84-load net of a BUFx10 (``net34817``), which the
+  SS edit does not see, so 81eb05c adds a design-rule edit at FF.
+
+Own checks on the same database, run beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-tree``, fr2 and fr1
+     - passes: core insertion 349.9 and 345.3 ps, skew 56.5 ps;
+       ``cfg_clk`` 343.8 and 339.2 ps, skew 10.2 ps; every SRAM 10 to 19 ps
+       ahead of its lane registers
+   * - ``make slvt``
+     - passes: 4.19% of 116,222 cells
+   * - ``make first-stages``
+     - passes: 17 first stages, 17 register loads
+   * - ``make floorplan-check``
+     - passes: 946 signal pins
+   * - ``make reset-x``, ``make latency``
+     - pass (latency 17 of 18 cycles)
+   * - ``make scan-shift`` on ``6_final.v``
+     - passes: 8 chains (2,853 or 2,854, 90 and 1,361 stages), 2,982 shift
+       cycles
+   * - ``make clock-switch-seeds`` on ``6_final.v``
+     - passes from seeds 1, 2 and 3: 324 of 324 PRBs each, shortest core
+       clock phase 0.500 ns each way (130 to 184 s of simulation each)
+   * - ``make views``, ``make views-check``
+     - see below
+
+The views step in this run named the final stamp by a relative path in
+``-o``, so make ran the ECO's route in its place, which stopped at once
+beside the sign-off run, and the views' check then failed on the missing
+GDS. The views were written again from 05:56 with the absolute path.
+
+Stage times
+-----------
+
+On this machine with 8 threads for the flow (15 cores, 47 GB), from the
+logs of the kept build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min 56 s
+   * - Floorplan and grid
+     - 1 min 25 s
+   * - Placement (global placement 13 min 45 s)
+     - 17 min
+   * - Tree and its repair
+     - 7 min
+   * - Global route and its repair in every mode
+     - 15 min
+   * - Detailed route and fill
+     - 1 h 51 min
+   * - ECO edits (five) and the reports on the edited database
+     - 33 min
+   * - ECO route, one attempt, to its third iteration
+     - 53 to 56 min; a whole route not yet seen
+   * - Finishing to GDS
+     - 8 min
+   * - Sign-off run, with the own checks beside it
+     - 43 min
+   * - Views
+     - 14 min
+
+From a clean clone that is about 5 h 40 min if the ECO's route runs once
+and takes about an hour, against the aim of about six hours. The detailed
+route is a third of it: run 012's, without the double-width trunk, needed
+nine iterations against 22, and the width rule must change anyway for the
+deck. The ECO's route sweeps the whole die however few nets it routes.

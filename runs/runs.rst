@@ -160,12 +160,12 @@ violations.
      - 0 after nine iterations
      - 55,384
    * - 013
-     - 2026-12-21
-     - f1152ac (synthesis, floorplan), 8b80782 (placement), 8f85529 (tree), 45ff0a0 (global route and its repair, detailed route)
-     - detailed route; ECO under way
-     - +0.4 after the tree, -53.1 at global route before its repair and +0.1 after it, -3.3 routed before the ECO
-     - -1,586 before the tree's repair, -2,981 at global route before its repair, -5.8 routed
-     - +10.0 (FF) after the tree with 564 buffers, +10.0 (FF) in fr2, fr1 and shift after the repair at global route; routed before the ECO -10.0 (FF, flow constraints), -2.1 in fr1, -9.8 in shift
+     - 2026-12-21 and 22
+     - f1152ac (synthesis, floorplan), 8b80782 (placement), 8f85529 (tree), 45ff0a0 (global route and its repair, detailed route), 1afaa98 (ECO edits), 26439b2 (finishing and sign-off of the database before the ECO)
+     - detailed route, ECO edits (their route open), sign-off of the routed database before the ECO
+     - +0.4 after the tree, -53.1 at global route before its repair and +0.1 after it, -3.3 signed off before the ECO, +0.18 after the ECO's edits (unrouted)
+     - -1,586 before the tree's repair, -2,981 at global route before its repair, -5.8 signed off before the ECO
+     - +10.0 (FF) after the tree with 564 buffers, +10.0 (FF) in fr2, fr1 and shift after the repair at global route; signed off before the ECO -1.3 (FF) in fr2 and fr1, -8.8 (FF) in shift; +9.93 or more after the ECO's edits (unrouted)
      - 0
      - 0 after 22 iterations
      - 55,543

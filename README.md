@@ -17,18 +17,25 @@ c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, and in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing.
 
-The block is **not signed off**. The last whole sign-off run is run 012's,
-which ended SIGNOFF FAIL with 22 groups passed; its open items stand in
-`signoff/pending`. Run 013, the closure pass, rebuilt the block from a
-clean clone with every fix for them: the pointer copies, port buffers at
-their pins, the core trunk on M6 and M7 at double width, scan chains
-ordered by clock leaf, smaller builder clusters, and timing repair at global
+The block is **not signed off**. The last whole sign-off run is run 013's,
+on its routed database before the ECO stage, finished to GDS at 26439b2
+(flow inputs of 45ff0a0): SIGNOFF FAIL with 21 groups passed. It failed
+rtl and clocks only on pending rows that no longer fail (removed since),
+crossings on one pointer bit that synthesis merged (listed since in
+2f67aed, after which the crossings group passes on the same database) and
+drc on the clock trunk's double width (M6.W.3, M7.W.3), and slack and
+electrical are open.
+
+Run 013 is the closure pass, rebuilt from a clean clone with the pointer
+copies, port buffers at their pins, the core trunk on M6 and M7, scan
+chains ordered by clock leaf, smaller builder clusters and repair at global
 route in every mode (synthesis at f1152ac, placement at 8b80782, tree at
-8f85529, global and detailed route at 45ff0a0). Its detailed route
-finished clean, and before the ECO the routed fr2 setup at SS is -3.3 ps
-(run 012: -49.9 ps at sign-off). Its ECO stage, finishing and the whole
-sign-off run have not run yet, so the rows below give run 013's figures
-where it has them and run 012's sign-off figures elsewhere.
+8f85529, global and detailed route at 45ff0a0). Its ECO stage (1afaa98)
+has made every edit, and on the unrouted changes these repair the open
+timing and the slew miss at SS (81eb05c adds an edit for the slews at FF),
+but its one detailed route stopped twice with DRT-1231 and is open. Release
+1.0 has therefore not been made. The open items and their causes stand in
+`signoff/pending`.
 
 ## Targets
 
@@ -44,54 +51,67 @@ a 10% derate, so those figures are estimates.
 | FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 | met |
 | FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, 9cb2264 | met |
-| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from a random start (seed 1); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch`, run 012 | met |
+| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 before the ECO, 26439b2 | met |
 | Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches | `signoff --only coverage`, 9cb2264 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 9cb2264 | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537) | run 013 synthesis, f1152ac | within the allowance |
-| Clock slew at TT | 60 ps | 61.6 ps at 11 of 18,120 clock pins, on the builder-made fh_clk tree, whose clusters are now 24 registers in 45 um (worst fh_clk slew at SS 79.0 to 40.2 ps at global route on run 012's placement) | run 012 sign-off; 8f85529 | open until run 013's sign-off |
+| Clock slew at TT | 60 ps | 53.4 ps, none of 18,610 clock pins over (run 012: 61.6 ps on the fh_clk tree) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | `scripts/outline.py`, run 012 sign-off, 47f5f58 | met |
-| Core insertion, fr2 and fr1 | 350 ps | 349.9 and 345.3 ps routed, before the ECO (run 012: 387.7 and 378.2 ps) | run 013, `make clock-tree` on the routed database, 45ff0a0 | met, by 0.1 ps in fr2; to be checked on the finished database |
-| cfg_clk insertion | 420 ps | 343.8 and 339.2 ps routed, before the ECO (run 012: 365.0 and 355.6 ps) | run 013, 45ff0a0 | met |
-| Skew per domain | 80 ps | core 56.5, cfg_clk 10.2, fh_clk 20.8 ps routed, before the ECO (run 012: core 112.2 ps) | run 013, 45ff0a0 | met |
-| Macros clocked no later than their lane registers | 0 ps | every macro 10 to 19 ps ahead, routed, before the ECO | run 013, 45ff0a0 | met |
+| Core insertion, fr2 and fr1 | 350 ps | 349.9 and 345.3 ps (run 012: 387.7 and 378.2 ps) | run 013, `make clock-tree` on the finished database before the ECO, 26439b2 | met, by 0.1 ps in fr2 |
+| cfg_clk insertion | 420 ps | 343.8 and 339.2 ps (run 012: 365.0 and 355.6 ps) | run 013, `make clock-tree`, 26439b2 | met |
+| Skew per domain | 80 ps | core 56.5, cfg_clk 10.2, fh_clk 20.8 ps (run 012: core 112.2 ps); port registers within 11.8 ps (core), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk) of their mean at SS | run 013, `make clock-tree` and sign-off, 26439b2 | met |
+| Macros clocked no later than their lane registers | 0 ps | every macro 10 to 19 ps ahead | run 013, `make clock-tree`, 26439b2 | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -53.1 ps at SS (TNS -2,981) before its repair; after it +0.1 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013, 45ff0a0 | met |
 | Global route overflow | none | none | run 013, 45ff0a0 | met |
-| Routed timing before the ECO, extracted | 0 ps | fr2 setup -3.3 ps at SS (3 endpoints); hold at FF -10.0 ps (flow constraints), -2.1 ps in fr1, -9.8 ps in shift (run 012: fr2 hold -24.0 ps at FF) | run 013, 45ff0a0 | open, for the ECO stage |
-| SLVT share | 35% of cells | 4.74% of 117,327 cells, routed | run 012, 886802a with the ECO script of 154a0f3 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | fr2 setup -49.9 ps at SS (194 endpoints, TNS -3.11 ns), no setup ECO; hold met in fr2 and fr1, -5.1 ps at FF in shift (24 input-port endpoints) | run 012 sign-off, 886802a with the ECO script of 154a0f3 | open |
-| Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.86%, VSS 2.30% (run 011's grid: 4.08% and 7.64%); within the limit, over the 2% aim | run 012 sign-off, 886802a with the ECO script of 154a0f3 | met |
-| DRC, LVS, antennas, routing | clean | clean (the kit has no antenna rules; DRC on 204 of 1,020 windows, stock-block rules aside) | run 012 sign-off, 886802a with the ECO script of 154a0f3 | met |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | one pin over: `input283/A` (`s_axil_awaddr[2]`), 0.326 ns against 0.32 ns at SS; port buffers now stand at their pins (worst port-pin slew 36.6 ps on run 012's placement), with a 20% slew margin in repair | run 012 sign-off; 8b80782 | open until run 013's sign-off |
-| Netlist against the RTL | every output and register equal | 4 outputs and 1,625 registers differ on run 012's netlist; passes on a synthesized database with c5279c6; run 013 is built from that synthesis | run 012 sign-off; c5279c6 on a synthesized database | open until run 013's sign-off |
+| Timing after the ECO's edits, before their route | 0 ps | setup +0.18 ps at SS (fr2); hold +10.01 ps at FF in fr2 and fr1, +9.93 ps in shift; no slew, capacitance or fanout miss (unrouted nets estimated from global routes) | run 013 ECO edits, 1afaa98 | the route is open |
+| SLVT share | 35% of cells | 4.19% of 116,222 cells | run 013, `make slvt`, 26439b2 | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | fr2 setup -3.3 ps at SS (3 endpoints; run 012: -49.9 ps, 194 endpoints); hold -1.3 ps at FF in fr2 and fr1 (2 endpoints); shift hold -4.7 ps at SS, -5.7 ps at TT, -8.8 ps at FF (8 endpoints) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
+| Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
+| DRC, LVS, antennas, routing | clean | LVS and routing clean; DRC breaks M6.W.3 at 288 places and M7.W.3 at 28, where the clock trunk's double width is an even multiple of the minimum (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | slew 327.7 ps against 320 ps at one pin at SS, and up to 322.2 ps at 11 pins at FF only (run 012: 326 ps at a port buffer, which now stands at its pin) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
+| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
+| Clock-domain crossings | every crossing listed | 16 of 16 once the egress read pointer's top bit, which leaves from `read_binary[3]` because synthesis merged it with the Gray bit, is listed (the whole run before the entry: 14 of 16) | `signoff run --only crossings` at 81eb05c on the same database | met |
+| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013, 26439b2 | met |
 
 ## Known weaknesses
 
-- Core insertion meets 350 ps on run 013's routed database by only
-  0.1 ps in fr2 (349.9 ps, extracted, before the ECO); routing added 18.5 ps
-  to the placed figure, most of it on the second tree level's nets.
-- The trunk's rule of double width gave the detailed router Rect Only
-  faults on M6 at 23 clock nets, and clearing them took it 22 iterations
-  (run 012: nine). A rule of double spacing alone on M6 has not been tried.
+- Core insertion meets 350 ps on run 013's finished database by only
+  0.1 ps in fr2 (349.9 ps); routing added 18.5 ps to the placed figure,
+  most of it on the second tree level's nets.
+- The trunk's rule of double width breaks the deck's width rule on M6 and
+  M7 (a width may not be an even multiple of the minimum), gave the
+  detailed router Rect Only faults on M6 at 23 clock nets, and took it 22
+  iterations (run 012: nine). An odd multiple, or double spacing alone,
+  has not been tried; either changes the trunk's resistance, on which the
+  0.1 ps of insertion margin rests.
 - Of the 752 hold buffers at global route, 308 chains still end on scan
   inputs, at the leaf changes of the chains. The leaves are ordered by
   wire length, not by clock arrival.
-- The ECO stage sweeps the whole die in the router at every pass (about 55
-  minutes for the first two iterations, three passes). Run 013's first hold
-  pass stopped in its router with DRT-1231 on a pin that the ECO had not
-  touched; each pass now edits, routes and reports in sessions of their own
-  and clears such a pin's net and routes again, which has run on the flow's
-  gcd but not yet on the block. Its setup pass could not buffer before
-  45ff0a0 (RSZ-0075); the fix has run only as a repair without routing on
-  run 012's routed database. Shift has passes of its own, because shift's
-  port budgets added to the flow SDC read -37.4 ps where the shift mode
-  reads -5.1 ps.
+- The ECO stage makes all its edits first and routes once, but that route
+  sweeps the whole die (about 55 minutes for its first two iterations) and
+  on run 013 stopped twice at the start of its third iteration with
+  DRT-1231 on the scan input of a flop whose net no edit had touched. The
+  stage clears such a net and routes again from the start, up to three
+  times; the second attempt got to 70% of the third iteration before the
+  next such pin. The class of these pins has not been found.
+- The ECO's edits after the first read the earlier edits' nets from a
+  SPEF estimate of their global routes, merged into the extracted SPEF,
+  because `read_spef` drops every estimate once corners are defined. The
+  estimate's writer leaves the pin-node capacitance out of its lines, and
+  the merge puts it back from each net's total, in equal parts on the
+  net's pins. Three nets' guides miss a pin (EST-0026), and
+  `repair_design` cannot buffer from them (RSZ-0074), so the design-rule
+  edits estimate on Steiner trees.
+- Shift has ECO edits of its own, because shift's port budgets added to
+  the flow SDC read -37.4 ps where the shift mode reads -5.1 ps.
 - Detailed routing of the full block takes about 2 hours and 42 GB at 8
   threads, so a whole pass from a clean checkout with the ECO stage and
-  the sign-off run takes about 8 hours and does not fit one session. Run
-  013's build folder is kept in the cache, and its stages restart from
-  their content stamps.
+  the sign-off run would take about 5 h 40 min if the ECO's route ran
+  once (run 013's stage times are in its record), and run 013 has not fit
+  one session. Run 013's build folder is
+  kept in the cache, and its stages restart from their content stamps.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
@@ -141,7 +161,7 @@ database, and prints a count of passed and failed steps.
 | `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 012's routed database, where the check passed) |
-| `make signoff` | The whole block from a clean checkout to GDS, then the sign-off and the own checks (run 013 took 3 h 23 min on 8 cores from synthesis to a clean detailed route, with about an hour for each ECO pass and an hour for the sign-off run to come) |
+| `make signoff` | The whole block from a clean checkout to GDS, then the sign-off and the own checks (run 013's stages on 8 cores: synthesis to a clean detailed route 2 h 36 min, the ECO's edits and reports 45 min and its route about an hour, finishing 8 min, the sign-off run 43 min with the own checks beside it, the views 14 min) |
 
 Documents are in `doc/`: the block plan, the interface specification, the
 constraints, the integration notes and the design review. Runs that decided
