@@ -8,15 +8,14 @@ the chip team must provide around it and what it receives. What is seen at
 the ports and registers is specified in the *Interface specification*, and
 the constraints are explained in *Timing constraints*.
 
-The block is not signed off yet. The last whole sign-off run is run 012's,
-which ended SIGNOFF FAIL. Run 013, the closure pass, has a clean detailed
-route at 45ff0a0, and its ECO stage, finishing and sign-off run are still to
-come. The clock insertion, skew and scan chains below are run 013's. The
-IR drop, the clock slew, the gate-level runs and the views are run 012's,
-the last run with a finished database, and run 013's sign-off run will
-replace them.
-Every measured figure names the run and commit that made it, and figures
-that rest on the SRAM's typical-only Liberty are marked as estimates.
+The block is not signed off yet. The figures below are run 013's, the
+closure pass, from its routed database before the ECO stage, which was
+finished to GDS and signed off at 26439b2 (SIGNOFF FAIL, 21 groups
+passed). The ECO's edits, which repair the remaining timing and slew
+misses, are made but not yet routed, so the released database will
+differ from this one by some 280 buffers and 3 resized cells. Every
+measured figure names its run, and figures that rest on the SRAM's
+typical-only Liberty are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -177,10 +176,9 @@ must keep two ports quiet around every change of ``clk_sel``:
 The C-plane and U-plane ports are unaffected. ``cfg_clk_out`` follows the
 core clock to its new period, and ``CARRIER`` must be written for the new
 carrier before its first symbol arrives. The clock-switch run passes on the
-RTL at 9cb2264 (3,850 PRBs), and on run 012's routed netlist from a random
-register state (seed 1, 324 of 324 PRBs, shortest core clock phase
-0.500 ns in both directions, 886802a with the ECO script of 154a0f3). The
-run on run 013's netlist waits for its finished database.
+RTL at 9cb2264 (3,850 PRBs), and on run 013's routed netlist from random
+register states (seeds 1, 2 and 3, 324 of 324 PRBs each, shortest core
+clock phase 0.500 ns in both directions, 26439b2).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -193,7 +191,7 @@ the views give per mode and corner. This is why the specification caps the
 block's core insertion at 350 ps, ``cfg_clk`` at 420 ps and the skew at
 80 ps in each domain. Run 013's figures come from the clock-tree check
 (``tests/clock_tree``) at the slow corner with the 5% derates, on the
-routed database before the ECO stage:
+finished database before the ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +199,7 @@ routed database before the ECO stage:
 
    * - Figure (ps)
      - Limit
-     - Run 013, routed, extracted parasitics, before the ECO (45ff0a0)
+     - Run 013, finished, extracted parasitics, before the ECO (26439b2)
    * - Core insertion, fr2 (estimate)
      - 350
      - 349.9
@@ -228,19 +226,21 @@ routed database before the ECO stage:
      - 20.8
 
 Every limit is met on that database, the core insertion in fr2 by only
-0.1 ps. The ECO adds no clock cells, so the figures should hold on the
-finished database, where ``make signoff`` checks them again, and the
-sign-off run's figures will replace these. Until then the FFT block's tree
-has no final figure to match. The core skew is set by the SRAMs, which are
+0.1 ps. The ECO adds no clock cells, but its route and a legal width for
+the trunk (the trunk's double width breaks the deck's width rule on M6 and
+M7) will move these figures, so the FFT block's tree has no final figure
+to match yet. The core skew is set by the SRAMs, which are
 clocked 10 to 19 ps ahead of their lane registers (the registers alone
 span 37.1 ps). The core domain counts the fourteen SRAM clock pins among
 its sinks, whose timing comes from the macro's typical-only Liberty, so the
 core figures are estimates.
 
 Clock slew at the typical corner is judged by the sign-off run and not by
-the check above. Run 012's sign-off found 61.6 ps against 60 ps at 11 of
-18,120 clock pins, on the ``fh_clk`` tree that the tree builder makes.
-Run 013 builds that tree from smaller clusters, and its figure is to come.
+the check above. Run 013's sign-off found at most 53.4 ps against 60 ps
+(run 012: 61.6 ps on the builder's ``fh_clk`` tree, now built from smaller
+clusters). The registers on port paths stand within 11.8 ps of the core
+clock's mean arrival at SS, within 5.7 ps for ``cfg_clk`` and 9.7 ps for
+``fh_clk``.
 
 Forwarded register clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,9 +369,8 @@ both.
 
 The shift run (``tests/scan_shift``) measures each chain at its reported
 length, with all three resets released and the functional clocks running.
-It passed through all eight chains in 2,900 shift cycles on run 012's
-routed netlist (886802a with the ECO script of 154a0f3). Run 013's shift
-run waits for its finished database. Only shift has been simulated, and
+It passed through all eight chains in 2,982 shift cycles on run 013's
+finished netlist before the ECO (26439b2). Only shift has been simulated, and
 the hand-off holds no test patterns.
 
 Power
@@ -442,9 +441,8 @@ Static IR drop is judged at the slow corner with every SRAM at 3 mW. The
 analysis starts at the bumps, so the figure is the whole drop from bump to
 cell, and the specification's 3% per rail applies to it whole. The SoC must
 therefore connect the bumps straight to these straps, with no grid of its
-own between them. We aim the grid at 2%. The figures below are run 012's
-sign-off (886802a with the ECO script of 154a0f3), on the grid that run
-013 also has. Run 013's sign-off figures will replace them.
+own between them. We aim the grid at 2%. The figures below are from run
+013's sign-off of its database before the ECO (26439b2).
 
 .. list-table::
    :header-rows: 1
@@ -452,17 +450,19 @@ sign-off (886802a with the ECO script of 154a0f3), on the grid that run
 
    * - Figure
      - Limit
-     - Run 012, sign-off, slow corner
+     - Run 013, sign-off, slow corner (run 012)
    * - Static IR drop, ``VDD``
      - 3% (grid aimed at 2%)
-     - 2.86%, worst at (204.7, 281.6) um, north of the last bump row
+     - 2.77%, 17.4 mV at (204.7, 283.2) um, north of the last bump row
+       (2.86%)
    * - Static IR drop, ``VSS``
      - 3% (grid aimed at 2%)
-     - 2.30%, worst at (63.1, 37.3) um, south of the first bump row
-   * - Current, each rail
+     - 2.38%, 15.0 mV at (63.2, 42.7) um, south of the first bump row
+       (2.30%)
+   * - Power
      -
-     - about 0.19 A, from the run's 121.9 mW at 0.63 V (an estimate, since
-       the macros are counted at 3 mW each)
+     - 122.2 mW, 12.6 mW of it in the clock tree (121.9 mW); an estimate,
+       since the macros are counted at 3 mW each
 
 Both rails are within the limit and over the aim.
 
@@ -544,29 +544,40 @@ was written with. Shift has no timing model.
 An ``.arrival`` file has three figures, for the core clock pin
 (``clk_fr2`` or ``clk_fr1``), ``cfg_clk_out`` and ``fh_clk``, each the mean
 arrival in ps after the edge at the pin named. The ``cfg_clk_out`` figure
-counts from the edge at the core clock pin, as its arcs do. Run 012's views,
-written from its finished database, gave these fr2 figures:
+counts from the edge at the core clock pin, as its arcs do. Run 013's views,
+written from its finished database before the ECO (26439b2), give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Pin (ps)
      - fr2, slow
      - fr2, fast
-   * - ``clk_fr2``
-     - 309.4
-     - 228.5
-   * - ``cfg_clk_out`` (from the ``clk_fr2`` edge)
-     - 312.2
-     - 197.5
+     - fr1, slow
+     - fr1, fast
+   * - Core clock pin (``clk_fr2`` or ``clk_fr1``)
+     - 271.1
+     - 196.1
+     - 269.5
+     - 195.6
+   * - ``cfg_clk_out`` (from the core clock pin's edge)
+     - 294.2
+     - 185.0
+     - 292.7
+     - 184.6
    * - ``fh_clk``
-     - 296.0
-     - 187.8
+     - 280.0
+     - 194.8
+     - 280.0
+     - 194.8
 
-They belong to run 012's netlist, whose clock trunk run 013 has replaced,
-so the FFT block's tree must not be matched to them. Run 013's views will
-be written from its finished database.
+These will move with the ECO's route, so the FFT block's tree should be
+matched to the views of the released database. Read as an integrator
+would (``make views-check``: the netlist, the slow SPEF and each plain SDC
+in OpenSTA), the views give fr2 setup -3.3 ps (TNS -5.8 ps) and hold
++29.1 ps, fr1 setup +429.0 ps, and shift hold -4.7 ps at the slow corner,
+as the sign-off run does on the same database.
 
 Caveats
 ~~~~~~~
@@ -616,6 +627,6 @@ The stand-in shows what an OpenSTA user of the views must do. It cuts the
 clock arc of the FFT mux leg that is off in the mode, as our constraints
 cut ours, and leaves ``clk_sel`` free, because a constant on the enable of
 the open gate stops its rising edges in OpenSTA. Both targets ran on run
-012's finished database, where the check passed and the plain SDC in a
-plain timer gave the sign-off's fr2 figures again (setup -49.9 ps, TNS
--3,110.4 ps at the slow corner). Neither has run on run 013's yet.
+013's finished database before the ECO, where the check passed and the
+plain SDC in a plain timer gave the sign-off's fr2 figures again (setup
+-3.3 ps, TNS -5.8 ps at the slow corner).

@@ -446,7 +446,9 @@ reconvergence pessimism is given back)::
     832.8 v _134748_/Y (MAJx2_ASAP7_75t_SL)
    1261.4 v scheduler.second_touched[4]$_DFFE_PP_/D
    1258.2   data required time
-     -3.3   slack (VIOLATED) The hold misses in shift are scan inputs
+     -3.3   slack (VIOLATED)
+
+The hold misses in shift are scan inputs
 (``ingress.beat_stream[1]/SI``) and one input port
 (``ingress.beat_data[51]/D``), which routing moved by up to 20 ps from
 their repaired figures.
@@ -814,12 +816,16 @@ Own checks on the same database, run beside the sign-off run:
      - passes from seeds 1, 2 and 3: 324 of 324 PRBs each, shortest core
        clock phase 0.500 ns each way (130 to 184 s of simulation each)
    * - ``make views``, ``make views-check``
-     - see below
+     - pass (written again from 05:56, see below): the plain SDC in a plain
+       timer gives fr2 setup -3.3 ps (TNS -5.8 ps), fr1 +429.0 ps and
+       shift hold -4.7 ps at the slow corner, as the sign-off does; mean
+       core arrival 271.1 ps (fr2, slow) and 196.1 ps (fr2, fast)
 
 The views step in this run named the final stamp by a relative path in
 ``-o``, so make ran the ECO's route in its place, which stopped at once
 beside the sign-off run, and the views' check then failed on the missing
-GDS. The views were written again from 05:56 with the absolute path.
+GDS. The views were written again from 05:56 with the absolute path (14
+minutes), and their check then passed in 2 min 33 s.
 
 Stage times
 -----------
