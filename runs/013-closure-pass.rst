@@ -654,10 +654,14 @@ access point. Clearing that net lets the router pass it, as the first
 retry showed, but each retry starts the route again from the edited
 database, about 55 minutes before the third iteration. The third attempt
 was stopped at 05:08, because it would have reached that iteration near
-05:55 and left no time for a sign-off run in the session. Both pins are
-``SDFHx1`` scan inputs. The first stands under a leaf buffer of the core
-tree (``core_tree_0_0_0_5``, a BUFx16f in the row above), 3 um from the
-nearest new cell; the second has not been looked at.
+05:55 and left no time for a sign-off run in the session. A probe of the
+edited database (odb, cell positions only) found what the two pins share:
+each is the scan input of an ``SDFHx1`` whose scan net has four pins (the
+previous flop's output also feeds logic), and each flop abuts a BUFx16f
+leaf buffer of the core tree in the next row (``core_tree_0_0_0_5`` above
+``ingress.stage[2][92]``, ``core_tree_0_2_2_14`` below
+``packer.ring[13][24]``). Neither flop has a new cell within 3 um. Whether
+every scan input beside such a buffer fails has not been checked.
 
 Hold buffers on the edited database (``scripts/hold_buffer_report.tcl``,
 which since df8ef63 counts a chain that ends on a gate as a logic-cell
@@ -695,10 +699,10 @@ than the shift edit's 77. The design-rule edit's 21 buffers are not hold
 buffers.
 
 The ECO stage therefore stands with every edit made and stamped and its
-route open. For the next attempt, a probe should find the class of these
-pins before routing (their nets can then all lose their wires at once),
-and the router's step commands (``drt::step_dr``) may let a retry go on
-from the second iteration's result instead of from the start.
+route open. For the next attempt, the nets on the scan inputs of flops
+that abut a core-tree leaf buffer can all lose their wires before the
+route, and the router's step commands (``drt::step_dr``) may let a retry
+go on from the second iteration's result instead of from the start.
 
 Sign-off of the routed database before the ECO
 ----------------------------------------------
