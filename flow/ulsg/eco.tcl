@@ -75,6 +75,49 @@ if { [env_var_exists_and_non_empty ECO_CLEAR_PIN] } {
   exit
 }
 
+# Scan inputs beside clock buffers lose their wires
+# On run 013 the router stopped twice with DRT-1231 in its third iteration,
+# each time on the scan input of a flop that abuts a leaf buffer of the core
+# tree in the next row, on a net that no edit had touched. Those nets are
+# therefore routed again with the changed ones.
+if { [env_var_equals ECO_CLEAR_BESIDE_CLOCK 1] } {
+  read_db $::env(RESULTS_DIR)/${stem}_work.odb
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK"
+           && ![[$inst getMaster] isSequential] } {
+        lappend buffers [$inst getBBox]
+      }
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if { $scan_input == "NULL" || [$scan_input getNet] == "NULL" } {
+      continue
+    }
+    set net [$scan_input getNet]
+    if { [$net getWire] == "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach buffer $buffers {
+      if { ([$box yMin] == [$buffer yMax] || [$box yMax] == [$buffer yMin])
+           && [$box xMax] > [$buffer xMin] && [$box xMin] < [$buffer xMax] } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        break
+      }
+    }
+  }
+  puts "ECO: [llength $buffers] clock buffers; $cleared scan-input nets beside them lose their wires"
+  write_db $::env(RESULTS_DIR)/${stem}_work.odb
+  exit
+}
+
 set ulsg::eco_script [file normalize [info script]]
 
 proc ulsg::session { log args } {
@@ -306,6 +349,12 @@ if { $phase == "route" } {
     ulsg::write_output
   } else {
     file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/${stem}_work.odb
+    set log $::env(LOG_DIR)/${stem}_clear_beside_clock.log
+    set failed [ulsg::session $log ECO_CLEAR_BESIDE_CLOCK=1]
+    ulsg::show $log
+    if { $failed } {
+      utl::error FLW 929 "Clearing the scan inputs beside clock buffers failed (see $log)."
+    }
   }
   for { set attempt 1 } { $count > 0 } { incr attempt } {
     set log $::env(LOG_DIR)/${stem}_route_$attempt.log
