@@ -97,7 +97,7 @@ a 10% derate, so those figures are estimates.
   times; the second attempt got to 70% of the third iteration before the
   next such pin. Both pins are scan inputs of flops that abut a core-tree
   leaf buffer, so the route now first takes the wires off all 715 such
-  scan-input nets of run 013 (cc917ee's probe; the route with it has run
+  scan-input nets (715 on run 013's edited database; the route with it has run
   only on the flow's gcd, which has no scan).
 - The ECO's edits after the first read the earlier edits' nets from a
   SPEF estimate of their global routes, merged into the extracted SPEF,
