@@ -175,11 +175,8 @@ ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
 # The timing ECO reads the routed and filled database and writes the one
 # that finishing reads, so it can be run again from the same input. Slew,
 # capacitance and fanout are repaired at SS and then at FF with fr2's
-# constraints (with the flow SDC the edit at FF saw none of the 11 slews
-# over the limit that run 013's sign-off and the mode constraints find at
-# FF; the cause is not known), hold at FF in
-# fr2, fr1 and shift, each with the constraints written at
-# global route, and setup at SS with the flow SDC. The edits run one after
+# constraints, hold at FF in fr2, fr1 and shift, each with the constraints
+# written at global route, and setup at SS with the flow SDC. The edits run one after
 # another on the unrouted changes, each under its own stamp; every mode is
 # reported at both corners, and the changes are routed once.
 ECO_EDITS = 5_4_eco_design 5_4_eco_design_fast 5_4_eco_hold_fr2 5_4_eco_hold_fr1 5_4_eco_hold_shift 5_4_eco_setup

@@ -790,9 +790,15 @@ Causes and fixes:
 - slack: every miss is one that the ECO's edits repair (the edits' own
   figures agree: -3.25 ps setup, -1.32 ps hold in fr2 and -8.74 ps in
   shift before them).
-- electrical: the SS pin is the one that the design-rule edit repairs; the
-  11 FF pins sit on one 84-load net of a BUFx10 (``net34817``), which the
-  SS edit does not see, so 81eb05c adds a design-rule edit at FF.
+- electrical: the SS pin is one that the design-rule edit repairs. The 11
+  FF pins sit on one 84-load net of a BUFx10 (``net34817``, from
+  ``lanes[1].bfp_lane.held_exponent[1]``), which the SS edit, with its 20%
+  slew margin, also splits (3 pins left on the net). 81eb05c added an edit
+  at FF on the reading that the SS edit missed that net, and c689cd2 gave
+  both edits fr2's constraints on the reading that the flow SDC hid it;
+  both readings were wrong, as the probe of the SS edit's database then
+  showed. The FF edit stays as a check at that corner; on run 013 it
+  changes nothing.
 
 Own checks on the same database, run beside the sign-off run:
 

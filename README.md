@@ -32,9 +32,8 @@ chains ordered by clock leaf, smaller builder clusters and repair at global
 route in every mode (synthesis at f1152ac, placement at 8b80782, tree at
 8f85529, global and detailed route at 45ff0a0). Its ECO stage (1afaa98)
 has made every edit, and on the unrouted changes these repair the open
-timing and the slew miss at SS (81eb05c adds an edit for the slews at FF),
-but its one detailed route stopped twice with DRT-1231 and is open. Release
-1.0 has therefore not been made. The open items and their causes stand in
+timing and the slews at SS and FF, but its one detailed route stopped twice
+with DRT-1231 and is open. Release 1.0 has therefore not been made. The open items and their causes stand in
 `signoff/pending`.
 
 ## Targets
