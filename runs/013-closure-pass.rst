@@ -704,6 +704,12 @@ that abut a core-tree leaf buffer can all lose their wires before the
 route, and the router's step commands (``drt::step_dr``) may let a retry
 go on from the second iteration's result instead of from the start.
 
+After the sign-off run, the stage was started again from its first edit
+with the design-rule edit at FF (81eb05c), the scan-input clearing
+(6e63498) and fr2's constraints for the design-rule edits (c689cd2), and
+it was still running when the session's record was written; its figures
+belong to the next entry of this record.
+
 Sign-off of the routed database before the ECO
 ----------------------------------------------
 
