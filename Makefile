@@ -176,9 +176,9 @@ ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
 # that finishing reads, so it can be run again from the same input. Slew,
 # capacitance and fanout are repaired at SS and then at FF with fr2's
 # constraints, hold at FF in fr2, fr1 and shift, each with the constraints
-# written at global route, and setup at SS with the flow SDC. The edits run one after
-# another on the unrouted changes, each under its own stamp; every mode is
-# reported at both corners, and the changes are routed once.
+# written at global route, and setup at SS with the flow SDC. The edits run
+# one after another on the unrouted changes, each under its own stamp; every
+# mode is reported at both corners, and the changes are routed once.
 ECO_EDITS = 5_4_eco_design 5_4_eco_design_fast 5_4_eco_hold_fr2 5_4_eco_hold_fr1 5_4_eco_hold_shift 5_4_eco_setup
 $(STAMPS)/eco-design.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_route.odb
