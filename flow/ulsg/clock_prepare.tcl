@@ -189,9 +189,11 @@ proc ulsg::core_tree { pins source levels path } {
 ulsg::core_tree $core_pins $trunk_end $core_tree_levels 0
 
 # Trunk rule
-# The trunk and the first two tree levels are routed at double width and
-# spacing.
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M6:M7 *2}
+# The trunk and the first two tree levels are routed on M6 and M7 at three
+# times the minimum width and twice the spacing. The deck's width rule on M6
+# and M7 (M6.W.3, M7.W.3) forbids a width that is an even multiple of the
+# minimum, so double width breaks it; three times does not.
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *3 M8:Pad *1} -spacing {M6:M7 *2}
 foreach net $ulsg::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
