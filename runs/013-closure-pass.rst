@@ -882,3 +882,107 @@ and takes about an hour, against the aim of about six hours. The detailed
 route is a third of it: run 012's, without the double-width trunk, needed
 nine iterations against 22, and the width rule must change anyway for the
 deck. The ECO's route sweeps the whole die however few nets it routes.
+
+Second build from a clean clone (a21f842)
+-----------------------------------------
+
+The kept build folder did not come back: the machine was replaced between
+sessions, so its databases and stamps were lost with it, and with them the
+ECO route that was running on them. Every stage was built again from a
+clean clone of a21f842 by ``make signoff NUM_CORES=8 SIGNOFF_CORES=8
+SIGNOFF_ARGS=--record``, started at 12:35 UTC on 2026-12-22, on a machine
+of the same kind (15 cores, 47 GB) with nothing else running beside it.
+
+a21f842 changes one input against the first build: the trunk rule. The
+first build's sign-off failed the deck's width rule on M6 and M7 (M6.W.3 at
+288 places, M7.W.3 at 28), which forbids a width that is an even integer
+multiple of the layer's minimum of 32 nm; the rule's double width gave 64
+nm. The trunk, the first two tree levels and the macro trunk now take
+three times the minimum width (96 nm) on M6 and M7 and keep twice the
+spacing. The technology LEF's width table on M6 lists 32, 160, 288, 416 and
+544 nm, which neither 64 nor 96 nm is in; the router does not enforce it
+and the deck has no rule for it, so five times the width (160 nm, in the
+table) was not taken, for the tracks it would block.
+
+Synthesis, the floorplan and placement are the first build's inputs, and
+the tree stage's repair gave the first build's figures to the tenth of a
+picosecond (setup at SS -29.6 ps before repair and +0.4 after, hold at FF
+-31.3 ps before, 564 hold buffers), since clock nets between buffers are
+estimated at the single-width values before routing. Global route gave the
+same 1,772,587 um of wire and fr2 setup at SS of -52.6 ps before its repair
+(first build -53.1 ps).
+
+Detailed route finished clean in 1 h 46 min 43 s at 8 threads (1 h 40 min
+in the router), 42.9 GB at its peak, clean at iteration 17 against the
+first build's 21 (the router numbered its passes 0 to 17 and ran none as
+12 to 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 to 7
+     - 8 to 16
+     - 17
+   * - Violations
+     - 45,866
+     - 7,116
+     - 5,174
+     - 242
+     - 15
+     - 7, 6, 6
+     - 1 (one M6 metal spacing)
+     - 0
+
+Rect Only faults on M6 at the trunk's nets appeared only in the third
+iteration (4 of 242) and were gone at the fourth; in the first build they
+held from the fifth iteration to the twentieth. The block has 1,557,062 um
+of wire (first build 1,556,919 um), with 259,038 um on M6 and 32,765 um on
+M7. The router's last lines::
+
+   [INFO DRT-0195] Start 17th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:46:43[h:]min:sec. CPU time: user 45029.44 sys 1867.24 (732%). Peak memory: 42858268KB.
+
+.. image:: pictures/run013-second-build-routed.png
+
+Stage times of the second build, from the stamps of the clean clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min 1 s
+   * - Floorplan and grid
+     - 1 min 37 s
+   * - Placement
+     - 16 min 33 s
+   * - Tree and its repair
+     - 7 min 14 s
+   * - Global route
+     - 7 min 59 s
+   * - Repair at global route in every mode
+     - 7 min 17 s
+   * - Detailed route and fill
+     - 1 h 48 min 1 s
+   * - Finishing to GDS
+     - 10 min 2 s
+
+That is 2 h 31 min 42 s from the clone to the routed and filled database.
+The ECO stage was not run on this build. Its edits and reports take about
+33 minutes and its one route about an hour on the first build's figures,
+and finishing and the sign-off run another 55, which did not fit in the
+time left in the session. The routed database before the ECO was finished
+to GDS and signed off instead, as on the first build, so that the new
+trunk rule and the core insertion are judged on a whole sign-off run: the
+make was stopped as its ECO stage began (the stage's first edit had
+written nothing), ``5_3_fillcell.odb`` was copied back to ``5_route.odb``,
+and ``make final`` and ``make signoff`` ran with the ECO's stamp taken as
+made (``make -o``).
