@@ -986,3 +986,106 @@ make was stopped as its ECO stage began (the stage's first edit had
 written nothing), ``5_3_fillcell.odb`` was copied back to ``5_route.odb``,
 and ``make final`` and ``make signoff`` ran with the ECO's stamp taken as
 made (``make -o``).
+
+Sign-off of the second build before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` took 10 min 2 s, and ``make signoff`` started at 15:17 on
+the finished database. Its run ended at 16:27 without a verdict. The
+``views`` step is a sub-make, and GNU make does not pass ``-o`` to a
+sub-make, so that step took the ECO's stamp as missing and started the ECO
+stage beside the sign-off run. With both in memory the kernel's
+out-of-memory killer ended a 16.5 GB python3 process of the sign-off run,
+and later the ECO route's router (48.9 GB) in its first iteration, which
+the route phase reported as FLW-0923. The views were therefore not written
+and their check failed on the missing GDS. ``runs/signoff.csv`` was not
+written either. A diagnostic sign-off must run its steps one by one
+with ``-o`` on each, or from a build whose ECO stamps are made.
+
+The groups that reported before the run ended, on the second build's
+finished database before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict and figure
+   * - lock, size, structure, placement, bench, design, coverage, equiv,
+       grid, macros, gatesim, lvs, power, rtl, parasitics, corners,
+       mutants, exceptions, constrained, clocks, sdc, ir
+     - pass (``lock`` now applies: the kept clone has the locked limits
+       beside it)
+   * - crossings
+     - pass, 16 of 16
+   * - drc
+     - fail only on its pending row: nothing fails under ``ulsg:drc``
+       (on 204 of 1,020 windows), so the width rule clears M6.W.3 and
+       M7.W.3
+   * - slack
+     - open, 61 of 66: setup met in every mode and corner (the first
+       build missed fr2 by 3.3 ps at SS); hold at FF in fr2 and fr1
+       -2.0 ps (6 endpoints, scheduler.first_data[38] to
+       scheduler.second_data[38]); shift hold -5.3 ps at SS, -5.4 at TT
+       and -7.3 at FF (20 endpoints at FF, worst scan_in[2] into
+       ingress.beat_stream[1]/SI)
+   * - electrical
+     - open, 10 of 19: slew over 320 ps at 51 pins at SS (worst
+       _188504_/A, 336.9 ps), 49 at TT and 92 at FF (346.5 ps), in every
+       mode; the first build had 1 pin at SS and 11 at FF
+   * - the rest
+     - no line: the run ended before them
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second build
+     - First build
+   * - Clock tree, fr2
+     - **fail**: core insertion 354.0 ps against 350 ps, earliest 290.9,
+       skew 63.1 ps
+     - 349.9 ps, skew 56.5 ps
+   * - Clock tree, fr1
+     - pass: core insertion 349.3 ps, skew 63.1 ps
+     - 345.3 ps
+   * - SLVT
+     - pass, 4.19% of 116,210 cells
+     - 4.19%
+   * - First stages, floorplan, reset-x (fr2, fr1, fr1 after fr2)
+     - pass
+     - pass
+   * - Latency
+     - pass, worst 17 of 18 cycles
+     - 17
+   * - Clock switch, seeds 1 to 3
+     - pass, 324 of 324 PRBs each, 0.500 ns each way
+     - the same
+   * - Scan shift
+     - pass, 8 chains, 2,982 shift cycles
+     - the same
+   * - Views and their check
+     - not written (see above)
+     - pass
+
+The fr2 core path through the tree, from the check's breakdown (arrival
+at each buffer's input and output, ps):
+
+::
+
+    core_trunk_0        BUFx24_ASAP7_75t_SL    64.5     90.7
+    core_trunk_1        BUFx24_ASAP7_75t_SL   121.5    162.2
+    core_tree_0_1       BUFx24_ASAP7_75t_SL   178.2    218.0
+    core_tree_0_1_3     BUFx24_ASAP7_75t_SL   236.4    279.2
+    core_tree_0_1_3_7   BUFx16f_ASAP7_75t_SL  311.6    345.6
+
+Three times the width costs 4.1 ps of core insertion against double
+width: the wider wire adds more capacitance than it takes off resistance
+on these nets. The rule that passes the deck and keeps insertion within
+350 ps is still to be found; the candidates are double spacing at the
+minimum width (less capacitance, more resistance) and five times the width
+(160 nm, the first width after 32 nm in the technology LEF's width table).
+Both rerun the build from the tree stage. The slews at 51 pins and the
+hold and shift misses are what the ECO stage repairs, which was not run on
+this build.

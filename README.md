@@ -17,24 +17,26 @@ c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, and in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing.
 
-The block is **not signed off**. The last whole sign-off run is run 013's,
-on its routed database before the ECO stage, finished to GDS at 26439b2
-(flow inputs of 45ff0a0): SIGNOFF FAIL with 21 groups passed. It failed
-rtl and clocks only on pending rows that no longer fail (removed since),
-crossings on one pointer bit that synthesis merged (listed since in
-2f67aed, after which the crossings group passes on the same database) and
-drc on the clock trunk's double width (M6.W.3, M7.W.3), and slack and
-electrical are open.
+The block is **not signed off**. Run 013 has been built twice from a
+clean clone. Its first build, whose kept folder was lost with the machine,
+was signed off on its routed database before the ECO stage at 26439b2:
+SIGNOFF FAIL, failing drc on the clock trunk's double width (M6.W.3,
+M7.W.3). Its second build (a21f842, the trunk at three times the minimum
+width on M6 and M7) routed clean at iteration 17 in 1 h 47 min, and its
+sign-off run on the routed database before the ECO ended without a verdict
+when the ECO stage, started by the views step beside it, ran the machine
+out of memory. The groups that reported pass but for drc, which fails only
+on a pending row that no longer fails (removed since), and slack and
+electrical, which are open: setup is met in every mode, hold misses by 2.0
+ps at FF in fr2 and fr1 and by 7.3 ps in shift, and 51 pins break the slew
+limit at SS. The fr2 core insertion is 354.0 ps there, 4.0 ps over 350 ps.
 
-Run 013 is the closure pass, rebuilt from a clean clone with the pointer
-copies, port buffers at their pins, the core trunk on M6 and M7, scan
-chains ordered by clock leaf, smaller builder clusters and repair at global
-route in every mode (synthesis at f1152ac, placement at 8b80782, tree at
-8f85529, global and detailed route at 45ff0a0). Its ECO stage (1afaa98)
-has made every edit, and on the unrouted changes these repair the open
-timing and the slews at SS and FF, but its one detailed route stopped twice
-with DRT-1231 and is open. Release 1.0 has therefore not been made. The open items and their causes stand in
-`signoff/pending`.
+The ECO stage has made every edit on the first build, which repaired the
+open timing and slews on the unrouted changes, but its detailed route has
+never finished (DRT-1231 twice, then the machine's loss) and it has not
+run on the second build. Release 1.0 has therefore not been made. The
+open items and their causes stand in `signoff/pending`; run 013's record
+in `runs/` gives the figures of both builds.
 
 ## Targets
 
@@ -57,7 +59,7 @@ a 10% derate, so those figures are estimates.
 | Clock slew at TT | 60 ps | 53.4 ps, none of 18,610 clock pins over (run 012: 61.6 ps on the fh_clk tree) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | `scripts/outline.py`, run 012 sign-off, 47f5f58 | met |
-| Core insertion, fr2 and fr1 | 350 ps | 349.9 and 345.3 ps (run 012: 387.7 and 378.2 ps) | run 013, `make clock-tree` on the finished database before the ECO, 26439b2 | met, by 0.1 ps in fr2 |
+| Core insertion, fr2 and fr1 | 350 ps | 354.0 and 349.3 ps with the trunk at three times the width (first build, double width: 349.9 and 345.3 ps; run 012: 387.7 and 378.2 ps) | run 013 second build, `make clock-tree` on the finished database before the ECO, a21f842 | open, 4.0 ps over in fr2 |
 | cfg_clk insertion | 420 ps | 343.8 and 339.2 ps (run 012: 365.0 and 355.6 ps) | run 013, `make clock-tree`, 26439b2 | met |
 | Skew per domain | 80 ps | core 56.5, cfg_clk 10.2, fh_clk 20.8 ps (run 012: core 112.2 ps); port registers within 11.8 ps (core), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk) of their mean at SS | run 013, `make clock-tree` and sign-off, 26439b2 | met |
 | Macros clocked no later than their lane registers | 0 ps | every macro 10 to 19 ps ahead | run 013, `make clock-tree`, 26439b2 | met |
@@ -68,7 +70,7 @@ a 10% derate, so those figures are estimates.
 | SLVT share | 35% of cells | 4.19% of 116,222 cells | run 013, `make slvt`, 26439b2 | met |
 | Setup and hold in every mode at SS, TT and FF, routed | 0 ps | fr2 setup -3.3 ps at SS (3 endpoints; run 012: -49.9 ps, 194 endpoints); hold -1.3 ps at FF in fr2 and fr1 (2 endpoints); shift hold -4.7 ps at SS, -5.7 ps at TT, -8.8 ps at FF (8 endpoints) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
 | Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
-| DRC, LVS, antennas, routing | clean | LVS and routing clean; DRC breaks M6.W.3 at 288 places and M7.W.3 at 28, where the clock trunk's double width is an even multiple of the minimum (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open |
+| DRC, LVS, antennas, routing | clean | LVS and routing clean; DRC fails nothing with the trunk at three times the width (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules); the first build's double width broke M6.W.3 at 288 places and M7.W.3 at 28 | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | met on the groups that reported |
 | Slew, capacitance and fanout, routed | Liberty and SDC limits | slew 327.7 ps against 320 ps at one pin at SS, and up to 322.2 ps at 11 pins at FF only (run 012: 326 ps at a port buffer, which now stands at its pin) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
 | Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Clock-domain crossings | every crossing listed | 16 of 16 once the egress read pointer's top bit, which leaves from `read_binary[3]` because synthesis merged it with the Gray bit, is listed (the whole run before the entry: 14 of 16) | `signoff run --only crossings` at 81eb05c on the same database | met |
@@ -76,15 +78,14 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
-- Core insertion meets 350 ps on run 013's finished database by only
-  0.1 ps in fr2 (349.9 ps); routing added 18.5 ps to the placed figure,
-  most of it on the second tree level's nets.
-- The trunk's rule of double width breaks the deck's width rule on M6 and
-  M7 (a width may not be an even multiple of the minimum), gave the
-  detailed router Rect Only faults on M6 at 23 clock nets, and took it 22
-  iterations (run 012: nine). An odd multiple, or double spacing alone,
-  has not been tried; either changes the trunk's resistance, on which the
-  0.1 ps of insertion margin rests.
+- Core insertion is over 350 ps in fr2 on run 013's second build (354.0
+  ps) with the trunk at three times the minimum width, which the deck's
+  width rule needs; at double width, which the deck forbids, it was 349.9
+  ps. Double spacing at the minimum width and five times the width (160
+  nm) are the next constructions; each reruns the build from the tree.
+- The sign-off run of run 013's second build ended without a verdict: the
+  views step's sub-make does not get make's `-o`, so it started the ECO
+  stage beside the sign-off run and the machine ran out of memory.
 - Of the 752 hold buffers at global route, 308 chains still end on scan
   inputs, at the leaf changes of the chains. The leaves are ordered by
   wire length, not by clock arrival.
