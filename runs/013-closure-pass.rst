@@ -939,8 +939,8 @@ first build's 21 (the router numbered its passes 0 to 17 and ran none as
      - 1 (one M6 metal spacing)
      - 0
 
-Rect Only faults on M6 at the trunk's nets appeared only in the third
-iteration (4 of 242) and were gone at the fourth; in the first build they
+Rect Only faults on M6 appeared only in the third iteration (4 of 242;
+their nets were not read) and were gone at the fourth; in the first build they
 held from the fifth iteration to the twentieth. The block has 1,557,062 um
 of wire (first build 1,556,919 um), with 259,038 um on M6 and 32,765 um on
 M7. The router's last lines::
@@ -995,7 +995,8 @@ the finished database. Its run ended at 16:27 without a verdict. The
 ``views`` step is a sub-make, and GNU make does not pass ``-o`` to a
 sub-make, so that step took the ECO's stamp as missing and started the ECO
 stage beside the sign-off run. With both in memory the kernel's
-out-of-memory killer ended a 16.5 GB python3 process of the sign-off run,
+out-of-memory killer ended a 16.5 GB python3 process (taken to be the
+sign-off run's, whose output stops there; the kernel log names no parent),
 and later the ECO route's router (48.9 GB) in its first iteration, which
 the route phase reported as FLW-0923. The views were therefore not written
 and their check failed on the missing GDS. ``runs/signoff.csv`` was not

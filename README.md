@@ -61,17 +61,17 @@ a 10% derate, so those figures are estimates.
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | `scripts/outline.py`, run 012 sign-off, 47f5f58 | met |
 | Core insertion, fr2 and fr1 | 350 ps | 354.0 and 349.3 ps with the trunk at three times the width (first build, double width: 349.9 and 345.3 ps; run 012: 387.7 and 378.2 ps) | run 013 second build, `make clock-tree` on the finished database before the ECO, a21f842 | open, 4.0 ps over in fr2 |
 | cfg_clk insertion | 420 ps | 343.8 and 339.2 ps (run 012: 365.0 and 355.6 ps) | run 013, `make clock-tree`, 26439b2 | met |
-| Skew per domain | 80 ps | core 56.5, cfg_clk 10.2, fh_clk 20.8 ps (run 012: core 112.2 ps); port registers within 11.8 ps (core), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk) of their mean at SS | run 013, `make clock-tree` and sign-off, 26439b2 | met |
+| Skew per domain | 80 ps | core 56.5 (second build, a21f842: 63.1), cfg_clk 10.2, fh_clk 20.8 ps (run 012: core 112.2 ps); port registers within 11.8 ps (core), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk) of their mean at SS | run 013, `make clock-tree` and sign-off, 26439b2 | met |
 | Macros clocked no later than their lane registers | 0 ps | every macro 10 to 19 ps ahead | run 013, `make clock-tree`, 26439b2 | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -53.1 ps at SS (TNS -2,981) before its repair; after it +0.1 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013, 45ff0a0 | met |
 | Global route overflow | none | none | run 013, 45ff0a0 | met |
 | Timing after the ECO's edits, before their route | 0 ps | setup +0.18 ps at SS (fr2); hold +10.01 ps at FF in fr2 and fr1, +9.93 ps in shift; no slew, capacitance or fanout miss (unrouted nets estimated from global routes) | run 013 ECO edits, 1afaa98 | the route is open |
 | SLVT share | 35% of cells | 4.19% of 116,222 cells | run 013, `make slvt`, 26439b2 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | fr2 setup -3.3 ps at SS (3 endpoints; run 012: -49.9 ps, 194 endpoints); hold -1.3 ps at FF in fr2 and fr1 (2 endpoints); shift hold -4.7 ps at SS, -5.7 ps at TT, -8.8 ps at FF (8 endpoints) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup met in every mode and corner; hold -2.0 ps at FF in fr2 and fr1 (6 endpoints); shift hold -5.3 ps at SS, -5.4 ps at TT, -7.3 ps at FF (20 endpoints at FF) (first build: fr2 setup -3.3 ps at SS, hold -1.3 ps at FF, shift -8.8 ps at FF; run 012: setup -49.9 ps) | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | open |
 | Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | DRC, LVS, antennas, routing | clean | LVS and routing clean; DRC fails nothing with the trunk at three times the width (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules); the first build's double width broke M6.W.3 at 288 places and M7.W.3 at 28 | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | met on the groups that reported |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | slew 327.7 ps against 320 ps at one pin at SS, and up to 322.2 ps at 11 pins at FF only (run 012: 326 ps at a port buffer, which now stands at its pin) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | open, for the ECO route |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | slew over 320 ps at 51 pins at SS (worst 336.9 ps), 49 at TT and 92 at FF (346.5 ps) (first build: 327.7 ps at one pin at SS and up to 322.2 ps at 11 pins at FF) | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | open |
 | Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Clock-domain crossings | every crossing listed | 16 of 16 once the egress read pointer's top bit, which leaves from `read_binary[3]` because synthesis merged it with the Gray bit, is listed (the whole run before the entry: 14 of 16) | `signoff run --only crossings` at 81eb05c on the same database | met |
 | Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013, 26439b2 | met |
