@@ -134,8 +134,9 @@ a 10% derate, so those figures are estimates.
   0fbe9b2 in 14 min 44 s on 15 cores. On 45ff0a0, which has the port
   buffer hook in the placement that CI runs, it passed all nine in 13 min
   47 s with `CI_CORES=6`, beside run 013's global route, on 0b2c909
-  in 10 min 12 s on 15 cores, and on 1725d95 in 10 min 23 s on 15 cores,
-  beside the views of run 013.
+  in 10 min 12 s on 15 cores, on 1725d95 in 10 min 23 s on 15 cores,
+  beside the views of run 013, and on 9eebb3d in 13 min 37 s on 15 cores
+  with nothing beside it.
 
 ## Using it
 
