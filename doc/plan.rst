@@ -344,10 +344,12 @@ channels broke the clock slew limit in run 011.
 
 Every clock net between two buffers is routed on M6 and M7, which have
 about 12 ohm/um against 19 on M5 and over 30 on M2 to M4. The trunk, the
-first two tree levels and the macro trunk are routed at three times the
-minimum width and twice the spacing: the deck forbids a width on M6 and M7
-that is an even multiple of the minimum (M6.W.3, M7.W.3), which the double
-width of run 013's first build broke. Leaf nets stay on the lower layers. Before routing, clock nets
+first two tree levels and the macro trunk are routed at the minimum width
+and twice the spacing. The deck forbids a width on M6 and M7 that is an
+even multiple of the minimum (M6.W.3, M7.W.3), which the double width of
+run 013's first build broke; three times the width passed the deck in run
+013's second build but raised the fr2 core insertion from 349.9 to
+354.0 ps, so run 014 routes them at the minimum width. Leaf nets stay on the lower layers. Before routing, clock nets
 between buffers are estimated on M6 and M7 at the single-width values,
 since the via stacks down to the pins make up the difference, and leaf nets
 are estimated like signal nets.

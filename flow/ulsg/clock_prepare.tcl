@@ -189,11 +189,16 @@ proc ulsg::core_tree { pins source levels path } {
 ulsg::core_tree $core_pins $trunk_end $core_tree_levels 0
 
 # Trunk rule
-# The trunk and the first two tree levels are routed on M6 and M7 at three
-# times the minimum width and twice the spacing. The deck's width rule on M6
-# and M7 (M6.W.3, M7.W.3) forbids a width that is an even multiple of the
-# minimum, so double width breaks it; three times does not.
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *3 M8:Pad *1} -spacing {M6:M7 *2}
+# The trunk and the first two tree levels are routed on M6 and M7 at the
+# minimum width and twice the spacing. The deck's width rule on M6 and M7
+# (M6.W.3, M7.W.3) forbids a width that is an even multiple of the minimum,
+# so double width breaks it. Three times the width passed the deck, but put
+# the fr2 core insertion 4.1 ps above double width's (354.0 against 349.9 ps
+# in run 013). Taken as the cause, not measured apart: the extracted
+# capacitance grows with the width about as fast as the resistance falls,
+# so a wider wire mostly loads the buffers more. The doubled spacing keeps
+# the coupling capacitance down.
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M6:M7 *2}
 foreach net $ulsg::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
