@@ -335,10 +335,14 @@ scan-shift:
 # verdict of the others, up to SIGNOFF_JOBS side by side (each has its own
 # build folder), and the views' check after the views; the target fails if
 # any of them failed.
+# SIGNOFF_DATABASE is what sign-off and the views wait for. A sign-off of a
+# database finished by hand sets it empty on the command line, which every
+# sub-make inherits; 'make -o' does not reach a sub-make.
+SIGNOFF_DATABASE ?= $(STAMPS)/final.done
 SIGNOFF_STEPS = signoff-run floorplan-check clock-tree slvt first-stages reset-x latency clock-switch-seeds scan-shift views views-check
 SIGNOFF_JOBS ?= 4
 
-signoff: $(STAMPS)/final.done
+signoff: $(SIGNOFF_DATABASE)
 	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) $(filter-out views-check,$(SIGNOFF_STEPS)) || status=1; \
 	  $(MAKE) views-check || status=1; exit $$status
 
@@ -389,7 +393,7 @@ VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STE
   VIEW_STEP=$(1) VIEW_MODE=$(2) CORNERS=$(3) VIEW_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) && \
   grep -q '^views: $(1) of $(2) at $(3) written$$' $(LOGS)/views_$(1)_$(2)_$(3).log
 
-views: $(STAMPS)/final.done
+views: $(SIGNOFF_DATABASE)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/constraints
 	$(call VIEW,sdc,fr2,slow)
