@@ -351,8 +351,8 @@ run 013's first build broke; three times the width passed the deck in run
 013's second build but raised the fr2 core insertion from 349.9 to 354.0
 ps, so its third build routes them at the minimum width. Leaf nets stay on
 the lower layers. Before routing, clock nets between buffers are estimated
-on M6 and M7 at the single-width values, since the via stacks down to the
-pins make up the difference, and leaf nets are estimated like signal nets.
+on M6 and M7 at the single-width values, the width they are routed at,
+and leaf nets are estimated like signal nets.
 
 The builder then makes only the ``cfg_clk`` and ``fh_clk`` trees, with
 clusters of at most 24 registers in 45 um, and none on the PLL port nets.
