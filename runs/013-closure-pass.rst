@@ -1090,3 +1090,137 @@ minimum width (less capacitance, more resistance) and five times the width
 Both rerun the build from the tree stage. The slews at 51 pins and the
 hold and shift misses are what the ECO stage repairs, which was not run on
 this build.
+
+Third build from a clean clone (1083fdf)
+----------------------------------------
+
+The second build's kept folder was lost with the machine again. Every
+stage was built once more from a clean clone of 1083fdf by ``make signoff
+NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record``, started at 18:00 UTC
+on 2026-12-22, on a machine of the same kind (15 cores, 47 GB) with
+nothing else running beside it but the project's own checks named below.
+A 24 GB swap file was added to the machine before the run, outside the
+repository, so that a router that outgrows the memory slows down instead
+of being killed; the stage logs show no use of it up to the ECO route.
+
+1083fdf changes one input against the second build: the trunk rule takes
+the minimum width (32 nm) on M6 and M7 and keeps twice the spacing, since
+three times the width cost 4.1 ps of core insertion against double width.
+The tree stage's repair gave the earlier builds' figures to the tenth of a
+picosecond (setup at SS -29.6 ps before repair and +0.4 after, hold at FF
+-31.3 ps before, 564 hold buffers), since the estimate before routing does
+not depend on the rule. Global route gave 1,772,622 um of wire and no
+overflow. Its repair, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Before
+     - After
+     - Changes
+   * - Setup, SS
+     - -54.7 (TNS -3,350)
+     - -23.2 (TNS -343)
+     - 18 buffers, 122 resized (42 up, 80 to a faster Vt)
+   * - Hold, FF, fr2
+     - -11.9
+     - +10.0
+     - 290 hold buffers
+   * - Hold, FF, fr1
+     - +10.0
+     - +10.0
+     - 1 hold buffer
+   * - Hold, FF, shift
+     - -5.7
+     - +10.0
+     - 36 hold buffers
+   * - Setup, SS
+     - -23.2 (TNS -343)
+     - +0.03
+     - 3 buffers, 14 resized
+
+Against the second build, fr2 hold at FF read -11.9 ps before its repair
+(second build -2.2 ps) and took 290 hold buffers (180): the narrower trunk
+changes the clock arrivals that global routing estimates.
+
+Detailed route finished clean at its sixth iteration (0 to 5), in
+1 h 58 min 16 s at 8 threads (1 h 51 min 24 s in the router), 43.2 GB at
+its peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 45,229
+     - 6,924
+     - 4,866
+     - 177
+     - 7
+     - 0
+   * - Time
+     - 34 min 41 s
+     - 40 min 47 s
+     - 23 min 26 s
+     - 10 min 55 s
+     - 1 min 19 s
+     - 11 s
+
+The block has 1,557,111 um of wire, 258,769 um of it on M6 and 32,809 um
+on M7 (second build 1,557,062, 259,038 and 32,765 um).
+
+.. image:: pictures/run013-third-build-routed.png
+
+Routed clock tree before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-tree-fr2`` and ``make clock-tree-fr1`` ran on
+``5_3_fillcell.odb`` beside the ECO's edits, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - fr2: insertion, earliest, skew
+     - fr1: insertion, earliest, skew
+   * - Core
+     - **350.1**, 293.2, 56.9 (fails by 0.1 ps)
+     - 345.0, 288.1, 56.9
+   * - ``cfg_clk``
+     - 343.9, 334.0, 10.0
+     - 338.8, 328.8, 10.0
+   * - ``fh_clk``
+     - 327.8, 305.7, 22.0
+     - 327.8, 305.7, 22.0
+
+The latest core register in fr2 (``read_planner.ahead[7]``), with the
+arrival at each cell's input and output and the wire after it, in ps::
+
+    stage                      cell                    in     out  delay  wire
+    clock_mux.fr2_gate.gate    ICGx1_ASAP7_75t_SL    18.6    36.9   18.2   0.2
+    clock_mux.combine          OR3x4_ASAP7_75t_SL    37.1    63.9   26.8   0.8
+    core_trunk_0               BUFx24_ASAP7_75t_SL   64.6    90.9   26.2  31.0
+    core_trunk_1               BUFx24_ASAP7_75t_SL  121.8   162.9   41.1  13.9
+    core_tree_0_1              BUFx24_ASAP7_75t_SL  176.9   216.2   39.3  16.7
+    core_tree_0_1_3            BUFx24_ASAP7_75t_SL  232.9   275.7   42.7  32.2
+    core_tree_0_1_3_7          BUFx16f_ASAP7_75t_SL 307.9   341.9   34.0   8.2
+
+Against the second build's three times the width, the narrower rule gains
+2.0 ps on the net into the level-1 buffers and 1.7 ps on the nets into the
+level-2 buffers, and a few tenths elsewhere, 3.9 ps in all; double width
+(first build, 349.9 ps) was 0.2 ps better still. The rule's width is therefore not where the missing 0.1 ps
+lies: the three rules give 349.9, 354.0 and 350.1 ps. The largest single
+wire is the level-2 net (``core_tree_0_1_3`` to its 16 leaf buffers),
+32.2 ps, as in every build. The next construction, planned from this
+breakdown, splits the registers into 4, 16 and then 8 leaves a level-2
+buffer instead of 4, 8 and 16, which halves the span that each level-2
+net covers for twice the load on each level-1 net; it reruns the build
+from the tree stage. The macros are clocked at 293.4 to 302.2 ps, ahead of
+their lane registers (from 311.3 ps).
