@@ -1224,3 +1224,154 @@ buffer instead of 4, 8 and 16, which halves the span that each level-2
 net covers for twice the load on each level-1 net; it reruns the build
 from the tree stage. The macros are clocked at 293.4 to 302.2 ps, ahead of
 their lane registers (from 311.3 ps).
+
+ECO stage of the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran as the make reached it, from ``5_3_fillcell.odb``, with
+every edit first and one route. Each edit's own figures (ps), with the
+unrouted changes of the edits before it estimated from their global
+routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Corner, constraints
+     - Before
+     - Repair
+     - After
+     - Changed nets
+   * - Design rules
+     - SS, fr2
+     - 17 slew misses; setup -4.91 (TNS -12.36)
+     - 18 buffers on 17 nets
+     - no slew, capacitance or fanout miss
+     - 35
+   * - Design rules
+     - FF, fr2
+     - 1 slew miss; hold +3.72
+     - none
+     - the same
+     - 0
+   * - Hold, fr2
+     - FF, fr2
+     - 124 endpoints under +10.0 (worst +3.72)
+     - 124 hold buffers
+     - +10.00
+     - 248
+   * - Hold, fr1
+     - FF, fr1
+     - +10.00
+     - none
+     - +10.00
+     - 0
+   * - Hold, shift
+     - FF, shift
+     - -1.62 (44 endpoints under +10.0)
+     - 30 hold buffers
+     - +10.00
+     - 80
+   * - Setup
+     - SS, flow
+     - -4.91 (TNS -12.35)
+     - 1 buffer, 2 cells to a faster Vt
+     - +0.41
+     - 10
+
+The edits ran from 20:52 to 21:19 and the reports on the edited database
+(every mode at both corners) to 21:45, worst slack in ps, with no
+violated path in any of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - fr2
+     - +0.42
+     - +32.17
+     - +359.01
+     - +10.00
+   * - fr1
+     - +407.08
+     - +32.17
+     - +723.13
+     - +10.00
+   * - shift
+     - +846.95
+     - +13.29
+     - +911.29
+     - +10.00
+
+The route started at 21:45 on 373 changed nets, after the scan-input
+clearing of 6e63498 took the wires off 716 scan-input nets beside the 688
+clock buffers.
+The route ran once, in one session of 8 threads (21:45:40 to 22:46:44),
+and finished clean at its sixth iteration; the DRT-1231 stop of the first
+build did not come back, so no retry was needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 1,381
+     - 61
+     - 52
+     - 1
+     - 1
+     - 0
+   * - Time
+     - 26 min 45 s
+     - 24 min 57 s
+     - 55 s
+     - 1 min 14 s
+     - 3 s
+     - 22 s
+
+The router took 54 min 19 s and 47.8 GB at its peak, more than the
+machine's 47 GB, and about 5.8 GB of the swap file was in use during its
+first iterations. The block then has 1,556,905 um of wire.
+
+The reports on the routed database (22:48 to 23:11), worst slack in ps
+from the flow's own extraction, with no violated path and no slew,
+capacitance or fanout miss in any of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - fr2
+     - +1.76
+     - +32.17
+     - +359.05
+     - +8.90
+   * - fr1
+     - +406.98
+     - +32.17
+     - +723.04
+     - +8.90
+   * - shift
+     - +846.95
+     - +13.11
+     - +911.29
+     - +8.39
+
+The worst hold path at FF in fr2 and fr1 is
+``scheduler.zero_data[37]`` into ``scheduler.first_data[37]``, whose
+capture clock passes ``core_tree_0_1_3`` (21 loads) and launch clock
+``core_tree_0_2_1``; routing took 1.1 ps off the edit's +10.0 ps.

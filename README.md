@@ -9,7 +9,7 @@ carrier (100 MHz, 30 kHz, 273 PRBs). It is one flat block in ASAP7 at
 1.0 GHz at the slow corner, written in SystemVerilog with a Tcl and Python
 flow on OpenROAD and Yosys.
 
-![routed layout, run 013](runs/pictures/run013-routed.png)
+![routed layout, run 013 third build](runs/pictures/run013-third-build-routed.png)
 
 The RTL is frozen at commit d2de37c (see the block plan), and has changed
 since in e74f122, which registers the C-plane crossing word for timing, in
@@ -17,26 +17,24 @@ c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, and in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing.
 
-The block is **not signed off**. Run 013 has been built twice from a
-clean clone. Its first build, whose kept folder was lost with the machine,
-was signed off on its routed database before the ECO stage at 26439b2:
-SIGNOFF FAIL, failing drc on the clock trunk's double width (M6.W.3,
-M7.W.3). Its second build (a21f842, the trunk at three times the minimum
-width on M6 and M7) routed clean at iteration 17 in 1 h 47 min, and its
-sign-off run on the routed database before the ECO ended without a verdict
-when the ECO stage, started by the views step beside it, ran the machine
-out of memory. The groups that reported pass but for drc, which fails only
-on a pending row that no longer fails (removed since), and slack and
-electrical, which are open: setup is met in every mode, hold misses by 2.0
-ps at FF in fr2 and fr1 and by 7.3 ps in shift, and 51 pins break the slew
-limit at SS. The fr2 core insertion is 354.0 ps there, 4.0 ps over 350 ps.
+The block is **not signed off**. Run 013 has been built three times from
+a clean clone, each time on a new machine. The first build broke the
+deck's width rule on M6 and M7 with its clock trunk at double width, and
+the second (a21f842, three times the width) passed it but raised the fr2
+core insertion to 354.0 ps. The third build (1083fdf, the trunk at the
+minimum width and twice the spacing) routed clean at iteration 5, and its
+ECO stage made every edit (18 slew buffers, 154 hold buffers, one setup
+buffer and two Vt swaps on 373 nets) and routed them once, clean at
+iteration 5 in 54 minutes with no DRT-1231 stop. On the flow's own
+extraction every mode then meets setup and hold at SS and FF (fr2 setup
++1.76 ps at SS, hold +8.90 ps at FF; shift hold +8.39 ps) with no slew,
+capacitance or fanout miss. The fr2 core insertion was 350.1 ps before the
+ECO, 0.1 ps over 350 ps, after three trunk rules (349.9, 354.0 and 350.1
+ps). The sign-off run of the finished database is the open step; its
+verdict, the own checks and release 1.0 follow from it.
 
-The ECO stage has made every edit on the first build, which repaired the
-open timing and slews on the unrouted changes, but its detailed route has
-never finished (DRT-1231 twice, then the machine's loss) and it has not
-run on the second build. Release 1.0 has therefore not been made. The
-open items and their causes stand in `signoff/pending`; run 013's record
-in `runs/` gives the figures of both builds.
+The open items and their causes stand in `signoff/pending`; run 013's
+record in `runs/` gives the figures of all three builds.
 
 ## Targets
 
