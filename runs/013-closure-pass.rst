@@ -1375,3 +1375,41 @@ The worst hold path at FF in fr2 and fr1 is
 ``scheduler.zero_data[37]`` into ``scheduler.first_data[37]``, whose
 capture clock passes ``core_tree_0_1_3`` (21 loads) and launch clock
 ``core_tree_0_2_1``; routing took 1.1 ps off the edit's +10.0 ps.
+
+Stage times of the third build, from the stamps of the clean clone
+(started 18:00:46):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min 24 s
+   * - Floorplan and grid
+     - 1 min 43 s
+   * - Placement
+     - 20 min 40 s
+   * - Tree and its repair
+     - 7 min 53 s
+   * - Global route
+     - 9 min 5 s
+   * - Repair at global route in every mode
+     - 8 min 37 s
+   * - Detailed route and fill
+     - 1 h 59 min 25 s
+   * - ECO edits
+     - 26 min 48 s
+   * - ECO reports on the edited database
+     - 26 min 24 s
+   * - ECO route
+     - 1 h 3 min 5 s
+   * - ECO reports on the routed database
+     - 21 min 32 s
+   * - Finishing to GDS
+     - 11 min 9 s
+
+That is 2 h 50 min 47 s to the routed and filled database and 5 h 19 min
+45 s to the finished one. Placement, global route and its repair ran a
+few minutes longer than in the second build; the own clock-tree checks
+and a layout picture ran beside the ECO's edits.

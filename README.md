@@ -76,27 +76,31 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
-- Core insertion is over 350 ps in fr2 on run 013's second build (354.0
-  ps) with the trunk at three times the minimum width, which the deck's
-  width rule needs; at double width, which the deck forbids, it was 349.9
-  ps. Double spacing at the minimum width and five times the width (160
-  nm) are the next constructions; each reruns the build from the tree.
-- The sign-off run of run 013's second build ended without a verdict: the
-  views step's sub-make does not get make's `-o`, so it started the ECO
-  stage beside the sign-off run and the machine ran out of memory.
+- Core insertion is 0.1 ps over 350 ps in fr2 on run 013's third build
+  (350.1 ps before the ECO) with the trunk at the minimum width and twice
+  the spacing. Three trunk rules have been tried: double width (349.9 ps,
+  forbidden by the deck's M6.W.3 and M7.W.3), three times the width (354.0
+  ps) and the minimum width (350.1 ps). The width is not where the time
+  lies; the largest wire is the level-2 net into the leaf buffers (32.2
+  ps). The next construction splits the tree 4, 16 and 8 instead of 4, 8
+  and 16, and reruns the build from the tree stage.
+- A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
+  on make's command line: `make -o` does not reach the sub-makes of
+  `make signoff`, and in run 013's second build the views step's sub-make
+  started the ECO stage beside the sign-off run and the machine ran out of
+  memory.
 - Of the 752 hold buffers at global route, 308 chains still end on scan
   inputs, at the leaf changes of the chains. The leaves are ordered by
   wire length, not by clock arrival.
 - The ECO stage makes all its edits first and routes once, but that route
-  sweeps the whole die (about 55 minutes for its first two iterations) and
-  on run 013 stopped twice at the start of its third iteration with
-  DRT-1231 on the scan input of a flop whose net no edit had touched. The
-  stage clears such a net and routes again from the start, up to three
-  times; the second attempt got to 70% of the third iteration before the
-  next such pin. Both pins are scan inputs of flops that abut a core-tree
-  leaf buffer, so the route now first takes the wires off all 715 such
-  scan-input nets (715 on run 013's edited database; the route with it has run
-  only on the flow's gcd, which has no scan).
+  sweeps the whole die (about 52 minutes for its first two iterations on
+  run 013's third build, 47.8 GB at its peak, more than the machine's
+  memory, so a swap file outside the repository was added). On the first
+  build it stopped twice with DRT-1231 on scan inputs of flops that abut a
+  core-tree leaf buffer; the route now first takes the wires off every
+  such scan-input net (716 on the third build), and the third build's
+  route then ran once to clean. The DRT-1231 retry stays in the stage but
+  has not been needed since.
 - The ECO's edits after the first read the earlier edits' nets from a
   SPEF estimate of their global routes, merged into the extracted SPEF,
   because `read_spef` drops every estimate once corners are defined. The
@@ -107,12 +111,15 @@ a 10% derate, so those figures are estimates.
   edits estimate on Steiner trees.
 - Shift has ECO edits of its own, because shift's port budgets added to
   the flow SDC read -37.4 ps where the shift mode reads -5.1 ps.
-- Detailed routing of the full block takes about 2 hours and 42 GB at 8
-  threads, so a whole pass from a clean checkout with the ECO stage and
-  the sign-off run would take about 5 h 40 min if the ECO's route ran
-  once (run 013's stage times are in its record), and run 013 has not fit
-  one session. Run 013's build folder is
-  kept in the cache, and its stages restart from their content stamps.
+- Detailed routing of the full block takes about 2 hours and 43 GB at 8
+  threads. Run 013's third build took 5 h 20 min from the clone to the
+  finished database: 2 h 51 min to the routed and filled database, 2 h 18
+  min for the ECO stage (edits 27 min, reports 26, route 63, reports of
+  the routed database 22) and 11 min for finishing. With the sign-off run,
+  the own checks and the views after it a whole pass takes about six and
+  a half hours at 8 threads, more than a session can spare; the ECO's
+  reports (48 minutes, one extraction and six sessions each) are the
+  first place to save.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
