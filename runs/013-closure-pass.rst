@@ -1413,3 +1413,37 @@ That is 2 h 50 min 47 s to the routed and filled database and 5 h 19 min
 45 s to the finished one. Placement, global route and its repair ran a
 few minutes longer than in the second build; the own clock-tree checks
 and a layout picture ran beside the ECO's edits.
+
+Hold buffers of the third build (``scripts/hold_buffer_report.tcl``, the
+first buffer of each chain counted at every pin its chain ends on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ends on
+     - Routed, before the ECO
+     - Finished, after the ECO
+   * - Scan inputs
+     - 334
+     - 425
+   * - Gate inputs (flat logic ahead of registers)
+     - 288
+     - 318
+   * - Registers in ``ingress``
+     - 107
+     - 107
+   * - Other registers and one SRAM input
+     - 12
+     - 12
+   * - Hold buffers in all (not a sum of the rows)
+     - 891
+     - 1,055
+
+The tree stage put in 564, the repair at global route 327 (290 in fr2, 1
+in fr1, 36 in shift) and the ECO's edits 124 in fr2 and 30 in shift. The
+report counts 164 more hold buffers after the ECO, against the 154 that
+the edits' logs give; the 10 more were not traced. Of the 164, 91 chains
+end on scan inputs and 30 on flat logic, against the shift edit's 30
+buffers: most of the fr2 edit's buffers therefore end on scan inputs too,
+which a chain at a driver whose net also feeds the next flop's scan input
+would give; which paths the fr2 edit repaired was not read from its log.
