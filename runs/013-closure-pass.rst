@@ -1442,8 +1442,8 @@ first buffer of each chain counted at every pin its chain ends on):
 The tree stage put in 564, the repair at global route 327 (290 in fr2, 1
 in fr1, 36 in shift) and the ECO's edits 124 in fr2 and 30 in shift. The
 report counts 164 more hold buffers after the ECO, against the 154 that
-the edits' logs give; the 10 more were not traced. Of the 164, 91 chains
-end on scan inputs and 30 on flat logic, against the shift edit's 30
-buffers: most of the fr2 edit's buffers therefore end on scan inputs too,
+the edits' logs give; the 10 more were not traced. The counts grow by 91 on
+scan inputs and by 30 on flat logic, against the shift edit's 30 buffers:
+many of the fr2 edit's chains therefore end on scan inputs too,
 which a chain at a driver whose net also feeds the next flop's scan input
 would give; which paths the fr2 edit repaired was not read from its log.
