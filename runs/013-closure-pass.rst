@@ -1447,3 +1447,34 @@ scan inputs and by 30 on flat logic, against the shift edit's 30 buffers:
 many of the fr2 edit's chains therefore end on scan inputs too,
 which a chain at a driver whose net also feeds the next flop's scan input
 would give; which paths the fr2 edit repaired was not read from its log.
+
+Sign-off of the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` started at 23:20:31 on the finished database, with the
+own checks beside the sign-off run (four at a time).
+
+The project's clock-tree check on ``6_final.odb`` passes in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - fr2: insertion, earliest, skew
+     - fr1: insertion, earliest, skew
+   * - Core
+     - 349.7, 293.2, 56.5
+     - 344.6, 288.1, 56.5
+   * - ``cfg_clk``
+     - 343.8, 334.1, 9.7
+     - 338.7, 329.0, 9.7
+   * - ``fh_clk``
+     - 327.8, 305.7, 22.1
+     - 327.8, 305.7, 22.1
+
+The ECO's route moved the trunk's wire from 31.0 to 30.7 ps and the
+level-1 nets by a few tenths, which takes the fr2 core insertion from
+350.1 ps before the ECO to 349.7 ps, 0.3 ps inside 350 ps. The margin is
+within what a reroute moves it by, so the next construction (a 4, 16 and
+8 split of the core tree) stays planned. The macros are clocked at 293.4
+to 302.2 ps, ahead of their lane registers (from 310.8 ps).
