@@ -17,24 +17,23 @@ c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, and in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing.
 
-The block is **not signed off**. Run 013 has been built three times from
-a clean clone, each time on a new machine. The first build broke the
-deck's width rule on M6 and M7 with its clock trunk at double width, and
-the second (a21f842, three times the width) passed it but raised the fr2
-core insertion to 354.0 ps. The third build (1083fdf, the trunk at the
-minimum width and twice the spacing) routed clean at iteration 5, and its
-ECO stage made every edit (18 slew buffers, 154 hold buffers, one setup
-buffer and two Vt swaps on 373 nets) and routed them once, clean at
-iteration 5 in 54 minutes with no DRT-1231 stop. On the flow's own
-extraction every mode then meets setup and hold at SS and FF (fr2 setup
-+1.76 ps at SS, hold +8.90 ps at FF; shift hold +8.39 ps) with no slew,
-capacitance or fanout miss. The fr2 core insertion was 350.1 ps before the
-ECO, 0.1 ps over 350 ps, after three trunk rules (349.9, 354.0 and 350.1
-ps). The sign-off run of the finished database is the open step; its
-verdict, the own checks and release 1.0 follow from it.
+The block is **not signed off** yet. Run 013 has been built three times
+from a clean clone, each time on a new machine. The third build (1083fdf,
+the clock trunk at the minimum width and twice the spacing on M6 and M7)
+routed clean at iteration 5, and its ECO stage made every edit (18 slew
+buffers, 154 hold buffers, one setup buffer and two Vt swaps on 373 nets)
+and routed them once, clean at iteration 5 in 54 minutes. Its sign-off run
+on the finished database passed every group that reported but slack and
+electrical, and those two failed only because their pending rows no
+longer had anything under them: every mode meets setup and hold at SS, TT
+and FF, and no pin breaks the slew limit. The rows are removed
+(`signoff/pending` is empty), so the next whole sign-off run on this
+construction is expected to be the first that can read SIGNOFF PASS;
+release 1.0 waits for it. The own checks pass on the same database,
+among them the core insertion at 349.7 ps in fr2 and 344.6 ps in fr1
+against 350 ps.
 
-The open items and their causes stand in `signoff/pending`; run 013's
-record in `runs/` gives the figures of all three builds.
+Run 013's record in `runs/` gives the figures of all three builds.
 
 ## Targets
 
