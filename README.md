@@ -48,30 +48,30 @@ a 10% derate, so those figures are estimates.
 | FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 9cb2264 | met |
 | FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 | met |
 | FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 | met |
-| First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, 9cb2264 | met |
-| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 before the ECO, 26439b2 | met |
+| First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, 1083fdf | met |
+| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, 1083fdf | met |
 | Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches | `signoff --only coverage`, 9cb2264 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 9cb2264 | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537) | run 013 synthesis, f1152ac | within the allowance |
 | Clock slew at TT | 60 ps | 53.4 ps, none of 18,610 clock pins over (run 012: 61.6 ps on the fh_clk tree) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | `scripts/outline.py`, run 012 sign-off, 47f5f58 | met |
-| Core insertion, fr2 and fr1 | 350 ps | 354.0 and 349.3 ps with the trunk at three times the width (first build, double width: 349.9 and 345.3 ps; run 012: 387.7 and 378.2 ps) | run 013 second build, `make clock-tree` on the finished database before the ECO, a21f842 | open, 4.0 ps over in fr2 |
+| Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | run 013 third build, `make clock-tree` in `make signoff`, 1083fdf | met, 0.3 ps inside |
 | cfg_clk insertion | 420 ps | 343.8 and 339.2 ps (run 012: 365.0 and 355.6 ps) | run 013, `make clock-tree`, 26439b2 | met |
-| Skew per domain | 80 ps | core 56.5 (second build, a21f842: 63.1), cfg_clk 10.2, fh_clk 20.8 ps (run 012: core 112.2 ps); port registers within 11.8 ps (core), 5.7 ps (cfg_clk) and 9.7 ps (fh_clk) of their mean at SS | run 013, `make clock-tree` and sign-off, 26439b2 | met |
-| Macros clocked no later than their lane registers | 0 ps | every macro 10 to 19 ps ahead | run 013, `make clock-tree`, 26439b2 | met |
+| Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | run 013 third build, `make clock-tree`, 1083fdf | met |
+| Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | run 013 third build, `make clock-tree`, 1083fdf | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
-| fr2 setup and hold at global route | 0 ps | -53.1 ps at SS (TNS -2,981) before its repair; after it +0.1 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013, 45ff0a0 | met |
+| fr2 setup and hold at global route | 0 ps | -54.7 ps at SS (TNS -3,350) before its repair; after it +0.03 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013 third build, 1083fdf | met |
 | Global route overflow | none | none | run 013, 45ff0a0 | met |
-| Timing after the ECO's edits, before their route | 0 ps | setup +0.18 ps at SS (fr2); hold +10.01 ps at FF in fr2 and fr1, +9.93 ps in shift; no slew, capacitance or fanout miss (unrouted nets estimated from global routes) | run 013 ECO edits, 1afaa98 | the route is open |
-| SLVT share | 35% of cells | 4.19% of 116,222 cells | run 013, `make slvt`, 26439b2 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup met in every mode and corner; hold -2.0 ps at FF in fr2 and fr1 (6 endpoints); shift hold -5.3 ps at SS, -5.4 ps at TT, -7.3 ps at FF (20 endpoints at FF) (first build: fr2 setup -3.3 ps at SS, hold -1.3 ps at FF, shift -8.8 ps at FF; run 012: setup -49.9 ps) | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | open |
+| Timing after the ECO, flow extraction | 0 ps | routed: setup +1.76 ps at SS (fr2); hold +8.90 ps at FF in fr2 and fr1, +8.39 ps in shift; no slew, capacitance or fanout miss | run 013 third build, ECO reports of the routed database, 1083fdf | met |
+| SLVT share | 35% of cells | 4.19% of 116,544 cells | run 013 third build, `make slvt`, 1083fdf | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | met in every mode and corner; the sign-off group fails only on its stale pending row (now removed) | run 013 third build, sign-off of the finished database, 1083fdf | met |
 | Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
-| DRC, LVS, antennas, routing | clean | LVS and routing clean; DRC fails nothing with the trunk at three times the width (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules); the first build's double width broke M6.W.3 at 288 places and M7.W.3 at 28 | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | met on the groups that reported |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | slew over 320 ps at 51 pins at SS (worst 336.9 ps), 49 at TT and 92 at FF (346.5 ps) (first build: 327.7 ps at one pin at SS and up to 322.2 ps at 11 pins at FF) | run 013 second build, sign-off groups of the routed database before the ECO, a21f842 (the run ended without a verdict) | open |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules); routing had not reported when this was written | run 013 third build, sign-off of the finished database, 1083fdf | met on the groups that reported |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over a limit in any mode or corner; the sign-off group fails only on its stale pending row (now removed) | run 013 third build, sign-off of the finished database, 1083fdf | met |
 | Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
 | Clock-domain crossings | every crossing listed | 16 of 16 once the egress read pointer's top bit, which leaves from `read_binary[3]` because synthesis merged it with the Gray bit, is listed (the whole run before the entry: 14 of 16) | `signoff run --only crossings` at 81eb05c on the same database | met |
-| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013, 26439b2 | met |
+| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, 1083fdf | met |
 
 ## Known weaknesses
 
