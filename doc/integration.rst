@@ -8,12 +8,14 @@ the chip team must provide around it and what it receives. What is seen at
 the ports and registers is specified in the *Interface specification*, and
 the constraints are explained in *Timing constraints*.
 
-The block is not signed off yet. The figures below are run 013's, the
-closure pass, from its routed database before the ECO stage, which was
-finished to GDS and signed off at 26439b2 (SIGNOFF FAIL, 21 groups
-passed). The ECO's edits, which repair the remaining timing and slew
-misses, are made but not yet routed, so the released database will
-differ from this one by some 280 buffers and 3 resized cells. Every
+The block is not signed off yet. The figures below are from run 013's
+first build, the closure pass, on its routed database before the ECO
+stage, which was finished to GDS and signed off at 26439b2 (SIGNOFF FAIL,
+21 groups passed). Run 013's third build (1083fdf) has since routed its
+ECO edits and passed every sign-off group but two that failed only on
+their stale pending rows; its clock figures differ from these by under
+1 ps (core insertion 349.7 ps in fr2, 344.6 ps in fr1, ``cfg_clk`` 343.8
+and 338.7 ps), and the released database will carry its figures. Every
 measured figure names its run, and figures that rest on the SRAM's
 typical-only Liberty are marked as estimates.
 
