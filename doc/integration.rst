@@ -12,7 +12,8 @@ The block is not signed off yet. The figures below are from run 013's
 first build, the closure pass, on its routed database before the ECO
 stage, which was finished to GDS and signed off at 26439b2 (SIGNOFF FAIL,
 21 groups passed). Run 013's third build (1083fdf) has since routed its
-ECO edits and passed every sign-off group but two that failed only on
+ECO edits, and of its sign-off groups that had reported when this was
+written all passed but two, which failed only on
 their stale pending rows; its clock figures differ from these by under
 1 ps (core insertion 349.7 ps in fr2, 344.6 ps in fr1, ``cfg_clk`` 343.8
 and 338.7 ps), and the released database will carry its figures. Every
