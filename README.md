@@ -75,14 +75,21 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
-- Core insertion is 0.1 ps over 350 ps in fr2 on run 013's third build
-  (350.1 ps before the ECO) with the trunk at the minimum width and twice
-  the spacing. Three trunk rules have been tried: double width (349.9 ps,
+- Core insertion in fr2 is 349.7 ps on run 013's third build's finished
+  database, 0.3 ps inside 350 ps, and was 350.1 ps (0.1 ps over) on its
+  routed database before the ECO, with the trunk at the minimum width and
+  twice the spacing. A reroute moves it by that much. Three trunk rules
+  have been tried: double width (349.9 ps,
   forbidden by the deck's M6.W.3 and M7.W.3), three times the width (354.0
   ps) and the minimum width (350.1 ps). The width is not where the time
   lies; the largest wire is the level-2 net into the leaf buffers (32.2
   ps). The next construction splits the tree 4, 16 and 8 instead of 4, 8
   and 16, and reruns the build from the tree stage.
+- The sign-off run of run 013's third build had not printed its `routing`
+  group or its verdict when its figures were recorded (2 h 17 min in), and
+  the views' check had not run. The hold-buffer report counts 10 more
+  buffers after the ECO than the edits' logs give; they were not traced.
+  CI was not run on the commits since 9eebb3d.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
   on make's command line: `make -o` does not reach the sub-makes of
   `make signoff`, and in run 013's second build the views step's sub-make
