@@ -87,9 +87,8 @@ a 10% derate, so those figures are estimates.
   and 16, and reruns the build from the tree stage.
 - The sign-off run of run 013's third build had not printed its `routing`
   group or its verdict when its figures were recorded (2 h 17 min in), and
-  the views' check had not run. The hold-buffer report counts 10 more
-  buffers after the ECO than the edits' logs give; they were not traced.
-  CI was not run on the commits since 9eebb3d.
+  the views' check had not run. CI was not run on the commits since
+  9eebb3d.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
   on make's command line: `make -o` does not reach the sub-makes of
   `make signoff`, and in run 013's second build the views step's sub-make
