@@ -160,12 +160,12 @@ violations.
      - 0 after nine iterations
      - 55,384
    * - 013
-     - 2026-12-21 and 22
-     - f1152ac (synthesis, floorplan), 8b80782 (placement), 8f85529 (tree), 45ff0a0 (global route and its repair, detailed route), 1afaa98 (ECO edits), 26439b2 (finishing and sign-off of the database before the ECO); second build a21f842 from a clean clone (trunk at three times the width); third build 1083fdf from a clean clone (trunk at the minimum width and twice the spacing)
-     - detailed route, ECO edits (their route open), sign-off of the routed database before the ECO; second build: routed, sign-off before the ECO ended without a verdict (out of memory beside the ECO); third build: routed, ECO edits and their one route clean, finished, sign-off of the finished database
-     - +0.4 after the tree, -53.1 at global route before its repair and +0.1 after it, -3.3 signed off before the ECO, +0.18 after the ECO's edits (unrouted); second build: met signed off before the ECO; third build: +0.41 after the ECO's edits, +1.76 routed (flow extraction)
-     - -1,586 before the tree's repair, -2,981 at global route before its repair, -5.8 signed off before the ECO
-     - +10.0 (FF) after the tree with 564 buffers, +10.0 (FF) in fr2, fr1 and shift after the repair at global route; signed off before the ECO -1.3 (FF) in fr2 and fr1, -8.8 (FF) in shift; +9.93 or more after the ECO's edits (unrouted); second build before the ECO: -2.0 (FF) in fr2 and fr1, -7.3 (FF) in shift; third build after the ECO's route: +8.90 (FF) in fr2 and fr1, +8.39 (FF) in shift (flow extraction)
+     - 2026-12-21 to 23
+     - f1152ac (synthesis, floorplan), 8b80782 (placement), 8f85529 (tree), 45ff0a0 (global route and its repair, detailed route), 1afaa98 (ECO edits), 26439b2 (finishing and sign-off of the database before the ECO); second build a21f842 from a clean clone (trunk at three times the width); third build 1083fdf from a clean clone (trunk at the minimum width and twice the spacing), signed off at 4b88c59, record 350bf4f
+     - detailed route, ECO edits (their route open), sign-off of the routed database before the ECO; second build: routed, sign-off before the ECO ended without a verdict (out of memory beside the ECO); third build: routed, ECO edits and their one route clean, finished, signed off (SIGNOFF PASS from ``make signoff`` at 4b88c59), release 1.0
+     - +0.4 after the tree, -53.1 at global route before its repair and +0.1 after it, -3.3 signed off before the ECO, +0.18 after the ECO's edits (unrouted); second build: met signed off before the ECO; third build: +0.41 after the ECO's edits, +1.76 routed (flow extraction), +1.8 signed off
+     - -1,586 before the tree's repair, -2,981 at global route before its repair, -5.8 signed off before the ECO; third build 0 signed off
+     - +10.0 (FF) after the tree with 564 buffers, +10.0 (FF) in fr2, fr1 and shift after the repair at global route; signed off before the ECO -1.3 (FF) in fr2 and fr1, -8.8 (FF) in shift; +9.93 or more after the ECO's edits (unrouted); second build before the ECO: -2.0 (FF) in fr2 and fr1, -7.3 (FF) in shift; third build after the ECO's route: +8.90 (FF) in fr2 and fr1, +8.39 (FF) in shift (flow extraction); signed off +8.9 (FF) in fr2 and fr1, +8.4 (FF) in shift
      - 0
      - 0 after 22 iterations; second build 0 at iteration 17; third build 0 at iteration 5, and the ECO's route 0 at iteration 5
      - 55,543

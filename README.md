@@ -17,21 +17,23 @@ c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, and in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing.
 
-The block is **not signed off** yet. Run 013 has been built three times
-from a clean clone, each time on a new machine. The third build (1083fdf,
-the clock trunk at the minimum width and twice the spacing on M6 and M7)
-routed clean at iteration 5, and its ECO stage made every edit (18 slew
-buffers, 154 hold buffers, one setup buffer and two Vt swaps on 373 nets)
-and routed them once, clean at iteration 5 in 54 minutes. Its sign-off run
-on the finished database passed every group that reported but slack and
-electrical, and those two failed only because their pending rows no
-longer had anything under them: every mode meets setup and hold at SS, TT
-and FF, and no pin breaks the slew limit. The rows are removed
-(`signoff/pending` is empty), so the next whole sign-off run on this
-construction is expected to be the first that can read SIGNOFF PASS;
-release 1.0 waits for it. The own checks pass on the same database,
-among them the core insertion at 349.7 ps in fr2 and 344.6 ps in fr1
-against 350 ps.
+**Release 1.0** is run 013's third build, signed off: `make signoff` on
+its finished database gave **SIGNOFF PASS** (28 groups passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every
+own check and the views check passed in the same run. The database was
+built from a clean clone of 1083fdf (the clock trunk at the minimum width
+and twice the spacing on M6 and M7), and `make signoff` ran on it at
+4b88c59, whose changes against 1083fdf are comments, documents, the
+Makefile's `SIGNOFF_DATABASE` and the emptied pending list, so no stage
+of the flow ran again. The run wrote its figures to `runs/signoff.csv`,
+committed at 350bf4f. The release run (`signoff run signoff/ulsg.toml
+--release`) on the same database at 350bf4f had not printed its verdict
+when this was written. Nothing stands in `signoff/pending`.
+
+Every mode meets setup and hold at SS, TT and FF (worst setup +1.8 ps,
+fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
+349.7 ps in fr2 and 344.6 ps in fr1 against 350 ps. The smallest margins
+are listed under Known weaknesses.
 
 Run 013's record in `runs/` gives the figures of all three builds.
 
@@ -48,30 +50,32 @@ a 10% derate, so those figures are estimates.
 | FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 9cb2264 | met |
 | FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 | met |
 | FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 | met |
-| First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, 1083fdf | met |
-| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, 1083fdf | met |
+| First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches | `signoff --only coverage`, 9cb2264 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 9cb2264 | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537) | run 013 synthesis, f1152ac | within the allowance |
-| Clock slew at TT | 60 ps | 53.4 ps, none of 18,610 clock pins over (run 012: 61.6 ps on the fh_clk tree) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
+| Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
-| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | `scripts/outline.py`, run 012 sign-off, 47f5f58 | met |
-| Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | run 013 third build, `make clock-tree` in `make signoff`, 1083fdf | met, 0.3 ps inside |
-| cfg_clk insertion | 420 ps | 343.8 and 339.2 ps (run 012: 365.0 and 355.6 ps) | run 013, `make clock-tree`, 26439b2 | met |
-| Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | run 013 third build, `make clock-tree`, 1083fdf | met |
-| Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | run 013 third build, `make clock-tree`, 1083fdf | met |
+| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met, 0.3 ps inside |
+| cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | `make clock-tree`, run 013 third build, 1083fdf | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -54.7 ps at SS (TNS -3,350) before its repair; after it +0.03 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013 third build, 1083fdf | met |
 | Global route overflow | none | none | run 013, 45ff0a0 | met |
 | Timing after the ECO, flow extraction | 0 ps | routed: setup +1.76 ps at SS (fr2); hold +8.90 ps at FF in fr2 and fr1, +8.39 ps in shift; no slew, capacitance or fanout miss | run 013 third build, ECO reports of the routed database, 1083fdf | met |
-| SLVT share | 35% of cells | 4.19% of 116,544 cells | run 013 third build, `make slvt`, 1083fdf | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | met in every mode and corner; the sign-off group fails only on its stale pending row (now removed) | run 013 third build, sign-off of the finished database, 1083fdf | met |
-| Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass (DRC on 204 of 1,020 windows, stock-block rules aside; the kit has no antenna rules); routing had not reported when this was written | run 013 third build, sign-off of the finished database, 1083fdf | met on the groups that reported |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over a limit in any mode or corner; the sign-off group fails only on its stale pending row (now removed) | run 013 third build, sign-off of the finished database, 1083fdf | met |
-| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | run 013 sign-off of the routed database before the ECO, 26439b2 (flow of 45ff0a0) | met |
-| Clock-domain crossings | every crossing listed | 16 of 16 once the egress read pointer's top bit, which leaves from `read_binary[3]` because synthesis merged it with the Gray bit, is listed (the whole run before the entry: 14 of 16) | `signoff run --only crossings` at 81eb05c on the same database | met |
-| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, 1083fdf | met |
+| SLVT share | 35% of cells | 4.19% of 116,544 cells | `make slvt`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup +1.8 ps (fr2 at SS), hold +8.4 ps (shift at FF) and +8.9 ps (fr2 and fr1 at FF); 66 of 66 items | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim; an estimate, with each SRAM at 3 mW | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| DRC, LVS, antennas, routing | clean | DRC, LVS and routing pass (DRC on 204 of 1,020 windows, stock-block rules aside; routing 0 violations, 0 opens in 120,424 nets); the kit has no antenna rules | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over a limit in any mode or corner (worst slew 254.5 of 320 ps, load 15.31 of 23.04 fF) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (39 of 61,537 compare points rest on 20,000 random cycles) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Views read as an integrator would | every pin timed, no negative slack | 946 pins in LEF, models and netlist; interface setup and hold met in fr2 and fr1 at SS and FF (least: U-plane hold +20.9 ps at FF); plain SDC in a plain timer gives the sign-off's slack | `make views-check`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed | `make signoff` at 4b88c59 on run 013's third build; record 350bf4f | met |
 
 ## Known weaknesses
 
@@ -85,10 +89,17 @@ a 10% derate, so those figures are estimates.
   lies; the largest wire is the level-2 net into the leaf buffers (32.2
   ps). The next construction splits the tree 4, 16 and 8 instead of 4, 8
   and 16, and reruns the build from the tree stage.
-- The sign-off run of run 013's third build had not printed its `routing`
-  group or its verdict when its figures were recorded (2 h 17 min in), and
-  the views' check had not run. CI was not run on the commits since
-  9eebb3d.
+- Clock slew at TT is 58.3 ps against 60 ps on the finished database
+  (53.4 ps on the first build's database before the ECO), at a scheduler
+  register's clock pin. It is the sign-off's figure; the flow does not
+  report it, so a change to the tree is judged only at sign-off.
+- The sign-off's `routing` group holds nets with a non-default rule to
+  the LEF's spacing, not to the rule's, so the clock trunk's double
+  spacing on M6 and M7 rests on the router alone. Its DRC ran the kit's
+  deck on 204 of the die's 1,020 windows, and sets aside 136,496 markers
+  in 17 rules that stock blocks break too. The SRAMs are black boxes in
+  DRC and LVS, and the kit has no LVS deck, so LVS traces metal and vias
+  to the cells' pins and extracts no device.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
   on make's command line: `make -o` does not reach the sub-makes of
   `make signoff`, and in run 013's second build the views step's sub-make
@@ -120,11 +131,14 @@ a 10% derate, so those figures are estimates.
   threads. Run 013's third build took 5 h 20 min from the clone to the
   finished database: 2 h 51 min to the routed and filled database, 2 h 18
   min for the ECO stage (edits 27 min, reports 26, route 63, reports of
-  the routed database 22) and 11 min for finishing. With the sign-off run,
-  the own checks and the views after it a whole pass takes about six and
-  a half hours at 8 threads, more than a session can spare; the ECO's
-  reports (48 minutes, one extraction and six sessions each) are the
-  first place to save.
+  the routed database 22) and 11 min for finishing. The sign-off run took
+  2 h 28 min with the own checks beside it, and the views check 6 min, so
+  a whole `make signoff` from a clean clone takes about 7 h 54 min at 8
+  threads, against an aim of about six hours. The sign-off's `routing`
+  group ran its strips only after the timing groups (from 1 h 5 min to
+  2 h 26 min into the run). Routing at 14 threads and the ECO's report
+  sessions side by side might bring the whole to about 7 hours; neither
+  has been run.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
@@ -145,8 +159,9 @@ a 10% derate, so those figures are estimates.
   buffer hook in the placement that CI runs, it passed all nine in 13 min
   47 s with `CI_CORES=6`, beside run 013's global route, on 0b2c909
   in 10 min 12 s on 15 cores, on 1725d95 in 10 min 23 s on 15 cores,
-  beside the views of run 013, and on 9eebb3d in 13 min 37 s on 15 cores
-  with nothing beside it.
+  beside the views of run 013, on 9eebb3d in 13 min 37 s on 15 cores
+  with nothing beside it, and on d906fdf in 11 min 12 s on 15 cores,
+  beside the sign-off run behind release 1.0.
 
 ## Using it
 
@@ -175,8 +190,8 @@ database, and prints a count of passed and failed steps.
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
 | `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
-| `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 012's routed database, where the check passed) |
-| `make signoff` | The whole block from a clean checkout to GDS, then the sign-off and the own checks (run 013's stages on 8 cores: synthesis to a clean detailed route 2 h 36 min, the ECO's edits and reports 45 min and its route about an hour, finishing 8 min, the sign-off run 43 min with the own checks beside it, the views 14 min) |
+| `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 013's third build, where the check passed) |
+| `make signoff` | The whole block from a clean checkout to GDS, then the sign-off (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), the own checks, the views and their check. `SIGNOFF_DATABASE=` signs off the database as it stands without remaking it. Run 013's third build on 8 cores: 5 h 20 min to the finished database, the sign-off run 2 h 28 min with the own checks beside it, the views check 6 min |
 
 Documents are in `doc/`: the block plan, the interface specification, the
 constraints, the integration notes and the design review. Runs that decided
