@@ -8,16 +8,11 @@ the chip team must provide around it and what it receives. What is seen at
 the ports and registers is specified in the *Interface specification*, and
 the constraints are explained in *Timing constraints*.
 
-The block is not signed off yet. The figures below are from run 013's
-first build, the closure pass, on its routed database before the ECO
-stage, which was finished to GDS and signed off at 26439b2 (SIGNOFF FAIL,
-21 groups passed). Run 013's third build (1083fdf) has since routed its
-ECO edits, and of its sign-off groups that had reported when this was
-written all passed but two, which failed only on
-their stale pending rows; its clock figures differ from these by under
-1 ps (core insertion 349.7 ps in fr2, 344.6 ps in fr1, ``cfg_clk`` 343.8
-and 338.7 ps), and the released database will carry its figures. Every
-measured figure names its run, and figures that rest on the SRAM's
+The block is signed off as release 1.0: ``make signoff`` on run 013's
+third build, the closure pass, gave SIGNOFF PASS on its finished database
+at 4b88c59 (built from a clean clone of 1083fdf), with every own check and
+the views check passing in the same run. The figures below are from that
+run unless a row says otherwise. Figures that rest on the SRAM's
 typical-only Liberty are marked as estimates.
 
 Ports and budgets
@@ -179,9 +174,10 @@ must keep two ports quiet around every change of ``clk_sel``:
 The C-plane and U-plane ports are unaffected. ``cfg_clk_out`` follows the
 core clock to its new period, and ``CARRIER`` must be written for the new
 carrier before its first symbol arrives. The clock-switch run passes on the
-RTL at 9cb2264 (3,850 PRBs), and on run 013's routed netlist from random
-register states (seeds 1, 2 and 3, 324 of 324 PRBs each, shortest core
-clock phase 0.500 ns in both directions, 26439b2).
+RTL at 9cb2264 (3,850 PRBs), and on run 013's finished netlist from
+random register states (seeds 1, 2 and 3, 324 of 324 PRBs each, shortest
+core clock phase 0.500 ns in both directions, ``make signoff`` at
+4b88c59).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -194,7 +190,7 @@ the views give per mode and corner. This is why the specification caps the
 block's core insertion at 350 ps, ``cfg_clk`` at 420 ps and the skew at
 80 ps in each domain. Run 013's figures come from the clock-tree check
 (``tests/clock_tree``) at the slow corner with the 5% derates, on the
-finished database before the ECO stage:
+third build's finished database:
 
 .. list-table::
    :header-rows: 1
@@ -202,13 +198,13 @@ finished database before the ECO stage:
 
    * - Figure (ps)
      - Limit
-     - Run 013, finished, extracted parasitics, before the ECO (26439b2)
+     - Run 013 third build, finished, extracted parasitics (4b88c59)
    * - Core insertion, fr2 (estimate)
      - 350
-     - 349.9
+     - 349.7
    * - Core insertion, fr1 (estimate)
      - 350
-     - 345.3
+     - 344.6
    * - Core skew (estimate)
      - 80
      - 56.5
@@ -217,32 +213,31 @@ finished database before the ECO stage:
      - 343.8
    * - ``cfg_clk`` insertion, fr1
      - 420
-     - 339.2
+     - 338.7
    * - ``cfg_clk`` skew
      - 80
-     - 10.2
+     - 9.7
    * - ``fh_clk`` insertion
      - none
-     - 327.1
+     - 327.8
    * - ``fh_clk`` skew
      - 80
-     - 20.8
+     - 22.1
 
-Every limit is met on that database, the core insertion in fr2 by only
-0.1 ps. The ECO adds no clock cells, but its route and a legal width for
-the trunk (the trunk's double width breaks the deck's width rule on M6 and
-M7) will move these figures, so the FFT block's tree has no final figure
-to match yet. The core skew is set by the SRAMs, which are
-clocked 10 to 19 ps ahead of their lane registers (the registers alone
-span 37.1 ps). The core domain counts the fourteen SRAM clock pins among
-its sinks, whose timing comes from the macro's typical-only Liberty, so the
-core figures are estimates.
+Every limit is met, the core insertion in fr2 by only 0.3 ps (350.1 ps
+on the same build before its ECO, whose route moved the trunk's wire).
+These are the released database's figures, which the FFT block's tree is
+to match, through the ``.arrival`` files below. The core skew is set by
+the SRAMs, which are clocked at 293.4 to 302.2 ps, ahead of their lane
+registers (from 310.8 ps). The core domain counts the fourteen SRAM clock
+pins among its sinks, whose timing comes from the macro's typical-only
+Liberty, so the core figures are estimates.
 
 Clock slew at the typical corner is judged by the sign-off run and not by
-the check above. Run 013's sign-off found at most 53.4 ps against 60 ps
-(run 012: 61.6 ps on the builder's ``fh_clk`` tree, now built from smaller
-clusters). The registers on port paths stand within 11.8 ps of the core
-clock's mean arrival at SS, within 5.7 ps for ``cfg_clk`` and 9.7 ps for
+the check above: 58.3 ps against 60 ps, with no clock pin over (run 012:
+61.6 ps on the builder's ``fh_clk`` tree, since built from smaller
+clusters). The registers on port paths stand within 12.7 ps of the core
+clock's mean arrival at SS, within 5.5 ps for ``cfg_clk`` and 10.4 ps for
 ``fh_clk``.
 
 Forwarded register clock
@@ -373,7 +368,7 @@ both.
 The shift run (``tests/scan_shift``) measures each chain at its reported
 length, with all three resets released and the functional clocks running.
 It passed through all eight chains in 2,982 shift cycles on run 013's
-finished netlist before the ECO (26439b2). Only shift has been simulated, and
+finished netlist (``make signoff`` at 4b88c59). Only shift has been simulated, and
 the hand-off holds no test patterns.
 
 Power
@@ -444,8 +439,8 @@ Static IR drop is judged at the slow corner with every SRAM at 3 mW. The
 analysis starts at the bumps, so the figure is the whole drop from bump to
 cell, and the specification's 3% per rail applies to it whole. The SoC must
 therefore connect the bumps straight to these straps, with no grid of its
-own between them. We aim the grid at 2%. The figures below are from run
-013's sign-off of its database before the ECO (26439b2).
+own between them. The grid is aimed at 2%. The figures below are from
+the sign-off of run 013's third build (4b88c59).
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +448,7 @@ own between them. We aim the grid at 2%. The figures below are from run
 
    * - Figure
      - Limit
-     - Run 013, sign-off, slow corner (run 012)
+     - Run 013 third build, sign-off, slow corner (run 012)
    * - Static IR drop, ``VDD``
      - 3% (grid aimed at 2%)
      - 2.77%, 17.4 mV at (204.7, 283.2) um, north of the last bump row
@@ -464,8 +459,8 @@ own between them. We aim the grid at 2%. The figures below are from run
        (2.30%)
    * - Power
      -
-     - 122.2 mW, 12.6 mW of it in the clock tree (121.9 mW); an estimate,
-       since the macros are counted at 3 mW each
+     - 122.2 mW, 12.5 mW of it in the clock network (121.9 mW); an
+       estimate, since the macros are counted at 3 mW each
 
 Both rails are within the limit and over the aim.
 
@@ -547,8 +542,9 @@ was written with. Shift has no timing model.
 An ``.arrival`` file has three figures, for the core clock pin
 (``clk_fr2`` or ``clk_fr1``), ``cfg_clk_out`` and ``fh_clk``, each the mean
 arrival in ps after the edge at the pin named. The ``cfg_clk_out`` figure
-counts from the edge at the core clock pin, as its arcs do. Run 013's views,
-written from its finished database before the ECO (26439b2), give:
+counts from the edge at the core clock pin, as its arcs do. The released
+views, written from run 013's third build by ``make signoff`` at
+4b88c59, give:
 
 .. list-table::
    :header-rows: 1
@@ -560,27 +556,27 @@ written from its finished database before the ECO (26439b2), give:
      - fr1, slow
      - fr1, fast
    * - Core clock pin (``clk_fr2`` or ``clk_fr1``)
-     - 271.1
-     - 196.1
-     - 269.5
-     - 195.6
+     - 269.2
+     - 194.3
+     - 267.2
+     - 193.6
    * - ``cfg_clk_out`` (from the core clock pin's edge)
-     - 294.2
-     - 185.0
-     - 292.7
-     - 184.6
+     - 294.4
+     - 185.2
+     - 292.4
+     - 184.5
    * - ``fh_clk``
-     - 280.0
-     - 194.8
-     - 280.0
-     - 194.8
+     - 279.5
+     - 194.3
+     - 279.5
+     - 194.3
 
-These will move with the ECO's route, so the FFT block's tree should be
-matched to the views of the released database. Read as an integrator
+The FFT block's tree is to be matched to these. Read as an integrator
 would (``make views-check``: the netlist, the slow SPEF and each plain SDC
-in OpenSTA), the views give fr2 setup -3.3 ps (TNS -5.8 ps) and hold
-+29.1 ps, fr1 setup +429.0 ps, and shift hold -4.7 ps at the slow corner,
-as the sign-off run does on the same database.
+in OpenSTA), the views give fr2 setup +1.8 ps and hold +32.2 ps, fr1
+setup +407.0 ps and hold +32.2 ps, and shift setup +846.9 ps and hold
++13.1 ps at the slow corner, as the sign-off run does at SS on the same
+database.
 
 Caveats
 ~~~~~~~
@@ -629,7 +625,39 @@ commands and then read in OpenSTA with the netlist and the slow SPEF.
 The stand-in shows what an OpenSTA user of the views must do. It cuts the
 clock arc of the FFT mux leg that is off in the mode, as our constraints
 cut ours, and leaves ``clk_sel`` free, because a constant on the enable of
-the open gate stops its rising edges in OpenSTA. Both targets ran on run
-013's finished database before the ECO, where the check passed and the
-plain SDC in a plain timer gave the sign-off's fr2 figures again (setup
--3.3 ps, TNS -5.8 ps at the slow corner).
+the open gate stops its rising edges in OpenSTA. Both targets ran in
+``make signoff`` at 4b88c59 on run 013's third build, where the check
+passed. The stand-in's worst interface slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - fr2 SS setup, hold
+     - fr2 FF setup, hold
+     - fr1 SS setup, hold
+     - fr1 FF setup, hold
+   * - FFT
+     - 475.3, 100.9
+     - 734.8, 72.4
+     - 1,479.1, 100.6
+     - 1,738.6, 72.2
+   * - C-plane
+     - 1,698.4, 152.8
+     - 2,074.4, 71.0
+     - 1,698.4, 152.8
+     - 2,074.4, 71.0
+   * - U-plane
+     - 1,654.8, 55.1
+     - 2,000.8, 20.9
+     - 1,654.8, 55.1
+     - 2,000.8, 20.9
+   * - AXI4-Lite and ``irq``
+     - 1,310.9, 133.9
+     - 1,571.1, 67.6
+     - 3,318.1, 133.7
+     - 3,578.3, 67.8
+
+These rest on the stand-in's own registers and its kit cells at the
+corner named; an SoC's figures follow from its own registers and
+wiring.
