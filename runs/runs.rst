@@ -169,3 +169,13 @@ violations.
      - 0
      - 0 after 22 iterations; second build 0 at iteration 17; third build 0 at iteration 5, and the ECO's route 0 at iteration 5
      - 55,543
+   * - 014
+     - 2026-12-23
+     - branch of 8af0b63 (not merged): core tree split 4, 16 and 8, on a copy of run 013's third build to placement
+     - tree stage and global route only (a trial); core insertion 376.2 ps at global route against 364.1 ps for the 4, 8 and 16 split (global-route estimates), so rejected
+     - -33.8 before the tree's repair, +1.7 after it (run 013: -29.6 and +0.4)
+     -
+     - +10.0 (FF) after the tree with 571 buffers (run 013: 564)
+     - 0
+     -
+     -

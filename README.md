@@ -87,8 +87,11 @@ a 10% derate, so those figures are estimates.
   forbidden by the deck's M6.W.3 and M7.W.3), three times the width (354.0
   ps) and the minimum width (350.1 ps). The width is not where the time
   lies; the largest wire is the level-2 net into the leaf buffers (32.2
-  ps). The next construction splits the tree 4, 16 and 8 instead of 4, 8
-  and 16, and reruns the build from the tree stage.
+  ps). A 4, 16 and 8 split of the tree (run 014, to global route) was
+  12.1 ps slower than the 4, 8 and 16 split at global route and is
+  rejected: its level-2 groups span nearly as far, and its level-1 nets
+  grow. The next attempt, placing each level-2 buffer at the centre of its
+  leaf buffers, is not built.
 - Clock slew at TT is 58.3 ps against 60 ps on the finished database
   (53.4 ps on the first build's database before the ECO), at a scheduler
   register's clock pin. It is the sign-off's figure; the flow does not
