@@ -74,9 +74,9 @@ routed.
 
 Decided: the core tree stays 4, 8 and 16. The largest wires of the
 latest path remain the first trunk wire (32.3 ps) and the level-2 nets
-into the leaves (29.0 ps). A next attempt would shorten those nets where
-they are, for instance by placing each level-2 buffer at the centre of
-its own leaf buffers rather than of its registers, and is not built.
+into the leaves (29.0 ps), both already on M6 and M7 under the trunk
+rule. Fewer level-2 loads trade against more level-1 loads, as this trial
+shows, so no next construction has been chosen from it.
 
 .. image:: pictures/run014-tree-split-global-route.png
    :alt: placement of the trial at global route, the SRAM rows above and below the logic band

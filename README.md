@@ -90,8 +90,7 @@ a 10% derate, so those figures are estimates.
   ps). A 4, 16 and 8 split of the tree (run 014, to global route) was
   12.1 ps slower than the 4, 8 and 16 split at global route and is
   rejected: its level-2 groups span nearly as far, and its level-1 nets
-  grow. The next attempt, placing each level-2 buffer at the centre of its
-  leaf buffers, is not built.
+  grow. No next construction has been chosen.
 - Clock slew at TT is 58.3 ps against 60 ps on the finished database
   (53.4 ps on the first build's database before the ECO), at a scheduler
   register's clock pin. It is the sign-off's figure; the flow does not
