@@ -90,11 +90,13 @@ Findings of the first review
      - serious
      - Scan leg inside the mux, SLVT mux and tree, 100 ps mux and 230 ps
        tree budget, clock pins and mux in the south centre channel.
-     - ``tests/clock_tree`` on runs 003, 007, 008, 009, 011 and 012 (still
-       open: 516.5 ps with the builder's tree in run 007, 365.7 ps with the
+     - ``tests/clock_tree`` on runs 003, 007, 008, 009, 011, 012, 013 and
+       014 (516.5 ps with the builder's tree in run 007, 365.7 ps with the
        own tree of run 009 at placement, 388.1 ps routed in run 011, 384.8 ps
-       at placement with run 012's smaller leaves; the check prints the
-       stage-by-stage breakdown)
+       at placement with run 012's smaller leaves; met in run 013's third
+       build, 349.7 ps in fr2 and 344.6 ps in fr1 on the finished database
+       in ``make signoff`` at 4b88c59, 0.3 ps inside; run 014's 4, 16 and 8
+       split was slower; the check prints the stage-by-stage breakdown)
    * - R11
      - A divider hung on the balanced core tree gives about 513 ps of
        ``cfg_clk`` insertion against 420 ps.
