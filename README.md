@@ -27,8 +27,11 @@ and twice the spacing on M6 and M7), and `make signoff` ran on it at
 Makefile's `SIGNOFF_DATABASE` and the emptied pending list, so no stage
 of the flow ran again. The run wrote its figures to `runs/signoff.csv`,
 committed at 350bf4f. The release run (`signoff run signoff/ulsg.toml
---release`) on the same database at 350bf4f had not printed its verdict
-when this was written. Nothing stands in `signoff/pending`.
+--release`, signoff 1.6d) on the same database at 350bf4f gave **SIGNOFF
+PASS** as a release (29 groups passed, the record among them, every
+figure within its bound of `runs/signoff.csv`; frozen, antenna, rebuilt,
+levels and faults not applicable). Nothing stands in `signoff/pending`.
+The commits after 350bf4f change documents and run records only.
 
 Every mode meets setup and hold at SS, TT and FF (worst setup +1.8 ps,
 fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
@@ -75,7 +78,7 @@ a 10% derate, so those figures are estimates.
 | Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Views read as an integrator would | every pin timed, no negative slack | 946 pins in LEF, models and netlist; interface setup and hold met in fr2 and fr1 at SS and FF (least: U-plane hold +20.9 ps at FF); plain SDC in a plain timer gives the sign-off's slack | `make views-check`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed | `make signoff` at 4b88c59 on run 013's third build; record 350bf4f | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed; as a release, 29 with the record | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f | met |
 
 ## Known weaknesses
 
