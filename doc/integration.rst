@@ -11,8 +11,9 @@ the constraints are explained in *Timing constraints*.
 The block is signed off as release 1.0: ``make signoff`` on run 013's
 third build, the closure pass, gave SIGNOFF PASS on its finished database
 at 4b88c59 (built from a clean clone of 1083fdf), with every own check and
-the views check passing in the same run. The figures below are from that
-run unless a row says otherwise. Figures that rest on the SRAM's
+the views check passing in the same run, and ``signoff run --release``
+gave SIGNOFF PASS at 350bf4f on the same database. The figures below are
+from the ``make signoff`` run unless a row says otherwise. Figures that rest on the SRAM's
 typical-only Liberty are marked as estimates.
 
 Ports and budgets

@@ -31,7 +31,8 @@ committed at 350bf4f. The release run (`signoff run signoff/ulsg.toml
 PASS** as a release (29 groups passed, the record among them, every
 figure within its bound of `runs/signoff.csv`; frozen, antenna, rebuilt,
 levels and faults not applicable). Nothing stands in `signoff/pending`.
-The commits after 350bf4f change documents and run records only.
+The tag `v1.0` marks 350bf4f; the commits after it change documents and
+run records only.
 
 Every mode meets setup and hold at SS, TT and FF (worst setup +1.8 ps,
 fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
