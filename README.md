@@ -166,8 +166,10 @@ a 10% derate, so those figures are estimates.
   47 s with `CI_CORES=6`, beside run 013's global route, on 0b2c909
   in 10 min 12 s on 15 cores, on 1725d95 in 10 min 23 s on 15 cores,
   beside the views of run 013, on 9eebb3d in 13 min 37 s on 15 cores
-  with nothing beside it, and on d906fdf in 11 min 12 s on 15 cores,
-  beside the sign-off run behind release 1.0.
+  with nothing beside it, on d906fdf in 11 min 12 s on 15 cores,
+  beside the sign-off run behind release 1.0, and on 2a3efa6 (the release
+  record and documents) in 13 min 28 s on 15 cores with nothing beside
+  it.
 
 ## Using it
 
