@@ -101,11 +101,17 @@ a 10% derate, so those figures are estimates.
   report it, so a change to the tree is judged only at sign-off.
 - The sign-off's `routing` group holds nets with a non-default rule to
   the LEF's spacing, not to the rule's, so the clock trunk's double
-  spacing on M6 and M7 rests on the router alone. Its DRC ran the kit's
+  spacing on M6 and M7 rests on the router alone. The sign-off's DRC ran the kit's
   deck on 204 of the die's 1,020 windows, and sets aside 136,496 markers
   in 17 rules that stock blocks break too. The SRAMs are black boxes in
   DRC and LVS, and the kit has no LVS deck, so LVS traces metal and vias
   to the cells' pins and extracts no device.
+- The flow scripts repeat themselves in places: `repair_route.tcl` and
+  `repair_tree.tcl` differ only in their parasitics and incremental
+  route, the ECO, tree and route-repair scripts each print their own
+  worst-slack lines, and `clock_prepare.tcl` builds two two-buffer trunks
+  the same way. Merging them changes the tree stage's and the route's
+  inputs, so it waits for a build after release 1.0.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
   on make's command line: `make -o` does not reach the sub-makes of
   `make signoff`, and in run 013's second build the views step's sub-make
