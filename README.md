@@ -97,8 +97,9 @@ a 10% derate, so those figures are estimates.
   grow. No next construction has been chosen.
 - Clock slew at TT is 58.3 ps against 60 ps on the finished database
   (53.4 ps on the first build's database before the ECO), at a scheduler
-  register's clock pin. It is the sign-off's figure; the flow does not
-  report it, so a change to the tree is judged only at sign-off.
+  register's clock pin. It is the sign-off's figure; the flow's reports
+  hold clock pins only to Liberty's 320 ps transition limit, not to 60 ps,
+  so a change to the tree is judged against it only at sign-off.
 - The sign-off's `routing` group holds nets with a non-default rule to
   the LEF's spacing, not to the rule's, so the clock trunk's double
   spacing on M6 and M7 rests on the router alone. The sign-off's DRC ran the kit's
@@ -147,8 +148,9 @@ a 10% derate, so those figures are estimates.
   2 h 28 min with the own checks beside it, and the views check 6 min, so
   a whole `make signoff` from a clean clone takes about 7 h 54 min at 8
   threads, against an aim of about six hours. The sign-off's `routing`
-  group ran its strips only after the timing groups (from 1 h 5 min to
-  2 h 26 min into the run). Routing at 14 threads and the ECO's report
+  group ran its strips from 1 h 5 min to 2 h 26 min into that run, with
+  CI and the own checks beside it; the release run, with nothing beside
+  it, took 2 h 33 min. Routing at 14 threads and the ECO's report
   sessions side by side might bring the whole to about 7 hours; neither
   has been run.
 - The gate-level clock-switch run starts from random register states
