@@ -176,8 +176,8 @@ a 10% derate, so those figures are estimates.
   beside the views of run 013, on 9eebb3d in 13 min 37 s on 15 cores
   with nothing beside it, on d906fdf in 11 min 12 s on 15 cores,
   beside the sign-off run behind release 1.0, and on 2a3efa6 (the release
-  record and documents) in 13 min 28 s on 15 cores with nothing beside
-  it.
+  record and documents) in 13 min 28 s and on 85e288f in 15 min 8 s, on
+  15 cores with nothing beside it.
 
 ## Using it
 
