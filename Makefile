@@ -48,10 +48,11 @@ FLOORPLAN_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/outli
   $(addprefix flow/ulsg/,setup.tcl floorplan.tcl pins.tcl taps.tcl pdn.tcl pdn_pins.tcl scan_swap.tcl) \
   --config flow/config.mk Floorplan Placement
 PLACE_INPUTS = flow/ulsg/scan_stitch.tcl flow/ulsg/port_buffers.tcl --config flow/config.mk Placement "Clock tree"
-CTS_INPUTS = flow/ulsg/clock_rc.tcl flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/scan_order.tcl flow/ulsg/repair_tree.tcl --config flow/config.mk "Clock tree" Routing
+CTS_INPUTS = flow/ulsg/clock_rc.tcl flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/scan_order.tcl \
+  flow/ulsg/repair.tcl flow/ulsg/report.tcl --config flow/config.mk "Clock tree" Routing
 ROUTE_INPUTS = --config flow/config.mk Routing Finishing
-GRT_REPAIR_INPUTS = flow/ulsg/repair_route.tcl
-ECO_INPUTS = flow/ulsg/eco.tcl scripts/merge_spef.py
+GRT_REPAIR_INPUTS = flow/ulsg/repair.tcl flow/ulsg/report.tcl
+ECO_INPUTS = flow/ulsg/eco.tcl flow/ulsg/report.tcl scripts/merge_spef.py
 FINAL_INPUTS = --config flow/config.mk Finishing -
 
 $(STAMPS)/synth.sha: FORCE
@@ -103,25 +104,20 @@ $(STAMPS)/place.done: $(STAMPS)/global-place.done
 # flow SDC again, with the tree built.
 TREE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/flow.sdc >
 
-# Repair after the tree, one corner a session: name, corner, check, input, output
-REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair_tree.tcl RUN_LOG_NAME_STEM=$(1) \
-  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_INPUT=$(4) REPAIR_OUTPUT=$(5) && \
-  grep -q '^tree repair done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(5)
+# Timing repair, one check at one corner a session: name, corner, check,
+# parasitics, constraints, input, output
+REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair.tcl RUN_LOG_NAME_STEM=$(1) \
+  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_PARASITICS=$(4) REPAIR_SDC=$(5) REPAIR_INPUT=$(6) REPAIR_OUTPUT=$(7) && \
+  grep -q '^repair done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(7)
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts
 	$(TREE_SDC) $(RESULTS)/4_cts.sdc
 	rm -f $(RESULTS)/4_cts.odb
-	$(call REPAIR,4_2_setup,slow,setup,4_1_cts.odb,4_2_setup.odb)
-	$(call REPAIR,4_3_hold,fast,hold,4_2_setup.odb,4_3_hold.odb)
-	$(call REPAIR,4_4_setup,slow,setup,4_3_hold.odb,4_cts.odb)
+	$(call REPAIR,4_2_setup,slow,setup,placement,4_cts.sdc,4_1_cts.odb,4_2_setup.odb)
+	$(call REPAIR,4_3_hold,fast,hold,placement,4_cts.sdc,4_2_setup.odb,4_3_hold.odb)
+	$(call REPAIR,4_4_setup,slow,setup,placement,4_cts.sdc,4_3_hold.odb,4_cts.odb)
 	touch $@
-
-# Repair on global-route parasitics, one check at one corner a session:
-# name, corner, check, constraints, input, output
-GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair_route.tcl RUN_LOG_NAME_STEM=$(1) \
-  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_SDC=$(4) REPAIR_INPUT=$(5) REPAIR_OUTPUT=$(6) && \
-  grep -q '^global route repair done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(6)
 
 # A sign-off mode's constraints with the tree built
 MODE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/$(1).sdc > $(RESULTS)/5_1_$(1).sdc
@@ -142,11 +138,11 @@ $(STAMPS)/grt-repair.done: $(STAMPS)/global-route.done $(STAMPS)/grt-repair.sha
 	$(call MODE_SDC,fr2)
 	$(call MODE_SDC,fr1)
 	$(call MODE_SDC,shift)
-	$(call GRT_REPAIR,5_1_1_setup,slow,setup,5_1_grt.sdc,5_1_0_grt.odb,5_1_1_setup.odb)
-	$(call GRT_REPAIR,5_1_2_hold_fr2,fast,hold,5_1_fr2.sdc,5_1_1_setup.odb,5_1_2_hold_fr2.odb)
-	$(call GRT_REPAIR,5_1_3_hold_fr1,fast,hold,5_1_fr1.sdc,5_1_2_hold_fr2.odb,5_1_3_hold_fr1.odb)
-	$(call GRT_REPAIR,5_1_4_hold_shift,fast,hold,5_1_shift.sdc,5_1_3_hold_fr1.odb,5_1_4_hold_shift.odb)
-	$(call GRT_REPAIR,5_1_5_setup,slow,setup,5_1_grt.sdc,5_1_4_hold_shift.odb,5_1_grt.odb)
+	$(call REPAIR,5_1_1_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_0_grt.odb,5_1_1_setup.odb)
+	$(call REPAIR,5_1_2_hold_fr2,fast,hold,global_routing,5_1_fr2.sdc,5_1_1_setup.odb,5_1_2_hold_fr2.odb)
+	$(call REPAIR,5_1_3_hold_fr1,fast,hold,global_routing,5_1_fr1.sdc,5_1_2_hold_fr2.odb,5_1_3_hold_fr1.odb)
+	$(call REPAIR,5_1_4_hold_shift,fast,hold,global_routing,5_1_shift.sdc,5_1_3_hold_fr1.odb,5_1_4_hold_shift.odb)
+	$(call REPAIR,5_1_5_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_4_hold_shift.odb,5_1_grt.odb)
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt-repair.done
@@ -161,16 +157,16 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/eco.tcl RUN_LOG_NAME_STEM=$
 ECO_EDIT = $(call ECO_RUN,$(1)_edit,edit,CORNERS=$(2) ECO_CHECK=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(1).odb ECO_SDC=$(5),edits) && \
   test -s $(RESULTS)/$(1).odb
 # Every mode at both corners on one database (name, database): the first
-# session extracts it, and the other five run up to three at a time.
+# session extracts it, and the other five then run side by side.
 ECO_REPORT_ONE = $(call ECO_RUN,$(1)_$(3)_$(4),report,CORNERS=$(4) ECO_INPUT=$(2) ECO_SPEF=$(1).spef ECO_SDC=5_1_$(3).sdc ECO_EXTRACT=$(5),report)
 ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
   { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,slow,0) ) & a=$$!; \
     ( $(call ECO_REPORT_ONE,$(1),$(2),shift,slow,0) ) & b=$$!; \
     ( $(call ECO_REPORT_ONE,$(1),$(2),fr2,fast,0) ) & c=$$!; \
-    wait $$a; x=$$?; wait $$b; y=$$?; wait $$c; z=$$?; test $$x$$y$$z = 000; } && \
-  { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,fast,0) ) & a=$$!; \
-    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,fast,0) ) & b=$$!; \
-    wait $$a; x=$$?; wait $$b; y=$$?; test $$x$$y = 00; }
+    ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,fast,0) ) & d=$$!; \
+    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,fast,0) ) & e=$$!; \
+    wait $$a; v=$$?; wait $$b; w=$$?; wait $$c; x=$$?; wait $$d; y=$$?; wait $$e; z=$$?; \
+    test $$v$$w$$x$$y$$z = 00000; }
 
 # The timing ECO reads the routed and filled database and writes the one
 # that finishing reads, so it can be run again from the same input. Slew,

@@ -203,31 +203,25 @@ foreach net $ulsg::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# cfg_clk trunk
-# The test mux output also drives the cfg_clk_out port, which stays ahead
-# of the trunk.
-set cfg_mux [$block findInst clock_div2.test_mux.combine]
-set cfg_net [[$cfg_mux findITerm Y] getNet]
-set cfg_pins [ulsg::clock_pins $cfg_net]
-lassign [ulsg::centre $cfg_pins] centre_x centre_y
-set cfg_master BUFx16f_ASAP7_75t_SL
-set cfg_trunk [ulsg::clock_buffer cfg_trunk_0 $cfg_master {*}[$cfg_mux getLocation] $cfg_net]
-set cfg_root [ulsg::clock_buffer cfg_trunk_1 $cfg_master $centre_x $centre_y $cfg_trunk]
-ulsg::move_pins $cfg_pins $cfg_root
+# Trunks of the small trees
+# A mux's clock pins move to a buffer at their centre, which a buffer beside
+# the mux drives. The fh_clk mux sits at the south edge, about 190 um from
+# the centre of its registers, and its OR2x2 cannot drive that wire. The
+# builder moves the driver of its root net to the root of its tree, so both
+# trunks have two buffers. The cfg_clk mux output also drives the cfg_clk_out
+# port, which stays ahead of the trunk.
+proc ulsg::mux_trunk { prefix master mux_name } {
+  set mux [[ulsg::block] findInst $mux_name]
+  set net [[$mux findITerm Y] getNet]
+  set pins [ulsg::clock_pins $net]
+  set trunk [ulsg::clock_buffer ${prefix}_0 $master {*}[$mux getLocation] $net]
+  set root [ulsg::clock_buffer ${prefix}_1 $master {*}[ulsg::centre $pins] $trunk]
+  ulsg::move_pins $pins $root
+  return [list $trunk $root]
+}
 
-# fh_clk trunk
-# The fh_clk mux sits at the south edge, about 190 um from the centre of its
-# registers, and its OR2x2 cannot drive that wire. The builder moves the
-# driver of its root net to the root of its tree, so the trunk has two
-# buffers as cfg_clk's has.
-set fh_mux [$block findInst fh_clock_mux.combine]
-set fh_net [[$fh_mux findITerm Y] getNet]
-set fh_pins [ulsg::clock_pins $fh_net]
-lassign [ulsg::centre $fh_pins] centre_x centre_y
-set fh_master BUFx16f_ASAP7_75t_SL
-set fh_trunk [ulsg::clock_buffer fh_trunk_0 $fh_master {*}[$fh_mux getLocation] $fh_net]
-set fh_root [ulsg::clock_buffer fh_trunk_1 $fh_master $centre_x $centre_y $fh_trunk]
-ulsg::move_pins $fh_pins $fh_root
+lassign [ulsg::mux_trunk cfg_trunk BUFx16f_ASAP7_75t_SL clock_div2.test_mux.combine] cfg_trunk cfg_root
+lassign [ulsg::mux_trunk fh_trunk BUFx16f_ASAP7_75t_SL fh_clock_mux.combine] fh_trunk fh_root
 assign_ndr -ndr clock_trunk -net [$fh_trunk getName]
 
 # Tree builder roots

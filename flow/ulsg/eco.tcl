@@ -10,8 +10,7 @@
 # and after the route. Each phase (ECO_PHASE: edit, route or report) runs in
 # a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
-
-namespace eval ulsg {}
+source $::env(ULSG_FLOW)/report.tcl
 
 # Extraction
 # Extraction reorders the wires that it reads and leaves broken nets, which
@@ -205,10 +204,7 @@ proc ulsg::load_timing { database spef } {
 }
 
 proc ulsg::report_timing { when } {
-  puts "$when, corner $::env(CORNERS), constraints [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {5_route.sdc} }]"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  ulsg::report_slack "$when, corner $::env(CORNERS), constraints [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {5_route.sdc} }]"
   puts "slew, capacitance and fanout violations"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
