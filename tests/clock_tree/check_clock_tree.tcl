@@ -1,86 +1,16 @@
 # Clock insertion and skew per domain, in one functional mode at the slow corner
 
-source $::env(SCRIPTS_DIR)/util.tcl
-set ::env(CORNERS) slow
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner slow
+source [file join [file dirname [info script]] session.tcl]
 
-# Limits in ps, from the specification's clock targets
+# Limits in ps, from the specification's clock targets. The aims are our
+# own tighter goals and fail nothing.
 set insertion_limits [dict create core 350.0 cfg_clk 420.0]
+set insertion_aims [dict create core 340.0]
 set skew_limit 80.0
 set domain_clocks [dict create core core_clk cfg_clk cfg_clk fh_clk fh_clk]
 set macro_master fakeram7_256x256
 set macro_count 14
-
-set failures {}
-
-proc give_up { message } {
-  puts "FAIL $message"
-  puts "clock tree check failed"
-  exit 1
-}
-
-# Each mode runs in a session of its own, because a second SDC would add to
-# the first one's case analysis.
-set mode $::env(CLOCK_TREE_MODE)
-if { $mode ni {fr2 fr1} } {
-  give_up "$mode is not a functional mode"
-}
-set database $::env(CLOCK_TREE_ODB)
-if { ![file readable $database] } {
-  give_up "cannot read $database"
-}
-read_db $database
-source $::env(LAYER_PARASITICS_FILE)
-puts "database $database"
-
-# with_output_to_variable runs its body in a scope of its own, so the path
-# is global.
-set ::clock_tree_built 1
-set ::sdc [file join $::env(ULSG_ROOT) constraints $mode.sdc]
-if { [catch { with_output_to_variable sdc_log { read_sdc $::sdc } } message] } {
-  give_up "cannot read $::sdc: $message"
-}
-foreach line [split $sdc_log "\n"] {
-  if { [regexp {^\[(WARNING|ERROR) STA-|^Error} $line] } {
-    lappend failures "SDC: $line"
-  }
-}
-if { [llength [all_clocks]] == 0 } {
-  give_up "no clock defined after reading $::sdc"
-}
-set_propagated_clock [all_clocks]
-
-# Parasitics
-# A routed database is extracted, a placed one is estimated from placement.
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
-    set routed 1
-    break
-  }
-}
-if { $routed } {
-  # The extraction reaches the timer only through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) clock_tree_$mode.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  # The annotation report is empty when every driver has parasitics
-  set annotation [with_output_to_variable report_parasitic_annotation]
-  foreach line [split $annotation "\n"] {
-    if { [string trim $line] == "" || [regexp {^Found 0 (partially )?unannotated drivers} $line] } {
-      continue
-    }
-    give_up "drivers without extracted parasitics: $line"
-  }
-  set parasitics extracted
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
 
 set macro_insts {}
 set macro_pins {}
@@ -106,11 +36,11 @@ proc late_arrival { pin } {
 # Domains
 puts "mode $mode, slow corner with derates, parasitics $parasitics"
 puts [format "%-8s %6s %10s %10s %8s" domain sinks insertion earliest skew]
+set margins {}
 dict for {domain clock_name} $domain_clocks {
   set clock [get_clocks -quiet $clock_name]
   if { $clock == "" } {
-    lappend failures "no clock $clock_name"
-    continue
+    give_up "$mode has no clock $clock_name"
   }
   set sinks [all_registers -clock $clock -clock_pins]
 
@@ -126,8 +56,7 @@ dict for {domain clock_name} $domain_clocks {
     set sinks $core_sinks
   }
   if { [llength $sinks] == 0 } {
-    lappend failures "$domain has no sinks"
-    continue
+    give_up "$domain has no sinks"
   }
 
   set latest {}
@@ -155,7 +84,7 @@ dict for {domain clock_name} $domain_clocks {
     lappend failures "$domain has $unclocked sinks without a clock arrival"
   }
   if { $latest == {} } {
-    continue
+    give_up "no $domain sink has a clock arrival"
   }
 
   set skew [expr { $latest - $earliest }]
@@ -166,12 +95,24 @@ dict for {domain clock_name} $domain_clocks {
     set core_latest_pin $latest_pin
     set core_earliest_pin $earliest_pin
   }
-  if { [dict exists $insertion_limits $domain] && $latest > [dict get $insertion_limits $domain] } {
-    lappend failures [format "%s insertion %.1f ps is over %.0f ps" $domain $latest [dict get $insertion_limits $domain]]
+  if { [dict exists $insertion_limits $domain] } {
+    set bounds [list limit [dict get $insertion_limits $domain]]
+    if { [dict exists $insertion_aims $domain] } {
+      lappend bounds aim [dict get $insertion_aims $domain]
+    }
+    lappend margins [list "$domain insertion" $latest $bounds]
+    if { $latest > [dict get $insertion_limits $domain] } {
+      lappend failures [format "%s insertion %.1f ps is over %.0f ps" $domain $latest [dict get $insertion_limits $domain]]
+    }
   }
+  lappend margins [list "$domain skew" $skew [list limit $skew_limit]]
   if { $skew > $skew_limit } {
     lappend failures [format "%s skew %.1f ps is over %.0f ps" $domain $skew $skew_limit]
   }
+}
+
+foreach margin $margins {
+  print_margin {*}$margin
 }
 
 # Clock path breakdown
@@ -312,12 +253,4 @@ foreach inst $macro_insts {
   }
 }
 
-foreach failure $failures {
-  puts "FAIL $mode: $failure"
-}
-if { [llength $failures] > 0 } {
-  puts "[llength $failures] clock tree checks failed"
-  puts "clock tree check failed"
-  exit 1
-}
-puts "clock tree check passed"
+finish
