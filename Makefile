@@ -244,15 +244,25 @@ timing-report:
 	  RUN_LOG_NAME_STEM=timing_$(TIMING_MODE)_$(TIMING_CORNER)_$(TIMING_STAGE) \
 	  TIMING_MODE=$(TIMING_MODE) TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$(TIMING_CORNER)
 
-# Insertion and skew per domain, one session for each functional mode
+# Insertion and skew per domain at SS, and clock pin slew at TT, one session
+# for each functional mode. CLOCK_TREE_PARASITICS is extracted, placement or
+# global_route, and CLOCK_TREE_REPORT_ONLY=1 passes a run that missed a limit.
 CLOCK_TREE_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_TREE_PARASITICS ?=
+CLOCK_TREE_REPORT_ONLY ?= 0
+CLOCK_TREE_END = $(if $(filter 1,$(CLOCK_TREE_REPORT_ONLY)),clock tree report written,clock tree check passed)
+CLOCK_TREE_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/clock_tree/check_$(1).tcl \
+  RUN_LOG_NAME_STEM=$(1)_$(2) CLOCK_TREE_MODE=$(2) CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) \
+  CLOCK_TREE_PARASITICS=$(CLOCK_TREE_PARASITICS) CLOCK_TREE_REPORT_ONLY=$(CLOCK_TREE_REPORT_ONLY) && \
+  grep -q '^$(CLOCK_TREE_END)$$' $(LOGS)/$(1)_$(2).log
 
-clock-tree: clock-tree-fr2 clock-tree-fr1
+clock-tree: clock-tree-fr2 clock-tree-fr1 clock-slew-fr2 clock-slew-fr1
 
 clock-tree-%:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/clock_tree/check_clock_tree.tcl \
-	  RUN_LOG_NAME_STEM=clock_tree_$* CLOCK_TREE_MODE=$* CLOCK_TREE_ODB=$(CLOCK_TREE_ODB)
-	grep -q '^clock tree check passed$$' $(LOGS)/clock_tree_$*.log
+	$(call CLOCK_TREE_RUN,clock_tree,$*)
+
+clock-slew-%:
+	$(call CLOCK_TREE_RUN,clock_slew,$*)
 
 SLVT_ODB ?= $(RESULTS)/6_final.odb
 
