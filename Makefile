@@ -117,7 +117,19 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(call REPAIR,4_2_setup,slow,setup,placement,4_cts.sdc,4_1_cts.odb,4_2_setup.odb)
 	$(call REPAIR,4_3_hold,fast,hold,placement,4_cts.sdc,4_2_setup.odb,4_3_hold.odb)
 	$(call REPAIR,4_4_setup,slow,setup,placement,4_cts.sdc,4_3_hold.odb,4_cts.odb)
+	$(call CLOCK_REPORT,4_cts,placement)
 	touch $@
+
+# Core insertion at SS and clock pin slew at TT on a stage's database, in fr2,
+# whose clock arrives latest: database, parasitics. A missed limit is
+# reported and the flow goes on, but a report that cannot run stops it.
+CLOCK_REPORT_ONE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/clock_tree/check_$(1).tcl \
+  RUN_LOG_NAME_STEM=$(1)_fr2_$(2) CLOCK_TREE_MODE=fr2 CLOCK_TREE_ODB=$(RESULTS)/$(2).odb \
+  CLOCK_TREE_PARASITICS=$(3) CLOCK_TREE_REPORT_ONLY=1 && \
+  grep -q '^clock tree report written$$' $(LOGS)/$(1)_fr2_$(2).log
+CLOCK_REPORT = { ( $(call CLOCK_REPORT_ONE,clock_tree,$(1),$(2)) ) & a=$$!; \
+  ( $(call CLOCK_REPORT_ONE,clock_slew,$(1),$(2)) ) & b=$$!; \
+  wait $$a; x=$$?; wait $$b; y=$$?; test $$x$$y = 00; }
 
 # A sign-off mode's constraints with the tree built
 MODE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/$(1).sdc > $(RESULTS)/5_1_$(1).sdc
@@ -143,6 +155,7 @@ $(STAMPS)/grt-repair.done: $(STAMPS)/global-route.done $(STAMPS)/grt-repair.sha
 	$(call REPAIR,5_1_3_hold_fr1,fast,hold,global_routing,5_1_fr1.sdc,5_1_2_hold_fr2.odb,5_1_3_hold_fr1.odb)
 	$(call REPAIR,5_1_4_hold_shift,fast,hold,global_routing,5_1_shift.sdc,5_1_3_hold_fr1.odb,5_1_4_hold_shift.odb)
 	$(call REPAIR,5_1_5_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_4_hold_shift.odb,5_1_grt.odb)
+	$(call CLOCK_REPORT,5_1_grt,global_route)
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt-repair.done
@@ -240,9 +253,11 @@ timing-report:
 	  RUN_LOG_NAME_STEM=timing_$(TIMING_MODE)_$(TIMING_CORNER)_$(TIMING_STAGE) \
 	  TIMING_MODE=$(TIMING_MODE) TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$(TIMING_CORNER)
 
-# Insertion and skew per domain at SS, and clock pin slew at TT, one session
-# for each functional mode. CLOCK_TREE_PARASITICS is extracted, placement or
-# global_route, and CLOCK_TREE_REPORT_ONLY=1 passes a run that missed a limit.
+# Insertion and skew per domain at SS, one session for each functional mode.
+# Clock pin slew at TT is the sign-off's own item, so clock-slew-% is only a
+# report on the stages before it. CLOCK_TREE_PARASITICS is extracted,
+# placement or global_route, and CLOCK_TREE_REPORT_ONLY=1 passes a run that
+# missed a limit.
 CLOCK_TREE_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_TREE_PARASITICS ?=
 CLOCK_TREE_REPORT_ONLY ?= 0
@@ -252,7 +267,7 @@ CLOCK_TREE_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/clock_tree/check_$(1).tc
   CLOCK_TREE_PARASITICS=$(CLOCK_TREE_PARASITICS) CLOCK_TREE_REPORT_ONLY=$(CLOCK_TREE_REPORT_ONLY) && \
   grep -q '^$(CLOCK_TREE_END)$$' $(LOGS)/$(1)_$(2).log
 
-clock-tree: clock-tree-fr2 clock-tree-fr1 clock-slew-fr2 clock-slew-fr1
+clock-tree: clock-tree-fr2 clock-tree-fr1
 
 clock-tree-%:
 	$(call CLOCK_TREE_RUN,clock_tree,$*)
