@@ -1,7 +1,7 @@
 009: own core tree and macro trunk in the flow
 ==============================================
 
-The construction of run 008's lab5, written into ``clock_prepare.tcl`` and
+The construction of run 008's trial 5, written into ``clock_prepare.tcl`` and
 ``clock.tcl`` with a new macro feed, and taken through the tree stage as
 the Makefile runs it (the tree, then setup at SS, hold at FF, setup at SS,
 3 threads) on ``3_place.odb`` of run 004. Nothing past the tree stage was
@@ -10,7 +10,7 @@ run.
 Macro feed
 ----------
 
-Rewiring lab5's macro feed on its own database (fr2, slow corner,
+Rewiring trial 5's macro feed on its own database (fr2, slow corner,
 placement parasitics) chose the feed:
 
 .. list-table::
@@ -19,7 +19,7 @@ placement parasitics) chose the feed:
    * - Macro feed
      - Macros (ps)
      - Registers (ps)
-   * - lab5, a splitter buffer at the root
+   * - trial 5, a splitter buffer at the root
      - 330 to 375
      - 331 to 362
    * - Splitter beside the first trunk buffer
@@ -55,7 +55,7 @@ parasitics::
 Every macro is clocked 11 to 53 ps before its earliest lane register
 (345.0 ps). The core insertion misses by 15.7 ps in fr2 and 6.3 ps in fr1,
 and the latest sink is a register (``scheduler.wait_queue[12][92]``), not
-a macro. The registers alone reached 361.7 ps in lab5, and the macro
+a macro. The registers alone reached 361.7 ps in trial 5, and the macro
 trunk's load on the mux output adds 4 ps.
 
 The scan legs took 4 buffers for ``cfg_clk`` (120.5 ps shallower than the

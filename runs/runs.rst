@@ -113,7 +113,7 @@ violations.
      - 2026-12-20
      - 66879bc placement, own hooks
      - six clock tree constructions, no repair
-     - core insertion 375.3 at best (lab5)
+     - core insertion 375.3 at best (trial 5)
      -
      -
      -

@@ -19,13 +19,13 @@ can bring the core insertion to 350 ps, since runs 003 and 007 stayed at
      - cfg_clk (ps)
      - Skew core / cfg / fh (ps)
      - Clock buffers
-   * - lab1
+   * - trial 1
      - The committed flow of run 006
      - 524.3
      - 553.8
      - 57.8 / 9.4 / 22.5
      - 420
-   * - lab2
+   * - trial 2
      - SLVT mux and divider cells, no tree on the ``clk_fr2`` and
        ``clk_fr1`` port nets, three ``BUFx24`` from the mux to the sinks'
        centre, two ``BUFx16f`` on ``cfg_clk``, the builder below, each
@@ -34,7 +34,7 @@ can bring the core insertion to 350 ps, since runs 003 and 007 stayed at
      - 358.9
      - 49.3 / 9.4 / 22.5
      - 410
-   * - lab3
+   * - trial 3
      - Two ``BUFx24`` trunk buffers, then an own tree by halving the sinks
        at their centroids: 4 and 32 ``BUFx24``, 256 ``BUFx16f`` leaves of
        about 65 sinks; macros straight from the trunk net, one buffer a row
@@ -42,20 +42,20 @@ can bring the core insertion to 350 ps, since runs 003 and 007 stayed at
      - 373.9
      - 96.2 / 9.4 / 22.5
      - 366
-   * - lab4
-     - As lab3 with 128 ``BUFx24`` leaves of about 129 sinks
+   * - trial 4
+     - As trial 3 with 128 ``BUFx24`` leaves of about 129 sinks
      - 419.3
      - 359.0
      - 133.9 / 9.4 / 22.5
      - 213
-   * - lab5
-     - As lab3, with the macros behind a splitter buffer at the root
+   * - trial 5
+     - As trial 3, with the macros behind a splitter buffer at the root
      - 375.3
      - 373.9
      - 45.0 / 9.4 / 22.5
      - 367
-   * - lab6
-     - As lab5, with two buffers a macro row and ``BUFx16f`` at the macro
+   * - trial 6
+     - As trial 5, with two buffers a macro row and ``BUFx16f`` at the macro
        pins
      - 383.5
      - 373.9
@@ -77,11 +77,11 @@ What the runs showed
   64 ps. The ``BUFx24`` trunk is faster, but the 150 um from the mux to the
   band's centre still takes about 110 ps.
 - Below a trunk the builder still makes seven levels. The own tree makes
-  three over the band (lab3: 33 ps root wire, 44 and 37 ps for the two
+  three over the band (trial 3: 33 ps root wire, 44 and 37 ps for the two
   levels, 34 ps for the leaf, 4 ps to the register). Leaves of 129 sinks
-  (lab4) are slower, at a 209 ps sink slew.
-- Fed straight from the trunk (lab3), the macros come 75 ps before their
-  lane registers, hence the 96 ps of skew. Behind a splitter (lab5) skew
+  (trial 4) are slower, at a 209 ps sink slew.
+- Fed straight from the trunk (trial 3), the macros come 75 ps before their
+  lane registers, hence the 96 ps of skew. Behind a splitter (trial 5) skew
   falls to 45 ps, but each row's 284 um spine adds 48 ps at its far ends,
   so banks 0, 1, 7 and 8 come 30 to 35 ps after their earliest lane
   register.
@@ -89,7 +89,7 @@ What the runs showed
 Best and what limits it
 -----------------------
 
-lab5 is the best: core 375.3 ps (361.7 ps for the registers alone),
+trial 5 is the best: core 375.3 ps (361.7 ps for the registers alone),
 ``cfg_clk`` 373.9 ps, skew 45.0 ps. About 100 ps of the register path is
 wire on the M5 estimate (150 um from the mux to the band's middle, then up
 to 116 um across it), and 75 ps is the port and the mux, which leaves about
