@@ -158,8 +158,12 @@ $(STAMPS)/grt-repair.done: $(STAMPS)/global-route.done $(STAMPS)/grt-repair.sha
 	$(call CLOCK_REPORT,5_1_grt,global_route)
 	touch $@
 
+# The detailed routes, the flow's longest steps, take more threads than the
+# other stages.
+ROUTE_CORES ?= 14
+
 $(STAMPS)/route.done: $(STAMPS)/grt-repair.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # ECO phases: a log name, the phase and the phase's settings
@@ -219,7 +223,7 @@ $(STAMPS)/eco-edits.done: $(STAMPS)/eco-setup.done
 	touch $@
 
 $(STAMPS)/eco-route.done: $(STAMPS)/eco-edits.done
-	$(call ECO_RUN,5_5_eco_route,route,ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
+	$(call ECO_RUN,5_5_eco_route,route,NUM_CORES=$(ROUTE_CORES) ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
 	  ECO_CHANGES='$(addsuffix _changes.txt,$(ECO_EDITS))',route)
 	test -s $(RESULTS)/5_route.odb
 	touch $@

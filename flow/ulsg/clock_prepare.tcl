@@ -82,14 +82,73 @@ proc ulsg::centre { pins } {
 # on the lower layers.
 set_routing_layers -clock M6-M7
 
+# Straps
+# A buffer on a trunk net whose input pin lies under an M6 strap and beside
+# an M7 strap cannot be reached on M6 and M7, and global routing then drops
+# the trunk rule from its net (GRT-0273) after 30 congestion iterations, as
+# it did on three level-2 nets in run 015. Each such buffer is moved clear
+# of both straps before legalisation.
+proc ulsg::strap_spans { layer_name } {
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ulsg::block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] != $layer_name } {
+          continue
+        }
+        if { $layer_name == "M6" } {
+          lappend spans [list [$box yMin] [$box yMax]]
+        } else {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -unique -integer -index 0 $spans]
+}
+
+set ulsg::m6_straps [ulsg::strap_spans M6]
+set ulsg::m7_straps [ulsg::strap_spans M7]
+
+# A coordinate moved out of the spans widened by margin, to the nearer side
+proc ulsg::clear_of { value spans margin } {
+  set merged {}
+  foreach span $spans {
+    lassign $span low high
+    set low [expr { $low - $margin }]
+    set high [expr { $high + $margin }]
+    if { $merged != {} && $low <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  foreach span $merged {
+    lassign $span low high
+    if { $value > $low && $value < $high } {
+      return [expr { $value - $low < $high - $value ? $low : $high }]
+    }
+  }
+  return $value
+}
+
+proc ulsg::clock_buffer_clear { name master x y input } {
+  set pin [lindex [[[[ord::get_db] findMaster $master] findMTerm A] getMPins] 0]
+  set box [$pin getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { [ulsg::clear_of [expr { $x + $pin_x }] $ulsg::m7_straps [ulsg::dbu 1.0]] - $pin_x }]
+  set y [expr { [ulsg::clear_of [expr { $y + $pin_y }] $ulsg::m6_straps [ulsg::dbu 0.4]] - $pin_y }]
+  return [ulsg::clock_buffer $name $master $x $y $input]
+}
+
 # Core trunk
 # The first buffer stands beside the mux and drives the trunk to the centre
-# of the core registers, where the second one starts the tree.
+# of the tree's first level, where the second one starts the tree.
 set mux [$block findInst clock_mux.combine]
 lassign [$mux getLocation] mux_x mux_y
 set core_net [[$mux findITerm Y] getNet]
 set core_pins [ulsg::clock_pins $core_net]
-lassign [ulsg::centre $core_pins] centre_x centre_y
 set channel_x ""
 for { set column 0 } { $column < $ulsg::banks } { incr column } {
   lassign [ulsg::channel $column] x_low x_high
@@ -100,16 +159,13 @@ for { set column 0 } { $column < $ulsg::banks } { incr column } {
 if { $channel_x == "" } {
   utl::error FLW 907 "clock_mux.combine is not in a macro channel."
 }
-set trunk_master BUFx24_ASAP7_75t_SL
-set trunk [ulsg::clock_buffer core_trunk_0 $trunk_master $channel_x $mux_y $core_net]
-set trunk_end [ulsg::clock_buffer core_trunk_1 $trunk_master $centre_x $centre_y $trunk]
-set ulsg::trunk_nets [list $trunk $trunk_end]
 
 # Core tree
 # The tree builder gave the core eight levels and 516 ps of insertion, so the
 # core tree is built here. Each level splits every group of registers into
-# equal halves across its longer side until it has its fan-out, and puts the
-# group's buffer at its centre. Its 512 leaves take about 33 registers each.
+# equal halves across its longer side until it has its fan-out. Its leaves,
+# about 560, take up to 34 registers each and stand at their registers'
+# centroid.
 set ulsg::leaf_span_um 45.0
 set core_tree_levels {
   4 BUFx24_ASAP7_75t_SL
@@ -164,29 +220,74 @@ proc ulsg::leaf_groups { pins } {
   return [concat [ulsg::leaf_groups $low] [ulsg::leaf_groups $high]]
 }
 
-proc ulsg::core_tree { pins source levels path } {
-  if { [llength $levels] == 0 } {
-    ulsg::move_pins $pins $source
-    return
-  }
-  lassign $levels fanout master
-  set groups [ulsg::split $pins $fanout]
+proc ulsg::box_centre { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+}
+
+# Tree plan
+# Each group is {x y children}: the next level's groups, or the registers'
+# clock pins at the leaves. The groups are planned from the leaves up, so
+# that every buffer stands at the centre of the box of what it drives and
+# its farthest load is as near as the loads' placement allows. A level-2
+# buffer at its registers' centroid left one leaf 37 um away in run 015.
+proc ulsg::plan_tree { pins levels } {
+  set groups [ulsg::split $pins [lindex $levels 0]]
   if { [llength $levels] == 2 } {
     set groups [concat {*}[lmap group $groups { ulsg::leaf_groups $group }]]
   }
-  set index 0
+  # A last-level buffer whose registers are spread gets more leaves than its
+  # fan-out, and with 21 leaves one was 10 ps later than the rest of its
+  # level in run 015. Such a group is halved into two buffers.
+  if { [llength $levels] == 4 } {
+    set leaf_fanout [lindex $levels 2]
+    set split_groups {}
+    foreach group $groups {
+      if { [llength [concat {*}[lmap leaf [ulsg::split $group $leaf_fanout] { ulsg::leaf_groups $leaf }]]] > $leaf_fanout } {
+        lappend split_groups {*}[ulsg::split $group 2]
+      } else {
+        lappend split_groups $group
+      }
+    }
+    set groups $split_groups
+  }
+  set plan {}
   foreach group $groups {
-    lassign [ulsg::centre $group] x y
-    set output [ulsg::clock_buffer core_tree_${path}_$index $master $x $y $source]
+    if { [llength $levels] == 2 } {
+      lappend plan [concat [ulsg::centre $group] [list $group]]
+    } else {
+      set children [ulsg::plan_tree $group [lrange $levels 2 end]]
+      lappend plan [concat [ulsg::box_centre [lmap child $children { lrange $child 0 1 }]] [list $children]]
+    }
+  }
+  return $plan
+}
+
+proc ulsg::build_tree { plan source levels path } {
+  set master [lindex $levels 1]
+  set index 0
+  foreach group $plan {
+    lassign $group x y children
+    set output [ulsg::clock_buffer_clear core_tree_${path}_$index $master $x $y $source]
     if { [llength $levels] > 2 } {
       lappend ulsg::trunk_nets $output
+      ulsg::build_tree $children $output [lrange $levels 2 end] ${path}_$index
+    } else {
+      ulsg::move_pins $children $output
     }
-    ulsg::core_tree $group $output [lrange $levels 2 end] ${path}_$index
     incr index
   }
 }
 
-ulsg::core_tree $core_pins $trunk_end $core_tree_levels 0
+set plan [ulsg::plan_tree $core_pins $core_tree_levels]
+lassign [ulsg::box_centre [lmap group $plan { lrange $group 0 1 }]] centre_x centre_y
+set trunk_master BUFx24_ASAP7_75t_SL
+set trunk [ulsg::clock_buffer core_trunk_0 $trunk_master $channel_x $mux_y $core_net]
+set trunk_end [ulsg::clock_buffer_clear core_trunk_1 $trunk_master $centre_x $centre_y $trunk]
+set ulsg::trunk_nets [list $trunk $trunk_end]
+ulsg::build_tree $plan $trunk_end $core_tree_levels 0
 
 # Trunk rule
 # The trunk and the first two tree levels are routed on M6 and M7 at the
@@ -215,7 +316,7 @@ proc ulsg::mux_trunk { prefix master mux_name } {
   set net [[$mux findITerm Y] getNet]
   set pins [ulsg::clock_pins $net]
   set trunk [ulsg::clock_buffer ${prefix}_0 $master {*}[$mux getLocation] $net]
-  set root [ulsg::clock_buffer ${prefix}_1 $master {*}[ulsg::centre $pins] $trunk]
+  set root [ulsg::clock_buffer_clear ${prefix}_1 $master {*}[ulsg::centre $pins] $trunk]
   ulsg::move_pins $pins $root
   return [list $trunk $root]
 }
