@@ -31,8 +31,7 @@ committed at 350bf4f. The release run (`signoff run signoff/ulsg.toml
 PASS** as a release (29 groups passed, the record among them, every
 figure within its bound of `runs/signoff.csv`; frozen, antenna, rebuilt,
 levels and faults not applicable). Nothing stands in `signoff/pending`.
-The tag `v1.0` marks 350bf4f; the commits after it change documents and
-run records only.
+Release 1.0 is commit 350bf4f; it stays buildable from that commit.
 
 Every mode meets setup and hold at SS, TT and FF (worst setup +1.8 ps,
 fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
@@ -40,6 +39,17 @@ fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
 are listed under Known weaknesses.
 
 Run 013's record in `runs/` gives the figures of all three builds.
+
+## Releases
+
+A release is named by its commit. Its figures come from one `make signoff`
+of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
+`signoff run signoff/ulsg.toml --release` on the same database.
+
+| Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
+| 1.1 | not yet made | none yet: run 015 built its construction (43ea89d) from placement on; see Known weaknesses | open | run 015: see below | run 015: see below | open | open |
 
 ## Targets
 
