@@ -29,6 +29,8 @@ if { $corner == "typical" } {
   set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 }
 set ::env(CORNERS) $corner
+# The flow's Liberty reader unsets corner
+set check_corner $corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $database
@@ -80,7 +82,7 @@ switch $parasitics {
     # The extraction reaches the timer only through a SPEF
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) clock_tree_${mode}_$corner.spef]
+    set spef [file join $::env(RESULTS_DIR) clock_tree_${mode}_$check_corner.spef]
     write_spef $spef
     read_spef $spef
     file delete $spef
