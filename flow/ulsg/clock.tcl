@@ -109,11 +109,12 @@ estimate_parasitics -placement
 # The trunk leaves the macros 4 to 45 ps ahead of the earliest core register,
 # and all of that lead is core skew. Each macro's mouth and outer buffers take
 # the slowest pair below whose delay (slow corner, placement parasitics)
-# keeps the macro no later than that register, and so no later than its lane
-# registers. No margin is kept, because routing has clocked the macros 16 ps
-# earlier and the registers 7 ps later than placement estimates. A mouth at
-# the far end of a row feed slows more than its entry says, so a macro past
-# the target steps back down a pair.
+# keeps the macro 7 ps ahead of that register, and so ahead of its lane
+# registers. With the tree of run 015, routing clocked three macros up to
+# 6.9 ps later and the earliest register 2.3 ps later than placement
+# estimates, which put them 0.1 to 2.2 ps after their lane registers. A
+# mouth at the far end of a row feed slows more than its entry says, so a
+# macro past the target steps back down a pair.
 proc ulsg::macro_arrival { inst } {
   return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] arrival_max_rise]
 }
@@ -140,7 +141,7 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     lappend register_pins $pin
   }
 }
-set macro_target [tcl::mathfunc::min {*}[ulsg::arrivals $register_pins]]
+set macro_target [expr { [tcl::mathfunc::min {*}[ulsg::arrivals $register_pins]] - 7.0 }]
 
 set macro_pairs {
   {0.0 BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -198,7 +199,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   estimate_parasitics -placement
 }
 
-puts [format "Macro clock target %.1f ps, the earliest core register" $macro_target]
+puts [format "Macro clock target %.1f ps, 7 ps ahead of the earliest core register" $macro_target]
 foreach inst [ulsg::macros] {
   lassign [ulsg::macro_slot $inst] set bank
   set mouth [[[ulsg::block] findInst macro_mouth_${bank}_$set] getMaster]

@@ -117,12 +117,6 @@ a 10% derate, so those figures are estimates.
   in 17 rules that stock blocks break too. The SRAMs are black boxes in
   DRC and LVS, and the kit has no LVS deck, so LVS traces metal and vias
   to the cells' pins and extracts no device.
-- The flow scripts repeat themselves in places: `repair_route.tcl` and
-  `repair_tree.tcl` differ only in their parasitics and incremental
-  route, the ECO, tree and route-repair scripts each print their own
-  worst-slack lines, and `clock_prepare.tcl` builds two two-buffer trunks
-  the same way. Merging them changes the tree stage's and the route's
-  inputs, so it waits for a build after release 1.0.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
   on make's command line: `make -o` does not reach the sub-makes of
   `make signoff`, and in run 013's second build the views step's sub-make
@@ -214,8 +208,9 @@ database, and prints a count of passed and failed steps.
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
+| `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only, since the sign-off measures it). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 013's third build, where the check passed) |
 | `make signoff` | The whole block from a clean checkout to GDS, then the sign-off (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), the own checks, the views and their check. `SIGNOFF_DATABASE=` signs off the database as it stands without remaking it. Run 013's third build on 8 cores: 5 h 20 min to the finished database, the sign-off run 2 h 28 min with the own checks beside it, the views check 6 min |
 
