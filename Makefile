@@ -174,16 +174,18 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/eco.tcl RUN_LOG_NAME_STEM=$
 ECO_EDIT = $(call ECO_RUN,$(1)_edit,edit,CORNERS=$(2) ECO_CHECK=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(1).odb ECO_SDC=$(5),edits) && \
   test -s $(RESULTS)/$(1).odb
 # Every mode at both corners on one database (name, database): the first
-# session extracts it, and the other five then run side by side.
+# session extracts it, and the other five run up to three at a time. Each
+# session's SPEF merge takes about 7.7 GB beside its own 7.5 GB, and five at
+# once ran the machine out of memory in run 015.
 ECO_REPORT_ONE = $(call ECO_RUN,$(1)_$(3)_$(4),report,CORNERS=$(4) ECO_INPUT=$(2) ECO_SPEF=$(1).spef ECO_SDC=5_1_$(3).sdc ECO_EXTRACT=$(5),report)
 ECO_REPORT = $(call ECO_REPORT_ONE,$(1),$(2),fr2,slow,1) && \
   { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,slow,0) ) & a=$$!; \
     ( $(call ECO_REPORT_ONE,$(1),$(2),shift,slow,0) ) & b=$$!; \
     ( $(call ECO_REPORT_ONE,$(1),$(2),fr2,fast,0) ) & c=$$!; \
-    ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,fast,0) ) & d=$$!; \
-    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,fast,0) ) & e=$$!; \
-    wait $$a; v=$$?; wait $$b; w=$$?; wait $$c; x=$$?; wait $$d; y=$$?; wait $$e; z=$$?; \
-    test $$v$$w$$x$$y$$z = 00000; }
+    wait $$a; x=$$?; wait $$b; y=$$?; wait $$c; z=$$?; test $$x$$y$$z = 000; } && \
+  { ( $(call ECO_REPORT_ONE,$(1),$(2),fr1,fast,0) ) & a=$$!; \
+    ( $(call ECO_REPORT_ONE,$(1),$(2),shift,fast,0) ) & b=$$!; \
+    wait $$a; x=$$?; wait $$b; y=$$?; test $$x$$y = 00; }
 
 # The timing ECO reads the routed and filled database and writes the one
 # that finishing reads, so it can be run again from the same input. Slew,
