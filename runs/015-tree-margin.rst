@@ -193,3 +193,223 @@ their leaves 18 ps after it. In fr1 the check gives 340.5 ps. Routing took
 the base's insertion 14.0 ps below its global-route estimate in release
 1.0 (364.1 to 350.1 ps), so C6 might come to about 336 ps routed; that is
 an estimate, and the routed figure below is what counts.
+
+Build of the chosen tree (43ea89d)
+----------------------------------
+
+C6 went into main as 43ea89d, and a clone of it was built from a copy of
+the base placement (whose stamps agreed) at ``NUM_CORES=8``, with the
+detailed route at ``ROUTE_CORES=14``. Stage times and peaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Tree and its repair, with the clock reports
+     - 9 min 47 s
+     - 3.6 GB
+   * - Global route
+     - 8 min (the router 2 min)
+     - 4.6 GB
+   * - Repair at global route, with the clock reports
+     - 10 min 11 s
+     - about 5 GB
+   * - Detailed route and fill, 14 threads
+     - 1 h 15 min (the router 1 h 7 min 47 s)
+     - 45.2 GB, no swap in use
+   * - ECO edits (six)
+     - 29 min
+     - about 9 GB
+
+The tree's repair took setup at SS from -32.09 to +0.37 ps and put in 450
+hold buffers (the base 564). At global route, setup went from -47.50 to
++0.08 ps; the hold passes put in 253 (fr2), 2 (fr1) and 135 (shift) hold
+buffers, and their figures after legalisation and the incremental route
+read +5.11 ps in fr2 and +1.30 ps in shift, under the 10 ps margin that the
+passes aim at, where the base's read +9.97 and +10.01 ps. That was not
+traced further.
+
+The detailed route at 14 threads ended clean at its sixth iteration,
+against 1 h 51 min at 8 threads on release 1.0's third build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 44,739
+     - 6,900
+     - 4,846
+     - 292
+     - 18
+     - 0
+   * - Time, 14 threads
+     - 24 min 8 s
+     - 23 min 27 s
+     - 12 min 14 s
+     - 6 min 26 s
+     - 1 min 19 s
+     - 8 s
+   * - Time, 8 threads (release 1.0)
+     - 34 min 41 s
+     - 40 min 47 s
+     - 23 min 26 s
+     - 10 min 55 s
+     - 1 min 19 s
+     - 11 s
+
+The block has 1,553,856 um of wire (release 1.0: 1,557,111 um).
+
+What sets the router's memory
+-----------------------------
+
+The router's memory grows inside its first iteration, not in pin access or
+guide reading. At 8 threads on the base database it held 3.4 GB before the
+iteration, 18.4 GB at 10% and 28.6 GB at 20%; at 14 threads on 43ea89d it
+held 5.9, 22.0 and 32.3 GB at the same points, and peaked at 44.1 GB in
+its second iteration (45.2 GB for the whole session). The iteration splits
+the die into windows of 7 by 7 global-route cells and runs them in four
+checkerboard batches; its progress line reads 0 violations at 10%, so the
+windows' results are merged only when a batch ends, and the windows of a
+batch stand in memory until then. The memory therefore follows the die's
+area far more than the thread count (14 threads cost about 4 GB more than
+8), and an ECO's route, which sweeps every window of the die however few
+nets changed, needs the same. The router offers no window or region for a
+route (``detailed_route`` has no such option); its first three iterations
+on a routed database skip the nets that keep their wires, but not the
+windows.
+
+Routed tree before the ECO
+--------------------------
+
+``make clock-tree-fr2``, ``clock-tree-fr1`` and ``clock-slew-fr2`` on
+``5_3_fillcell.odb``, extracted (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - fr2: insertion, earliest, skew
+     - fr1: insertion, earliest, skew
+     - Release 1.0 before its ECO (fr2)
+   * - Core
+     - **325.8**, 290.0, 35.8
+     - 319.7, 283.9, 35.8
+     - 350.1, 293.2, 56.9
+   * - ``cfg_clk``
+     - 345.0, 336.6, 8.3
+     - 338.8, 330.5, 8.3
+     - 343.9, 334.0, 10.0
+   * - ``fh_clk``
+     - 328.6, 308.3, 20.3
+     - 328.6, 308.3, 20.3
+     - 327.8, 305.7, 22.0
+
+Clock slew at TT is 45.0 ps at worst (``scheduler.wait_queue[18][94]``,
+leaf ``core_tree_0_0_3_2``), against 53.4 ps for release 1.0's first build
+before its ECO. Routing took 24.5 ps off the global-route estimate, more
+than release 1.0's 14.0 ps. These are the flow's extraction, not the
+sign-off's.
+
+The check failed one item: three macros are clocked after their earliest
+lane register, ``symbol_buffer.g_bank[10]`` by 2.2 ps, ``[9]`` by 0.9 ps
+and ``[13]`` by 0.1 ps (macros from 290.0 to 299.8 ps, lane registers from
+297.6 ps). The macros' buffer pairs are chosen at the tree stage against
+the earliest core register's placement estimate with no margin, and here
+routing put three macros up to 6.9 ps later and the earliest register
+2.3 ps later than that estimate. d04a175 aims each pair 7 ps ahead of the
+earliest register. It has not been built.
+
+The first run of the extracted check stopped at once (``can't read
+"corner"``): the flow's Liberty reader unsets that variable, and only the
+extracted branch read it afterwards. fa8fbce keeps a copy.
+
+ECO edits
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Before
+     - After
+     - Changed nets
+   * - Design rules, SS, fr2
+     - setup -16.10 (TNS -134.7)
+     - 15 cells changed
+     - 30
+   * - Design rules, FF, fr2
+     - hold -0.78
+     - none
+     - 0
+   * - Hold, FF, fr2
+     - -0.78
+     - +10.02, 137 hold buffers
+     - 282
+   * - Hold, FF, fr1
+     - +10.02
+     - none
+     - 0
+   * - Hold, FF, shift
+     - -1.56
+     - +10.03
+     - 160
+   * - Setup, SS, flow
+     - -15.99 (TNS -134.0)
+     - +2.77, two cells to a faster Vt
+     - 9
+
+Setup after routing (-16.1 ps at SS) is worse than release 1.0's (-4.9 ps),
+and the setup edit mended it with two Vt swaps. Its path was not read.
+
+A failed step
+-------------
+
+f861d83 had the ECO's five report sessions run side by side after the
+extraction. On the edited database each session's SPEF merge
+(``scripts/merge_spef.py``) took 7.7 GB beside the session's own 7.5 GB,
+the machine's memory and the 16 GB swap filled at 20:28, and the kernel
+killed one merge (``Out of memory: Killed process 30376 (python3)``), so
+the shift report at SS and the make failed. 7e5fd33 returns to three at a
+time. The clone had meanwhile been updated to main, whose d04a175 changes
+the tree stage's inputs; the make that followed started the tree stage
+again and was stopped within seconds, before it wrote anything. The clone
+was set back to 43ea89d with the check fix and the report schedule on top
+(neither is an input of a stage), the stages' stamps were written again
+for the same inputs, and the make went on from the ECO's reports at 20:38.
+
+Not done in this run
+--------------------
+
+- The ECO's route, the reports after it, finishing, the sign-off and the
+  views of 43ea89d's build. The make was running when this record was
+  written.
+- A whole ``make signoff`` from a clean clone of one commit. Its time can
+  only be estimated: the build to the routed database takes about 2 h 10
+  min at these thread counts (27 minutes to placement, 28 for the tree and
+  global route with their repairs and reports, 1 h 15 min of route), the
+  ECO about 1 h 30 min if its route takes the 40 minutes that 14 threads
+  suggest, finishing 10 minutes and the sign-off about 2 h 30 min (release
+  1.0's record and release runs, at 8 and 14 cores), so about 6 h 20 min
+  in all. The sign-off is the largest part left, and
+  its ``-j 14`` release run was no faster than its ``-j 8`` record run.
+- An ECO route limited to the changed nets. Holding every other net's
+  wires as special nets, as the closing notes describe for a small block,
+  was not tried.
+
+Hold buffers
+------------
+
+Release 1.0's finished database had 1,055 hold buffers: 564 after the
+tree, 327 at global route, and 164 in the ECO. Run 015's build has 450
+after the tree, 390 at global route (253 in fr2, 2 in fr1, 135 in shift)
+and 137 in fr2 and 80 in shift from the ECO's edits (the shift edit's
+changed cells), 1,057 so far, before its route.

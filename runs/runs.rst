@@ -179,3 +179,13 @@ violations.
      - 0
      -
      -
+   * - 015
+     - 2026-12-23
+     - base: clean clone of b7900ac; merged scripts f861d83; trials C1 to C6 on branches; chosen tree 43ea89d, built from the base placement (detailed route at 14 threads)
+     - base and merged scripts to the repair at global route (release 1.0's figures exactly); six trials to global route; 43ea89d routed and filled, ECO edits made, their route open; the ECO's reports failed once out of memory with five at a time
+     - +0.37 after the tree, -47.5 at global route before its repair and +0.08 after it, -16.1 routed before the ECO, +2.77 after the ECO's edits (unrouted)
+     - -1,362 before the tree's repair, -2,386 at global route before its repair, -134 routed before the ECO
+     - +9.98 (FF) after the tree with 450 buffers; +5.11 (FF, fr2) and +1.30 (FF, shift) after the repair at global route; -0.78 (FF, fr2) and -1.56 (FF, shift) routed before the ECO, +10.0 after its edits
+     - 0 after 5 extra iterations (C1 to C5 dropped the trunk rule on 1 to 6 nets)
+     - 0 at iteration 5
+     -

@@ -49,7 +49,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet: run 015 built its construction (43ea89d) from placement on; see Known weaknesses | open | run 015: see below | run 015: see below | open | open |
+| 1.1 | not yet made | none yet; run 015 built its tree (43ea89d) from the base placement to the routed database and the ECO's edits | open | 325.8 and 319.7 ps routed before the ECO (run 015, flow extraction, not signed off) | 45.0 ps routed before the ECO (run 015, flow extraction) | open | about 6 h 20 min estimated, not run |
 
 ## Targets
 
@@ -93,23 +93,23 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
-- Core insertion in fr2 is 349.7 ps on run 013's third build's finished
-  database, 0.3 ps inside 350 ps, and was 350.1 ps (0.1 ps over) on its
-  routed database before the ECO, with the trunk at the minimum width and
-  twice the spacing. A reroute moves it by that much. Three trunk rules
-  have been tried: double width (349.9 ps,
-  forbidden by the deck's M6.W.3 and M7.W.3), three times the width (354.0
-  ps) and the minimum width (350.1 ps). The width is not where the time
-  lies; the largest wire is the level-2 net into the leaf buffers (32.2
-  ps). A 4, 16 and 8 split of the tree (run 014, to global route) was
-  12.1 ps slower than the 4, 8 and 16 split at global route and is
-  rejected: its level-2 groups span nearly as far, and its level-1 nets
-  grow. No next construction has been chosen.
-- Clock slew at TT is 58.3 ps against 60 ps on the finished database
-  (53.4 ps on the first build's database before the ECO), at a scheduler
-  register's clock pin. It is the sign-off's figure; the flow's reports
-  hold clock pins only to Liberty's 320 ps transition limit, not to 60 ps,
-  so a change to the tree is judged against it only at sign-off.
+- Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
+  tree buffer at the centre of the box of what it drives, halves level-2
+  buffers that have more leaves than their fan-out, and keeps trunk and
+  tree buffers clear of the M6 and M7 straps. Built from the base
+  placement, its routed database before the ECO reads 325.8 ps of core
+  insertion in fr2 and 319.7 ps in fr1 (release 1.0: 350.1 ps before its
+  ECO), 35.8 ps of skew and 45.0 ps of clock slew at TT, from the flow's
+  extraction; none of it is signed off. On that database three macros are
+  clocked 0.1 to 2.2 ps after their earliest lane register, which the
+  clock-tree check fails. d04a175 aims the macros' buffer pairs 7 ps
+  ahead, and has not been built. Release 1.0's figures stand until a
+  clean-clone `make signoff` of one commit replaces them.
+- The ECO's route on run 015's build had not finished when the session's
+  records were written, and its figures are open.
+- The flow's reports now hold clock pins to the 60 ps limit at TT on the
+  tree stage's and global route's databases (`make clock-slew-fr2`); the
+  sign-off's figure is still the only bar.
 - The sign-off's `routing` group holds nets with a non-default rule to
   the LEF's spacing, not to the rule's, so the clock trunk's double
   spacing on M6 and M7 rests on the router alone. The sign-off's DRC ran the kit's
@@ -144,19 +144,18 @@ a 10% derate, so those figures are estimates.
   edits estimate on Steiner trees.
 - Shift has ECO edits of its own, because shift's port budgets added to
   the flow SDC read -37.4 ps where the shift mode reads -5.1 ps.
-- Detailed routing of the full block takes about 2 hours and 43 GB at 8
-  threads. Run 013's third build took 5 h 20 min from the clone to the
-  finished database: 2 h 51 min to the routed and filled database, 2 h 18
-  min for the ECO stage (edits 27 min, reports 26, route 63, reports of
-  the routed database 22) and 11 min for finishing. The sign-off run took
-  2 h 28 min with the own checks beside it, and the views check 6 min, so
-  a whole `make signoff` from a clean clone takes about 7 h 54 min at 8
-  threads, against an aim of about six hours. The sign-off's `routing`
-  group ran its strips from 1 h 5 min to 2 h 26 min into that run, with
-  CI and the own checks beside it; the release run, with nothing beside
-  it, took 2 h 33 min. Routing at 14 threads and the ECO's report
-  sessions side by side might bring the whole to about 7 hours; neither
-  has been run.
+- A whole `make signoff` from a clean clone took about 7 h 54 min for
+  release 1.0 at 8 threads, against an aim of about six hours. In run 015
+  the detailed route took 1 h 15 min at 14 threads (1 h 58 min at 8) in
+  45.2 GB, the machine having 47 GB, and the build to the routed database
+  about 2 h 10 min. The router's memory follows the die's area, not its
+  threads (14 threads cost about 4 GB more than 8), and the ECO's route
+  sweeps the whole die, so it needs as much again; on release 1.0 it took
+  47.8 GB at 8 threads and a swap file. The router has no option for a
+  route limited to the changed nets. The sign-off took about 2 h 30 min at
+  8 and at 14 cores. The whole is estimated at 6 h 20 min at run 015's
+  thread counts and has not been run. The ECO's report sessions run three
+  at a time: five at once ran out of memory in run 015.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
