@@ -268,6 +268,8 @@ against 1 h 51 min at 8 threads on release 1.0's third build:
 
 The block has 1,553,856 um of wire (release 1.0: 1,557,111 um).
 
+.. image:: pictures/run015-routed-before-eco.png
+
 What sets the router's memory
 -----------------------------
 
