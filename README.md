@@ -154,8 +154,14 @@ a 10% derate, so those figures are estimates.
   47.8 GB at 8 threads and a swap file. The router has no option for a
   route limited to the changed nets. The sign-off took about 2 h 30 min at
   8 and at 14 cores. The whole is estimated at 6 h 20 min at run 015's
-  thread counts and has not been run. The ECO's report sessions run three
-  at a time: five at once ran out of memory in run 015.
+  thread counts and has not been run. The ECO's route also takes
+  `ROUTE_CORES`, and its memory at 14 threads has not been measured. The
+  ECO's report sessions run three at a time: five at once ran out of
+  memory in run 015.
+- CI (`.ci/run`) has not run on the commits after b7900ac. They change
+  the tree stage, the repair scripts, the ECO's schedule and the
+  clock-tree check, none of which CI's flow steps (through global
+  placement) run.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
