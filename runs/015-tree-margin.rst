@@ -372,6 +372,37 @@ ECO edits
 Setup after routing (-16.1 ps at SS) is worse than release 1.0's (-4.9 ps),
 and the setup edit mended it with two Vt swaps. Its path was not read.
 
+The reports on the edited database (three at a time, 20:38 to 21:12),
+worst slack in ps, with the unrouted changes estimated from their global
+routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - fr2
+     - +2.80
+     - +32.51
+     - +350.40
+     - +10.03
+   * - fr1
+     - +393.96
+     - +32.51
+     - +717.45
+     - +10.03
+   * - shift
+     - +847.72
+     - +11.11
+     - +911.61
+     - +9.88
+
+The ECO's route started at about 21:12 on 451 changed nets, after 727
+scan-input nets beside the 719 clock buffers lost their wires.
+
 A failed step
 -------------
 
