@@ -401,7 +401,10 @@ routes:
      - +9.88
 
 The ECO's route started at about 21:12 on 451 changed nets, after 727
-scan-input nets beside the 719 clock buffers lost their wires.
+scan-input nets beside the 719 clock buffers lost their wires. At 14
+threads its router held 45.3 GB by 21:19, with the machine's memory full
+and up to 10.4 GB of the swap file in use by 21:23, so at 14 threads it
+does not fit without swap. Its end was not seen.
 
 A failed step
 -------------

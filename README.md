@@ -155,7 +155,10 @@ a 10% derate, so those figures are estimates.
   route limited to the changed nets. The sign-off took about 2 h 30 min at
   8 and at 14 cores. The whole is estimated at 6 h 20 min at run 015's
   thread counts and has not been run. The ECO's route also takes
-  `ROUTE_CORES`, and its memory at 14 threads has not been measured. The
+  `ROUTE_CORES`; on run 015's build at 14 threads it held 45.3 GB with
+  10.4 GB of the trials' swap file in use by 21:23, so at 14 threads it
+  does not fit the machine without swap, and the Makefile's default of
+  14 for that route is open. The
   ECO's report sessions run three at a time: five at once ran out of
   memory in run 015.
 - CI (`.ci/run`) has not run on the commits after b7900ac. They change
