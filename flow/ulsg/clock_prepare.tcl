@@ -88,7 +88,9 @@ set_routing_layers -clock M6-M7
 # the trunk rule from its net (GRT-0273) after 30 congestion iterations, as
 # it did on three level-2 nets in run 015. Each such buffer is moved clear
 # of both straps before legalisation.
-proc ulsg::strap_spans { layer_name } {
+proc ulsg::strap_spans { layer_name margin } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set across [expr { [$layer getDirection] == "HORIZONTAL" ? {yMin yMax} : {xMin xMax} }]
   set spans {}
   foreach net_name {VDD VSS} {
     foreach swire [[[ulsg::block] findNet $net_name] getSWires] {
@@ -96,34 +98,32 @@ proc ulsg::strap_spans { layer_name } {
         if { [$box isVia] || [[$box getTechLayer] getName] != $layer_name } {
           continue
         }
-        if { $layer_name == "M6" } {
-          lappend spans [list [$box yMin] [$box yMax]]
-        } else {
-          lappend spans [list [$box xMin] [$box xMax]]
-        }
+        lassign $across low high
+        lappend spans [list [expr { [$box $low] - $margin }] [expr { [$box $high] + $margin }]]
       }
     }
   }
-  return [lsort -unique -integer -index 0 $spans]
-}
-
-set ulsg::m6_straps [ulsg::strap_spans M6]
-set ulsg::m7_straps [ulsg::strap_spans M7]
-
-# A coordinate moved out of the spans widened by margin, to the nearer side
-proc ulsg::clear_of { value spans margin } {
+  # Overlapping spans merge into one
   set merged {}
-  foreach span $spans {
+  foreach span [lsort -integer -index 0 $spans] {
     lassign $span low high
-    set low [expr { $low - $margin }]
-    set high [expr { $high + $margin }]
     if { $merged != {} && $low <= [lindex $merged end 1] } {
       lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
     } else {
       lappend merged [list $low $high]
     }
   }
-  foreach span $merged {
+  return $merged
+}
+
+# The spans across each layer's direction that a buffer's input pin keeps
+# clear of: 1.0 um beside an M7 strap, 0.4 um beside an M6 strap
+set ulsg::m6_straps [ulsg::strap_spans M6 [ulsg::dbu 0.4]]
+set ulsg::m7_straps [ulsg::strap_spans M7 [ulsg::dbu 1.0]]
+
+# A coordinate inside a span moves to the span's nearer end
+proc ulsg::clear_of { value spans } {
+  foreach span $spans {
     lassign $span low high
     if { $value > $low && $value < $high } {
       return [expr { $value - $low < $high - $value ? $low : $high }]
@@ -137,8 +137,8 @@ proc ulsg::clock_buffer_clear { name master x y input } {
   set box [$pin getBBox]
   set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set x [expr { [ulsg::clear_of [expr { $x + $pin_x }] $ulsg::m7_straps [ulsg::dbu 1.0]] - $pin_x }]
-  set y [expr { [ulsg::clear_of [expr { $y + $pin_y }] $ulsg::m6_straps [ulsg::dbu 0.4]] - $pin_y }]
+  set x [expr { [ulsg::clear_of [expr { $x + $pin_x }] $ulsg::m7_straps] - $pin_x }]
+  set y [expr { [ulsg::clear_of [expr { $y + $pin_y }] $ulsg::m6_straps] - $pin_y }]
   return [ulsg::clock_buffer $name $master $x $y $input]
 }
 
@@ -233,33 +233,44 @@ proc ulsg::box_centre { points } {
 # that every buffer stands at the centre of the box of what it drives and
 # its farthest load is as near as the loads' placement allows. A level-2
 # buffer at its registers' centroid left one leaf 37 um away in run 015.
+
+# The leaf groups of a last-level buffer's registers
+proc ulsg::leaves { pins fanout } {
+  return [concat {*}[lmap group [ulsg::split $pins $fanout] { ulsg::leaf_groups $group }]]
+}
+
+# A leaf buffer stands at its registers' centroid
+proc ulsg::leaf_plan { leaves } {
+  return [lmap leaf $leaves { concat [ulsg::centre $leaf] [list $leaf] }]
+}
+
+# A buffer above the leaves stands at the centre of its children's box
+proc ulsg::node_plan { children } {
+  return [concat [ulsg::box_centre [lmap child $children { lrange $child 0 1 }]] [list $children]]
+}
+
 proc ulsg::plan_tree { pins levels } {
-  set groups [ulsg::split $pins [lindex $levels 0]]
+  set fanout [lindex $levels 0]
   if { [llength $levels] == 2 } {
-    set groups [concat {*}[lmap group $groups { ulsg::leaf_groups $group }]]
-  }
-  # A last-level buffer whose registers are spread gets more leaves than its
-  # fan-out, and with 21 leaves one was 10 ps later than the rest of its
-  # level in run 015. Such a group is halved into two buffers.
-  if { [llength $levels] == 4 } {
-    set leaf_fanout [lindex $levels 2]
-    set split_groups {}
-    foreach group $groups {
-      if { [llength [concat {*}[lmap leaf [ulsg::split $group $leaf_fanout] { ulsg::leaf_groups $leaf }]]] > $leaf_fanout } {
-        lappend split_groups {*}[ulsg::split $group 2]
-      } else {
-        lappend split_groups $group
-      }
-    }
-    set groups $split_groups
+    return [ulsg::leaf_plan [ulsg::leaves $pins $fanout]]
   }
   set plan {}
-  foreach group $groups {
-    if { [llength $levels] == 2 } {
-      lappend plan [concat [ulsg::centre $group] [list $group]]
-    } else {
-      set children [ulsg::plan_tree $group [lrange $levels 2 end]]
-      lappend plan [concat [ulsg::box_centre [lmap child $children { lrange $child 0 1 }]] [list $children]]
+  foreach group [ulsg::split $pins $fanout] {
+    if { [llength $levels] > 4 } {
+      lappend plan [ulsg::node_plan [ulsg::plan_tree $group [lrange $levels 2 end]]]
+      continue
+    }
+    # A last-level buffer whose registers are spread gets more leaves than
+    # its fan-out, and with 21 leaves one was 10 ps later than the rest of
+    # its level in run 015. Such a group is halved into two buffers.
+    set leaf_fanout [lindex $levels 2]
+    set leaves [ulsg::leaves $group $leaf_fanout]
+    if { [llength $leaves] <= $leaf_fanout } {
+      lappend plan [ulsg::node_plan [ulsg::leaf_plan $leaves]]
+      continue
+    }
+    foreach half [ulsg::split $group 2] {
+      lappend plan [ulsg::node_plan [ulsg::leaf_plan [ulsg::leaves $half $leaf_fanout]]]
     }
   }
   return $plan
