@@ -49,7 +49,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet; run 015 built its tree (43ea89d) from the base placement to the routed database and the ECO's edits | open | 325.8 and 319.7 ps routed before the ECO (run 015, flow extraction, not signed off) | 45.0 ps routed before the ECO (run 015, flow extraction) | open | about 6 h 20 min estimated, not run |
+| 1.1 | not yet made | none yet; run 016 built a clean clone of 6338005 (43ea89d's tree with d04a175's SRAM margin) to the routed database and its ECO edits, and ran the ECO stage again with 4d059b3's `eco.tcl` and Makefile | open | 327.8 and 322.1 ps routed before the ECO (run 016, flow extraction, not signed off) | 45.7 ps routed before the ECO (run 016, flow extraction) | open; +4.60 ps setup at SS after the ECO's edits, unrouted (run 016) | not run; about 6 h 50 min estimated from run 016's stage times |
 
 ## Targets
 
@@ -96,17 +96,35 @@ a 10% derate, so those figures are estimates.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
-  tree buffers clear of the M6 and M7 straps. Built from the base
-  placement, its routed database before the ECO reads 325.8 ps of core
-  insertion in fr2 and 319.7 ps in fr1 (release 1.0: 350.1 ps before its
-  ECO), 35.8 ps of skew and 45.0 ps of clock slew at TT, from the flow's
-  extraction; none of it is signed off. On that database three macros are
-  clocked 0.1 to 2.2 ps after their earliest lane register, which the
-  clock-tree check fails. d04a175 aims the macros' buffer pairs 7 ps
-  ahead, and has not been built. Release 1.0's figures stand until a
-  clean-clone `make signoff` of one commit replaces them.
-- The ECO's route on run 015's build had not finished when the session's
-  records were written, and its figures are open.
+  tree buffers clear of the M6 and M7 straps; d04a175 aims each SRAM's
+  buffer pair 7 ps ahead of the earliest core register. Run 016 built a
+  clean clone of 6338005 at 8 threads (detailed route at 14): its routed
+  database before the ECO reads 327.8 ps of core insertion in fr2 and
+  322.1 ps in fr1 (release 1.0: 350.1 ps before its ECO), 40.5 ps of skew
+  and 45.7 ps of clock slew at TT, with every SRAM clocked 1.7 to 11.0 ps
+  ahead of its lane registers (bank 10 the nearest), from the flow's
+  extraction; the clock-tree check passes on it. None of it is signed off,
+  and release 1.0's figures stand until a clean-clone `make signoff` of
+  one commit replaces them.
+- The ECO's edits save each net's global-route guides again beside the
+  ones they read, so nets that the repairs route again and again double
+  their guides: on run 016 the ECO's router read 79.3 million guides
+  (2.4 million before the ECO), held 21 GB before its first pass and
+  passed 45.5 GB in it. 4d059b3 drops the duplicates after each edit and
+  before the route (1,216,364 guides left). The repair at global route
+  leaves about 1.17 million duplicates in the routed database's input,
+  which are not dropped there.
+- The ECO's route keeps, for every window of a checkerboard batch of up to
+  1,024 windows, the window's checker and routes until the batch ends, and
+  its first two passes visit every window of the die. With the duplicates
+  dropped, the route runs the router's passes one at a time (its
+  single-step mode, which the router documents as meant for algorithm
+  development) with 5-cell windows for the passes that route, at 14
+  threads (`ECO_ROUTE_WINDOW`, `ECO_ROUTE_CORES`): on run 016 it peaked at
+  44.9 GB with no swap file, 2 GB under the machine's memory, and its
+  first pass took well over the 27 minutes of release 1.0's first pass at
+  7-cell windows and 8 threads. The router's own 7-cell windows are
+  estimated to need about 55 GB and were not run.
 - The flow's reports now hold clock pins to the 60 ps limit at TT on the
   tree stage's and global route's databases (`make clock-slew-fr2`); the
   sign-off's figure is still the only bar.
@@ -126,14 +144,12 @@ a 10% derate, so those figures are estimates.
   inputs, at the leaf changes of the chains. The leaves are ordered by
   wire length, not by clock arrival.
 - The ECO stage makes all its edits first and routes once, but that route
-  sweeps the whole die (about 52 minutes for its first two iterations on
-  run 013's third build, 47.8 GB at its peak, more than the machine's
-  memory, so a swap file outside the repository was added). On the first
-  build it stopped twice with DRT-1231 on scan inputs of flops that abut a
-  core-tree leaf buffer; the route now first takes the wires off every
-  such scan-input net (716 on the third build), and the third build's
-  route then ran once to clean. The DRT-1231 retry stays in the stage but
-  has not been needed since.
+  sweeps the whole die (see above). On run 013's first build it stopped
+  twice with DRT-1231 on scan inputs of flops that abut a core-tree leaf
+  buffer; the route now first takes the wires off every such scan-input
+  net (716 on run 013's third build), and the route has run once to clean
+  since. The DRT-1231 retry stays in the stage but has not been needed
+  since.
 - The ECO's edits after the first read the earlier edits' nets from a
   SPEF estimate of their global routes, merged into the extracted SPEF,
   because `read_spef` drops every estimate once corners are defined. The
@@ -145,26 +161,22 @@ a 10% derate, so those figures are estimates.
 - Shift has ECO edits of its own, because shift's port budgets added to
   the flow SDC read -37.4 ps where the shift mode reads -5.1 ps.
 - A whole `make signoff` from a clean clone took about 7 h 54 min for
-  release 1.0 at 8 threads, against an aim of about six hours. In run 015
-  the detailed route took 1 h 15 min at 14 threads (1 h 58 min at 8) in
-  45.2 GB, the machine having 47 GB, and the build to the routed database
-  about 2 h 10 min. The router's memory follows the die's area, not its
-  threads (14 threads cost about 4 GB more than 8), and the ECO's route
-  sweeps the whole die, so it needs as much again; on release 1.0 it took
-  47.8 GB at 8 threads and a swap file. The router has no option for a
-  route limited to the changed nets. The sign-off took about 2 h 30 min at
-  8 and at 14 cores. The whole is estimated at 6 h 20 min at run 015's
-  thread counts and has not been run. The ECO's route also takes
-  `ROUTE_CORES`; on run 015's build at 14 threads it held 45.3 GB with
-  10.4 GB of the trials' swap file in use by 21:23, so at 14 threads it
-  does not fit the machine without swap, and the Makefile's default of
-  14 for that route is open. The
-  ECO's report sessions run three at a time: five at once ran out of
-  memory in run 015.
-- CI (`.ci/run`) has not run on the commits after b7900ac. They change
-  the tree stage, the repair scripts, the ECO's schedule and the
-  clock-tree check, none of which CI's flow steps (through global
-  placement) run.
+  release 1.0 at 8 threads, against an aim of about six hours, and has not
+  been run since. Run 016's clean clone of 6338005 took 48 minutes to the
+  repair at global route, 1 h 3 min for the detailed route at 14 threads
+  (44.3 GB at its peak), 19 minutes for the ECO's six edits with the
+  duplicated guides dropped, and its ECO route at 5-cell windows runs
+  longer than release 1.0's 54 minutes; with the edited database's
+  reports left out (4d059b3), the routed reports (about 25 minutes),
+  finishing and the sign-off (about 2 h 30 min at 8 and at 14 cores), the
+  whole is estimated at about 6 h 50 min. The ECO's route and the
+  sign-off are the largest parts; the sign-off's schedule is the
+  command's own.
+- CI (`.ci/run`) passed on a clean clone of 6338005 (9 of 9 steps in 717
+  seconds, beside run 016's synthesis and placement), and has not run on
+  the later commits, which change the tree scripts, the ECO script and the
+  Makefile's ECO stage; CI's flow steps (through global placement) run
+  none of them.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
@@ -216,7 +228,7 @@ database, and prints a count of passed and failed steps.
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` ends with every mode reported at both corners on the unrouted changes, and `eco` routes them once and reports every mode at both corners again |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` reports every mode at both corners on the unrouted changes (not part of `make signoff`), and `eco` routes them once, with the router's passes one at a time (`ECO_ROUTE_CORES`, 14 threads; `ECO_ROUTE_WINDOW`, 5 global-route cells, empty for the router's own schedule), and reports every mode at both corners again |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only, since the sign-off measures it). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 013's third build, where the check passed) |
