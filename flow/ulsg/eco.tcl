@@ -41,13 +41,64 @@ proc ulsg::write_output {} {
 # edited database, so that the router has the memory to itself and a failed
 # route can run again.
 set stem [file rootname [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : {} }]]
+
+# The router's passes, one at a time
+# The router splits the die into windows of 7 by 7 global-route cells and
+# runs them in four checkerboard batches of at most 1,024 windows; a routed
+# window keeps its checker and its routes until its batch ends. In its first
+# two passes it visits every window that holds a net, routed or not, and on
+# a routed database each window also holds copies of the wires already
+# there. The ECO's route at 14 threads therefore needed more memory than
+# the block's first route (55.7 GB with swap in run 015, against 45.2 GB).
+# With ECO_ROUTE_WINDOW set, the route runs the router's passes one at a
+# time (its single-step mode): the three passes that route the unrouted
+# nets take windows of that many cells, so that a batch of 1,024 covers
+# less of the die, and the passes that mend violations follow the router's
+# own schedule at 7 cells, where windows without a violation are skipped.
+# The passes stop at the first with no violation.
+proc ulsg::route_in_steps { window arguments } {
+  detailed_route -single_step_dr {*}$arguments
+  set shape 8
+  set marker 32
+  # size offset maze_iterations drc_cost marker_cost fixed_shape_cost
+  # marker_decay ripup_mode follow_guide; ripup mode 0 mends violations and
+  # 3 routes only the nets without wires
+  set passes [list \
+    [list $window 0 3 $shape 0 $shape 0.95 3 true] \
+    [list $window [expr { -$window / 3 }] 3 $shape $shape $shape 0.95 3 true] \
+    [list $window [expr { -2 * $window / 3 }] 3 $shape $shape $shape 0.95 3 true]]
+  foreach cost [list $shape [expr { 2 * $shape }] [expr { 4 * $shape }]] {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      lappend passes [list 7 $offset 8 $cost $marker [expr { 2 * $shape }] 0.95 0 false]
+    }
+  }
+  set pass 0
+  foreach arguments $passes {
+    drt::step_dr {*}$arguments
+    set count [drt::detailed_route_num_drvs]
+    incr pass
+    puts "ECO: route pass $pass ($arguments): $count violations"
+    if { $count == 0 } {
+      break
+    }
+  }
+  drt::step_end
+  if { $count > 0 } {
+    utl::error FLW 931 "The ECO's route left $count violations after $pass passes."
+  }
+}
+
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/${stem}_work.odb
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  if { [env_var_exists_and_non_empty ECO_ROUTE_WINDOW] } {
+    ulsg::route_in_steps $::env(ECO_ROUTE_WINDOW) $arguments
+  } else {
+    if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+      lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$arguments
   }
-  detailed_route {*}$arguments
   ulsg::write_output
   exit
 }
