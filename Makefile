@@ -224,8 +224,15 @@ $(STAMPS)/eco-edits.done: $(STAMPS)/eco-setup.done
 	$(call ECO_REPORT,5_4_eco_edited,5_4_eco_setup.odb)
 	touch $@
 
+# The ECO's route runs the router's passes one at a time, the passes that
+# route the changed nets in windows of ECO_ROUTE_WINDOW global-route cells
+# (the router's own 7 filled the memory in run 015; see flow/ulsg/eco.tcl).
+ECO_ROUTE_CORES ?= 14
+ECO_ROUTE_WINDOW ?= 4
+
 $(STAMPS)/eco-route.done: $(STAMPS)/eco-edits.done
-	$(call ECO_RUN,5_5_eco_route,route,NUM_CORES=$(ROUTE_CORES) ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
+	$(call ECO_RUN,5_5_eco_route,route,NUM_CORES=$(ECO_ROUTE_CORES) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
+	  ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
 	  ECO_CHANGES='$(addsuffix _changes.txt,$(ECO_EDITS))',route)
 	test -s $(RESULTS)/5_route.odb
 	touch $@
