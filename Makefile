@@ -220,6 +220,9 @@ $(STAMPS)/eco-setup.done: $(STAMPS)/eco-hold-shift.done
 	$(call ECO_EDIT,5_4_eco_setup,slow,setup,5_4_eco_hold_shift.odb,)
 	touch $@
 
+# The reports on the edited database, before its route, estimate the
+# routed timing (about 25 minutes). The route does not wait for them, and
+# make signoff does not run them; make eco-edits does.
 $(STAMPS)/eco-edits.done: $(STAMPS)/eco-setup.done
 	$(call ECO_REPORT,5_4_eco_edited,5_4_eco_setup.odb)
 	touch $@
@@ -228,9 +231,9 @@ $(STAMPS)/eco-edits.done: $(STAMPS)/eco-setup.done
 # route the changed nets in windows of ECO_ROUTE_WINDOW global-route cells
 # (the router's own 7 filled the memory in run 015; see flow/ulsg/eco.tcl).
 ECO_ROUTE_CORES ?= 14
-ECO_ROUTE_WINDOW ?= 4
+ECO_ROUTE_WINDOW ?= 5
 
-$(STAMPS)/eco-route.done: $(STAMPS)/eco-edits.done
+$(STAMPS)/eco-route.done: $(STAMPS)/eco-setup.done
 	$(call ECO_RUN,5_5_eco_route,route,NUM_CORES=$(ECO_ROUTE_CORES) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) \
 	  ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb \
 	  ECO_CHANGES='$(addsuffix _changes.txt,$(ECO_EDITS))',route)

@@ -36,6 +36,42 @@ proc ulsg::write_output {} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 }
 
+# Duplicated guides
+# Each incremental global route that takes up a net's guides saves them
+# again beside the ones it read, so a net that the edits' repairs route
+# again and again doubles its guides each time. On run 016's edited
+# database two nets held 8,192 guides for 5 different ones, and the router
+# read 79.3 million guides (2.4 million before the ECO), which took its
+# memory to 21 GB before its first pass. Each net keeps one guide of each,
+# after every edit and again before the route.
+proc ulsg::drop_duplicate_guides {} {
+  set dropped 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if { [llength $guides] < 2 } {
+      incr kept [llength $guides]
+      continue
+    }
+    set unique [dict create]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set key [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      # The box is a copy that Tcl does not free
+      odb::delete_Rect $box
+      if { [dict exists $unique $key] } {
+        odb::dbGuide_destroy $guide
+        incr dropped
+      } else {
+        dict set unique $key 1
+      }
+    }
+    incr kept [dict size $unique]
+  }
+  puts "ECO: $dropped duplicated guides dropped, $kept kept"
+}
+
 # Routing session
 # The detailed route runs in a session of its own on a working copy of the
 # edited database, so that the router has the memory to itself and a failed
@@ -90,6 +126,7 @@ proc ulsg::route_in_steps { window arguments } {
 
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/${stem}_work.odb
+  ulsg::drop_duplicate_guides
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty ECO_ROUTE_WINDOW] } {
     ulsg::route_in_steps $::env(ECO_ROUTE_WINDOW) $arguments
@@ -369,6 +406,7 @@ if { $phase == "edit" } {
   set changes [open $::env(RESULTS_DIR)/${stem}_changes.txt w]
   puts $changes [dict size $changed_nets]
   close $changes
+  ulsg::drop_duplicate_guides
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   puts "eco edits done"
   exit
