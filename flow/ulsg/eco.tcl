@@ -81,17 +81,17 @@ set stem [file rootname [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUT
 # The router's passes, one at a time
 # The router splits the die into windows of 7 by 7 global-route cells and
 # runs them in four checkerboard batches of at most 1,024 windows; a routed
-# window keeps its checker and its routes until its batch ends. In its first
-# two passes it visits every window that holds a net, routed or not, and on
-# a routed database each window also holds copies of the wires already
-# there. The ECO's route at 14 threads therefore needed more memory than
-# the block's first route (55.7 GB with swap in run 015, against 45.2 GB).
-# With ECO_ROUTE_WINDOW set, the route runs the router's passes one at a
-# time (its single-step mode): the three passes that route the unrouted
-# nets take windows of that many cells, so that a batch of 1,024 covers
-# less of the die, and the passes that mend violations follow the router's
-# own schedule at 7 cells, where windows without a violation are skipped.
-# The passes stop at the first with no violation.
+# window keeps its checker and its routes until its batch ends, and its
+# first two passes visit every window that holds a net, routed or not
+# (read in the router's source, not measured apart). With the duplicated
+# guides dropped, the ECO's route at 5-cell windows and 14 threads peaked
+# at 44.9 GB on run 016, 4.5 GB of it before the first pass; the router's
+# own 7-cell windows would hold about 1.4 times as much in a batch. With
+# ECO_ROUTE_WINDOW set, the route runs the router's passes one at a time
+# (its single-step mode): the three passes that route the unrouted nets
+# take windows of that many cells, and the passes that mend violations
+# follow the router's own schedule at 7 cells, where windows without a
+# violation are skipped. The passes stop at the first with no violation.
 proc ulsg::route_in_steps { window arguments } {
   detailed_route -single_step_dr {*}$arguments
   set shape 8
