@@ -36,18 +36,106 @@ proc ulsg::write_output {} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 }
 
+# Duplicated guides
+# Each incremental global route that takes up a net's guides saves them
+# again beside the ones it read, so a net that the edits' repairs route
+# again and again doubles its guides each time. On run 016's edited
+# database two nets held 8,192 guides for 5 different ones, and the router
+# read 79.3 million guides (2.4 million before the ECO), which took its
+# memory to 21 GB before its first pass. Each net keeps one guide of each,
+# after every edit and again before the route.
+proc ulsg::drop_duplicate_guides {} {
+  set dropped 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if { [llength $guides] < 2 } {
+      incr kept [llength $guides]
+      continue
+    }
+    set unique [dict create]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set key [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      # The box is a copy that Tcl does not free
+      odb::delete_Rect $box
+      if { [dict exists $unique $key] } {
+        odb::dbGuide_destroy $guide
+        incr dropped
+      } else {
+        dict set unique $key 1
+      }
+    }
+    incr kept [dict size $unique]
+  }
+  puts "ECO: $dropped duplicated guides dropped, $kept kept"
+}
+
 # Routing session
 # The detailed route runs in a session of its own on a working copy of the
 # edited database, so that the router has the memory to itself and a failed
 # route can run again.
 set stem [file rootname [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : {} }]]
+
+# The router's passes, one at a time
+# The router splits the die into windows of 7 by 7 global-route cells and
+# runs them in four checkerboard batches of at most 1,024 windows; a routed
+# window keeps its checker and its routes until its batch ends, and its
+# first two passes visit every window that holds a net, routed or not
+# (read in the router's source, not measured apart). With the duplicated
+# guides dropped, the ECO's route at 5-cell windows and 14 threads peaked
+# at 44.9 GB on run 016, 4.5 GB of it before the first pass; the router's
+# own 7-cell windows would hold about 1.4 times as much in a batch. With
+# ECO_ROUTE_WINDOW set, the route runs the router's passes one at a time
+# (its single-step mode): the three passes that route the unrouted nets
+# take windows of that many cells, and the passes that mend violations
+# follow the router's own schedule at 7 cells, where windows without a
+# violation are skipped. The passes stop at the first with no violation.
+proc ulsg::route_in_steps { window arguments } {
+  detailed_route -single_step_dr {*}$arguments
+  set shape 8
+  set marker 32
+  # size offset maze_iterations drc_cost marker_cost fixed_shape_cost
+  # marker_decay ripup_mode follow_guide; ripup mode 0 mends violations and
+  # 3 routes only the nets without wires
+  set passes [list \
+    [list $window 0 3 $shape 0 $shape 0.95 3 true] \
+    [list $window [expr { -$window / 3 }] 3 $shape $shape $shape 0.95 3 true] \
+    [list $window [expr { -2 * $window / 3 }] 3 $shape $shape $shape 0.95 3 true]]
+  foreach cost [list $shape [expr { 2 * $shape }] [expr { 4 * $shape }]] {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      lappend passes [list 7 $offset 8 $cost $marker [expr { 2 * $shape }] 0.95 0 false]
+    }
+  }
+  set pass 0
+  foreach arguments $passes {
+    drt::step_dr {*}$arguments
+    set count [drt::detailed_route_num_drvs]
+    incr pass
+    puts "ECO: route pass $pass ($arguments): $count violations"
+    if { $count == 0 } {
+      break
+    }
+  }
+  drt::step_end
+  if { $count > 0 } {
+    utl::error FLW 931 "The ECO's route left $count violations after $pass passes."
+  }
+}
+
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/${stem}_work.odb
+  ulsg::drop_duplicate_guides
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  if { [env_var_exists_and_non_empty ECO_ROUTE_WINDOW] } {
+    ulsg::route_in_steps $::env(ECO_ROUTE_WINDOW) $arguments
+  } else {
+    if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+      lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$arguments
   }
-  detailed_route {*}$arguments
   ulsg::write_output
   exit
 }
@@ -318,6 +406,7 @@ if { $phase == "edit" } {
   set changes [open $::env(RESULTS_DIR)/${stem}_changes.txt w]
   puts $changes [dict size $changed_nets]
   close $changes
+  ulsg::drop_duplicate_guides
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   puts "eco edits done"
   exit
