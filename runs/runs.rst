@@ -189,3 +189,13 @@ violations.
      - 0 after 5 extra iterations (C1 to C5 dropped the trunk rule on 1 to 6 nets)
      - 0 at iteration 5
      -
+   * - 016
+     - 2026-12-23 to 24
+     - clean clone of 6338005 (43ea89d's tree, d04a175's SRAM margin); tree scripts of cf0037a compared on its placement; ECO stage again with the ``eco.tcl`` and Makefile of 4d059b3
+     - routed and ECO-edited; the ECO's first route at 5-cell windows stopped by the memory watchdog (79.3 million duplicated guides); the ECO again with the duplicates dropped, its route in single steps (see the record for where it ended)
+     - +0.37 after the tree, -37.30 at global route before its repair and +0.16 after it, -9.55 routed before the ECO, +4.60 after the ECO's edits (unrouted)
+     - -1,362 before the tree's repair, -2,429 at global route before its repair
+     - +9.98 (FF) after the tree with 449 buffers; +0.93 (FF, shift) after the repair at global route (267, 0 and 111 buffers); -0.65 (FF, fr2) and -4.93 (FF, shift) routed before the ECO, +9.33 or more after its edits (131 and 29 buffers)
+     - 0 after 4 extra iterations
+     - 0 at iteration 7
+     -
