@@ -232,3 +232,103 @@ stage of this build was then run again from the routed database with the
 ``eco.tcl`` and Makefile of 4d059b3 checked out over 6338005 in the clone
 (every other stage input at 6338005; the tree scripts of cf0037a are not
 in it), with the route's passes at 5-cell windows and 14 threads.
+
+ECO, second round: duplicates dropped, route in single steps
+------------------------------------------------------------
+
+With 4d059b3's ``eco.tcl``, the six edits ran from 00:59 to 01:19 (19
+minutes, against 28 in the first round) and made the same changes: 15
+cells for slew and capacitance, 131 hold buffers in fr2 and 29 in shift,
+one Vt swap, setup from -9.51 to +4.60 ps at SS (unrouted estimate). Each
+edit dropped its duplicated guides: 2,385,183 after the first edit (kept
+1,215,314) and about 57,800 after each later one, which shows that every
+edit doubles the guides of the nets its repairs route again.
+
+The route then read 1,216,364 guides and held 4.5 GB before its first
+pass (21.2 GB in the first round). Its passes ran one at a time at
+5-cell windows and 14 threads (``ECO_ROUTE_WINDOW=5``,
+``ECO_ROUTE_CORES=14``), under the 45.5 GB watchdog:
+
+- Used memory peaked at 44.9 GB at the end of the first batch of the
+  first pass (about 2 GB under the machine's 47 GB; no swap file), and
+  then stayed near 36 GB.
+- The first pass started at 01:19:40 and reported 70% of its windows done
+  at 01:38 (18 minutes, with 1,454 violations). It had not reported 80% by
+  02:36, 77 minutes in, with all 14 threads busy. A stack sample at 02:33
+  found 13 of the 14 worker threads in ``FlexDRWorker::init``, setting up
+  grid graphs and the maze costs of fixed objects for their windows.
+- The route was stopped at 02:36, because the rest of the ECO stage,
+  finishing and any sign-off could not end within the session. Release
+  1.0's ECO route took 26 min 45 s for its first pass at 7-cell windows
+  and 8 threads.
+
+Reading of it: each window sets up its grid graph and its fixed objects
+over the window and a 2 um halo on each side, so 5-cell windows (2.85 um)
+do about 1.4 times the set-up area of 7-cell ones, in twice as many
+windows, and the set-up is most of the work in a pass that routes only
+476 nets; the memory held in a batch of 1,024 windows follows the same
+area. From the 44.9 GB peak at 5 cells, the router's own 7-cell windows
+would need about 55 GB and 6-cell windows about 51 GB, so with the
+machine's 47 GB no window size both fits and runs at the speed of the
+router's own schedule. Not run, and the candidates for the next build:
+
+- Taking the wires off every signal net after the edits and routing the
+  whole die again from the guides. That is the block's first route
+  again (44.3 GB at 14 threads, 1 h 3 min), but it moves every net's
+  parasitics after the timing ECO chose its edits on the old ones, where
+  the edits left only +4.60 ps of setup (unrouted estimate).
+- Fewer edits after the route, from more margin in the repair at global
+  route (the routed database read -9.55 ps of setup and -4.93 ps of hold
+  in shift after it), which the hold-repair load of the next release
+  bears on.
+
+Stage times and memory
+----------------------
+
+From the memory log (used memory, sampled every 20 seconds) and the logs'
+times, on the clean clone of 6338005:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Used memory at its peak
+   * - Synthesis to the repair at global route
+     - 48 min
+     - 4.6 GB (global route)
+   * - Detailed route and fill, 14 threads
+     - 1 h 3 min
+     - 44.3 GB (the router's own figure)
+   * - ECO edits, first round (duplicates kept)
+     - 28 min
+     - about 9 GB
+   * - Reports on the edited database, three at a time
+     - 24 min
+     - not read apart
+   * - ECO edits, second round (duplicates dropped)
+     - 19 min
+     - not read apart
+   * - ECO route, 5-cell windows, 14 threads
+     - first pass not finished after 77 min
+     - 44.9 GB
+
+The ECO's route, finishing and the sign-off did not run on this build, and
+the whole ``make signoff`` was not run. The six-hour aim stays open: the
+build's figures above add up to about 2 h 20 min before the ECO's route,
+and the route, the routed reports (about 25 minutes), finishing and the
+sign-off (about 2 h 30 min) come on top.
+
+Not done in this run
+--------------------
+
+- The ECO's route, its reports, finishing, the sign-off and the views of
+  this build; release 1.1 is therefore not made.
+- A layout picture: the build did not reach a finished database, and the
+  routed database before the ECO looks as run 015's picture does.
+- The repair at global route still leaves about 1.17 million duplicated
+  guides in the routed database's input; ``repair.tcl`` does not drop
+  them, and whether that changes the block's first route was not tried.
+- The SRAMs' buffer pairs in ``clock.tcl`` are still placed without the
+  strap clearance that the core tree's buffers get; no failure has been
+  seen from it.
