@@ -262,10 +262,12 @@ pass (21.2 GB in the first round). Its passes ran one at a time at
   1.0's ECO route took 26 min 45 s for its first pass at 7-cell windows
   and 8 threads.
 
-Reading of it: each window sets up its grid graph and its fixed objects
+Reading of it (the halo from the router's source, whose version was not
+matched to the installed router; the global-route cells are 0.57 um, 587
+by 522 of them): each window sets up its grid graph and its fixed objects
 over the window and a 2 um halo on each side, so 5-cell windows (2.85 um)
-do about 1.4 times the set-up area of 7-cell ones, in twice as many
-windows, and the set-up is most of the work in a pass that routes only
+come to twice as many windows as 7-cell ones and about 1.4 times their
+set-up area in all, and the set-up is most of the work in a pass that routes only
 476 nets; the memory held in a batch of 1,024 windows follows the same
 area. From the 44.9 GB peak at 5 cells, the router's own 7-cell windows
 would need about 55 GB and 6-cell windows about 51 GB, so with the
