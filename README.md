@@ -49,7 +49,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet; run 016 built a clean clone of 6338005 (43ea89d's tree with d04a175's SRAM margin) to the routed database and its ECO edits, and ran the ECO stage again with 4d059b3's `eco.tcl` and Makefile | open | 327.8 and 322.1 ps routed before the ECO (run 016, flow extraction, not signed off) | 45.7 ps routed before the ECO (run 016, flow extraction) | open; +4.60 ps setup at SS after the ECO's edits, unrouted (run 016) | not run; about 6 h 50 min estimated from run 016's stage times |
+| 1.1 | not yet made | none yet; run 016 built a clean clone of 6338005 (43ea89d's tree with d04a175's SRAM margin) to the routed database and its ECO edits, and ran the ECO stage again with 4d059b3's `eco.tcl` and Makefile | open | 327.8 and 322.1 ps routed before the ECO (run 016, flow extraction, not signed off) | 45.7 ps routed before the ECO (run 016, flow extraction) | open; +4.60 ps setup at SS after the ECO's edits, unrouted (run 016) | not run; about 5 h 30 min plus the ECO's route, from run 016's stage times |
 
 ## Targets
 
@@ -121,10 +121,15 @@ a 10% derate, so those figures are estimates.
   single-step mode, which the router documents as meant for algorithm
   development) with 5-cell windows for the passes that route, at 14
   threads (`ECO_ROUTE_WINDOW`, `ECO_ROUTE_CORES`): on run 016 it peaked at
-  44.9 GB with no swap file, 2 GB under the machine's memory, and its
-  first pass took well over the 27 minutes of release 1.0's first pass at
-  7-cell windows and 8 threads. The router's own 7-cell windows are
-  estimated to need about 55 GB and were not run.
+  44.9 GB with no swap file, 2 GB under the machine's memory, but its first
+  pass had not finished after 77 minutes (release 1.0's first pass at
+  7-cell windows and 8 threads: 27 minutes) and it was stopped. The
+  router's own 7-cell windows are estimated to need about 55 GB and were
+  not run with the duplicates dropped. So the ECO's route has no setting
+  yet that both fits the machine's memory and runs in about an hour; the
+  Makefile's default of 5-cell windows is the one seen within the memory.
+  Run 016's record gives the candidates: routing the whole die again after
+  the edits, or fewer edits after the route.
 - The flow's reports now hold clock pins to the 60 ps limit at TT on the
   tree stage's and global route's databases (`make clock-slew-fr2`); the
   sign-off's figure is still the only bar.
@@ -164,14 +169,13 @@ a 10% derate, so those figures are estimates.
   release 1.0 at 8 threads, against an aim of about six hours, and has not
   been run since. Run 016's clean clone of 6338005 took 48 minutes to the
   repair at global route, 1 h 3 min for the detailed route at 14 threads
-  (44.3 GB at its peak), 19 minutes for the ECO's six edits with the
-  duplicated guides dropped, and its ECO route at 5-cell windows runs
-  longer than release 1.0's 54 minutes; with the edited database's
-  reports left out (4d059b3), the routed reports (about 25 minutes),
-  finishing and the sign-off (about 2 h 30 min at 8 and at 14 cores), the
-  whole is estimated at about 6 h 50 min. The ECO's route and the
-  sign-off are the largest parts; the sign-off's schedule is the
-  command's own.
+  (44.3 GB at its peak) and 19 minutes for the ECO's six edits with the
+  duplicated guides dropped, about 2 h 20 min in all before the ECO's
+  route. The reports on the edited database (about 25 minutes) are no
+  longer part of `make signoff`. The ECO's route (open, above), the routed
+  reports (about 25 minutes), finishing and the sign-off (about 2 h 30 min
+  at 8 and at 14 cores, on the command's own schedule) come on top, so
+  the six-hour aim is open; it is about 5 h 30 min plus the ECO's route.
 - CI (`.ci/run`) passed on a clean clone of 6338005 (9 of 9 steps in 717
   seconds, beside run 016's synthesis and placement), and has not run on
   the later commits, which change the tree scripts, the ECO script and the
