@@ -117,6 +117,9 @@ CI on 6338005
 ``.ci/run`` on a clean clone of 6338005, with an empty HOME and only
 PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 9 passed, 0 failed, in 717
 seconds (21:52 to 22:04), beside the build's synthesis and placement.
+On a clean clone of b468920 (the tree scripts of cf0037a and the ECO
+stage of 4d059b3 merged), the same way: 9 passed, 0 failed, in 672
+seconds (02:37 to 02:48), with nothing beside it.
 
 Detailed route
 --------------

@@ -177,10 +177,10 @@ a 10% derate, so those figures are estimates.
   at 8 and at 14 cores, on the command's own schedule) come on top, so
   the six-hour aim is open; it is about 5 h 30 min plus the ECO's route.
 - CI (`.ci/run`) passed on a clean clone of 6338005 (9 of 9 steps in 717
-  seconds, beside run 016's synthesis and placement), and has not run on
-  the later commits, which change the tree scripts, the ECO script and the
-  Makefile's ECO stage; CI's flow steps (through global placement) run
-  none of them.
+  seconds, beside run 016's synthesis and placement) and on a clean clone
+  of b468920 (9 of 9 in 672 seconds, with nothing beside it), which has
+  the tree scripts of cf0037a and the ECO stage of 4d059b3; CI's flow
+  steps (through global placement) run none of those scripts.
 - The gate-level clock-switch run starts from random register states
   (seeds 1 to 3 tried) and has run on the synthesized netlist; an X start
   cannot be its check, because Icarus keeps 18 ingress counter bits unknown
