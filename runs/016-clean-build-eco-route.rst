@@ -111,8 +111,8 @@ with cf0037a at ``NUM_CORES=8``. Its ``4_1_cts.odb`` and ``4_cts.odb`` are
 byte for byte those of the 6338005 build (the same MD5 sums), so the tidy
 changes no tree.
 
-CI on 6338005
--------------
+CI
+--
 
 ``.ci/run`` on a clean clone of 6338005, with an empty HOME and only
 PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 9 passed, 0 failed, in 717
