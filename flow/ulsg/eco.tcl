@@ -42,8 +42,9 @@ proc ulsg::write_output {} {
 # again and again doubles its guides each time. On run 016's edited
 # database two nets held 8,192 guides for 5 different ones, and the router
 # read 79.3 million guides (2.4 million before the ECO), which took its
-# memory to 21 GB before its first pass. Each net keeps one guide of each,
-# after every edit and again before the route.
+# memory to 21 GB before its first pass. Each edit keeps one guide of each
+# before it writes its database, so the route reads no duplicates (on run
+# 016 a second pass in the route's session found none of 1,216,364).
 proc ulsg::drop_duplicate_guides {} {
   set dropped 0
   set kept 0
@@ -126,7 +127,6 @@ proc ulsg::route_in_steps { window arguments } {
 
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/${stem}_work.odb
-  ulsg::drop_duplicate_guides
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty ECO_ROUTE_WINDOW] } {
     ulsg::route_in_steps $::env(ECO_ROUTE_WINDOW) $arguments

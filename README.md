@@ -111,7 +111,8 @@ a 10% derate, so those figures are estimates.
   their guides: on run 016 the ECO's router read 79.3 million guides
   (2.4 million before the ECO), held 21 GB before its first pass and
   passed 45.5 GB in it. 4d059b3 drops the duplicates after each edit and
-  before the route (1,216,364 guides left). The repair at global route
+  before the route (1,216,364 guides left); fc81f25 leaves out the second
+  pass in the route's session, which found none. The repair at global route
   leaves about 1.17 million duplicates in the routed database's input,
   which are not dropped there.
 - The ECO's route keeps, for every window of a checkerboard batch of up to
