@@ -230,7 +230,7 @@ free; it stood at 32 GB after seven minutes and was stopped. The procedure
 now frees each box.
 
 4d059b3 drops the duplicates after each edit and again before the route
-(fc81f25 then left out the second pass, which found none on this build),
+(b7f1147 then left out the second pass, which found none on this build),
 and lets the route start without the edited database's reports. The ECO
 stage of this build was then run again from the routed database with the
 ``eco.tcl`` and Makefile of 4d059b3 checked out over 6338005 in the clone

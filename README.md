@@ -111,7 +111,7 @@ a 10% derate, so those figures are estimates.
   their guides: on run 016 the ECO's router read 79.3 million guides
   (2.4 million before the ECO), held 21 GB before its first pass and
   passed 45.5 GB in it. 4d059b3 drops the duplicates after each edit and
-  before the route (1,216,364 guides left); fc81f25 leaves out the second
+  before the route (1,216,364 guides left); b7f1147 leaves out the second
   pass in the route's session, which found none. The repair at global route
   leaves about 1.17 million duplicates in the routed database's input,
   which are not dropped there.
