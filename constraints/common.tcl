@@ -193,10 +193,10 @@ foreach port $async_ports {
 
 # Crossings between the core and fh_clk
 # fh_clk to core: the C-plane FIFO's write pointer and its words, the egress
-# FIFO's read pointer, the fronthaul reset into the core side FIFO reset and
-# the abort toggle. Core to fh_clk: the egress FIFO's write pointer and its
-# words, the C-plane FIFO's read pointer and the core reset into the
-# fronthaul side FIFO reset. Each pointer is Gray coded and taken by a
+# FIFO's read pointer, the fronthaul reset and the fronthaul side FIFO reset
+# into the core side FIFO resets, and the abort toggle. Core to fh_clk: the
+# egress FIFO's write pointer and its words, the C-plane FIFO's read pointer
+# and the core side FIFO clear into the fronthaul side FIFO reset. Each pointer is Gray coded and taken by a
 # two-stage synchroniser. Bounding every path at the faster period keeps the
 # pointer bits within one capture cycle of each other, and a FIFO word
 # settles before the pointer that releases it has passed its synchroniser.
@@ -225,7 +225,7 @@ if {[llength $first_stages] && $sdc_mode eq "flow"} {
 
 # Clock mux enables
 # Each functional leg takes its request on its own falling edge, and the
-# request holds the other leg's synchronised enable, so enables cross between
+# request holds the other leg's enable and first stage, so both cross between
 # clk_fr2 and clk_fr1 in every mode. They are bounded at the FR2 period.
 set_max_delay $fr2_period -ignore_clock_latency -from [get_clocks clk_fr2] -to [get_clocks clk_fr1]
 set_max_delay $fr2_period -ignore_clock_latency -from [get_clocks clk_fr1] -to [get_clocks clk_fr2]

@@ -76,6 +76,7 @@ module ulsg #(
   logic reset;
   logic cfg_reset;
   logic fh_reset;
+  logic core_fifo_clear;
   logic core_fifo_reset;
   logic fh_fifo_reset;
 
@@ -90,6 +91,7 @@ module ulsg #(
   logic        symbol_done;
   logic        symbol_valid;
   logic [23:0] symbol_tag;
+  logic [8:0]  symbol_prbs;
   logic        symbol_set;
   logic [1:0]  set_free;
   logic        short_symbol;
@@ -212,20 +214,29 @@ module ulsg #(
   );
 
   // Crossing FIFO resets
-  // Each side of the core and fronthaul FIFOs is held by its own reset and
-  // by the other domain's synchronised reset, so either reset empties both
-  // sides, and a side is released only once the other side's pointers are
-  // back at zero.
-  ulsg_reset_sync core_fifo_reset_sync (
+  // Both FIFOs clear their pointers at a clock edge, so a side may leave
+  // reset only after the other side has had an edge in reset. The core side
+  // is held until the fronthaul side's reset has ended. The fronthaul side
+  // is held by core_fifo_clear, which a fronthaul reset asserts and which
+  // ends two core edges after it, once the core side has cleared. A core
+  // reset asserts both, so neither side is released before the other side's
+  // pointers are at zero, however short the reset.
+  ulsg_reset_sync core_fifo_clear_sync (
     .clk           (clk),
     .reset_n_async (core_rst_n && !fh_reset),
-    .reset         (core_fifo_reset)
+    .reset         (core_fifo_clear)
   );
 
   ulsg_reset_sync fh_fifo_reset_sync (
     .clk           (fh_clock),
-    .reset_n_async (fh_rst_n && !reset),
+    .reset_n_async (fh_rst_n && !core_fifo_clear),
     .reset         (fh_fifo_reset)
+  );
+
+  ulsg_reset_sync core_fifo_reset_sync (
+    .clk           (clk),
+    .reset_n_async (core_rst_n && !fh_fifo_reset),
+    .reset         (core_fifo_reset)
   );
 
   // FFT ingress
@@ -248,6 +259,7 @@ module ulsg #(
     .symbol_done      (symbol_done),
     .symbol_valid     (symbol_valid),
     .symbol_tag       (symbol_tag),
+    .symbol_prbs      (symbol_prbs),
     .symbol_set       (symbol_set),
     .short_symbol     (short_symbol)
   );
@@ -294,6 +306,7 @@ module ulsg #(
     .symbol_done       (symbol_done),
     .symbol_valid      (symbol_valid),
     .symbol_tag        (symbol_tag),
+    .symbol_prbs       (symbol_prbs),
     .symbol_set        (symbol_set),
     .set_free          (set_free),
     .read_busy         (read_busy),

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and storage in flip-flops.
 // Each side keeps a binary and a Gray pointer and sees the other side's Gray
-// pointer through a two-stage synchroniser. A reset of one side empties that
-// side only, so both side resets must be asserted together to empty it.
+// pointer through a two-stage synchroniser. A side reset clears that side's
+// pointers at its next clock edge, so the two side resets must overlap, and
+// neither side may be released before the other side has cleared.
 module ulsg_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8

@@ -1,6 +1,8 @@
 // Glitch-free core clock select between clk_fr2, clk_fr1 and scan_clk.
-// A functional leg turns on two of its own falling edges after the other
-// leg's synchronised enable has fallen, so the legs never overlap. The scan
+// A functional leg turns on two of its own falling edges after its request
+// rises, and its request is held low while the other leg is on or has a
+// request in its first stage. The enable checks the request again as it
+// rises, so two requests taken close together cannot both turn on. The scan
 // leg follows test_mode alone and the three gated clocks meet in one OR.
 module ulsg_clock_mux (
   input  logic clk_fr2,
@@ -14,6 +16,8 @@ module ulsg_clock_mux (
 
   logic fr2_request;
   logic fr1_request;
+  logic fr2_pending;
+  logic fr1_pending;
   logic fr2_enable;
   logic fr1_enable;
   logic fr2_gated;
@@ -21,14 +25,15 @@ module ulsg_clock_mux (
   logic scan_gated;
 
   // Leg requests
-  assign fr2_request = !select && !fr1_enable && !test_mode;
-  assign fr1_request = select && !fr2_enable && !test_mode;
+  assign fr2_request = !select && !fr1_enable && !fr1_pending && !test_mode;
+  assign fr1_request = select && !fr2_enable && !fr2_pending && !test_mode;
 
   // Enable synchronisers
   ulsg_clock_select_sync fr2_sync (
     .clk        (clk_fr2),
     .power_on_n (power_on_n),
     .request    (fr2_request),
+    .pending    (fr2_pending),
     .enable     (fr2_enable)
   );
 
@@ -36,6 +41,7 @@ module ulsg_clock_mux (
     .clk        (clk_fr1),
     .power_on_n (power_on_n),
     .request    (fr1_request),
+    .pending    (fr1_pending),
     .enable     (fr1_enable)
   );
 

@@ -3,8 +3,7 @@
 // crossing FIFO in the cycle of its last beat, with a malformed flag for a
 // misplaced cp_tlast, a partial cp_tkeep or a wrong udCompHdr. A descriptor
 // without cp_tlast on its third beat is pushed then, and the beats up to and
-// including the next cp_tlast are discarded. cp_tready is the FIFO's own
-// registered ready, which is low while either side of the FIFO is in reset.
+// including the next cp_tlast are discarded.
 module ulsg_cplane_rx (
   input  logic        clk,
   input  logic        reset,
@@ -43,7 +42,9 @@ module ulsg_cplane_rx (
   logic [2:0]  rbg_size;
   logic [27:0] rbg_mask;
 
-  assign cp_tready = descriptor_ready;
+  // The FIFO's ready is registered and falls only at the first edge of a
+  // reset, so the parser's reset, asserted without a clock, also holds it.
+  assign cp_tready = descriptor_ready && !reset;
   assign beat = cp_tvalid && cp_tready;
   assign keep_error = cp_tkeep != 8'hFF;
   assign header_error = cp_tdata[7:0] != COMPRESSION_HEADER;

@@ -30,6 +30,7 @@ module ulsg_ingress #(
   output logic         symbol_done,
   output logic         symbol_valid,
   output logic [23:0]  symbol_tag,
+  output logic [8:0]   symbol_prbs,
   output logic         symbol_set,
   output logic         short_symbol
 );
@@ -58,6 +59,7 @@ module ulsg_ingress #(
   logic [9:0]   beat_limit;
   logic [9:0]   last_index;
   logic [9:0]   limit_now;
+  logic [8:0]   carrier_prbs;
 
   logic         discarding;
   logic         in_symbol;
@@ -123,8 +125,9 @@ module ulsg_ingress #(
   assign limit_now = {1'b0, num_prb} + {num_prb, 1'b0};
 
   always_ff @(posedge clk) begin
-    beat_limit <= limit_now;
-    last_index <= limit_now - 10'd1;
+    beat_limit   <= limit_now;
+    last_index   <= limit_now - 10'd1;
+    carrier_prbs <= num_prb;
   end
 
   // Symbol phase
@@ -271,8 +274,9 @@ module ulsg_ingress #(
 
   always_ff @(posedge clk) begin
     if (phase == CLOSE && end_timer == END_BITS'(1)) begin
-      symbol_tag <= first_tag;
-      symbol_set <= fill_set;
+      symbol_tag  <= first_tag;
+      symbol_prbs <= carrier_prbs;
+      symbol_set  <= fill_set;
     end
   end
 

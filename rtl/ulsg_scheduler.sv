@@ -2,7 +2,9 @@
 // pass a three-stage intake that works out the listed and included PRBs and
 // the group mask, and are compared with the held symbol in its last stage,
 // where each is matched into the held queue, put in the waiting queue, or
-// dropped. Sections leave the held queue in order: each gets a record for the
+// dropped. The intake sizes a descriptor with the held symbol's PRB count, or
+// CARRIER's when none is held. A descriptor matched to a symbol of another
+// count is sized again by a slow copy of the intake before it goes on. Sections leave the held queue in order: each gets a record for the
 // packer, and is expanded group by group into PRB requests, one a cycle, with
 // the next group found while the current one is sent. The scheduler also
 // tracks which buffer set still has PRBs to read and tells the writer when a
@@ -22,6 +24,7 @@ module ulsg_scheduler (
   input  logic         symbol_done,
   input  logic         symbol_valid,
   input  logic [23:0]  symbol_tag,
+  input  logic [8:0]   symbol_prbs,
   input  logic         symbol_set,
   output logic [1:0]   set_free,
   input  logic [1:0]   read_busy,
@@ -75,6 +78,15 @@ module ulsg_scheduler (
     logic [8:0]  length;
     logic [27:0] rest;
   } group_t;
+
+  // A waiting descriptor keeps its mask and the PRB count it was sized with,
+  // to be sized again if its symbol arrives with another count.
+  typedef struct packed {
+    section_t    section;
+    logic [27:0] mask;
+    logic [8:0]  prbs;
+    logic        range_bad;
+  } waiting_t;
 
   typedef struct packed {
     logic        valid;
@@ -175,31 +187,100 @@ module ulsg_scheduler (
     endcase
   endfunction
 
+  // Intake steps, shared by the intake stages and the resize copy
+  // Listed PRBs and range against a PRB count, as {range_bad, listed}
+  function automatic logic [9:0] listed_range(
+    input logic [9:0] start,
+    input logic [7:0] field_num_prb,
+    input logic       rb,
+    input logic [8:0] prbs
+  );
+    logic [9:0]  span;
+    logic [10:0] last_prb;
+    span     = {1'b0, prbs} - start;
+    last_prb = 11'(start) + (11'(field_num_prb - 8'd1) << rb);
+    if (field_num_prb != 8'd0) begin
+      listed_range = {last_prb >= 11'(prbs), 1'b0, field_num_prb};
+    end else begin
+      listed_range = {start >= 10'(prbs), rb ? 9'((span + 10'd1) >> 1) : 9'(span)};
+    end
+  endfunction
+
+  // Groups touched by the listed PRBs, as {capped, touched, groups}
+  function automatic logic [33:0] group_span(
+    input logic [8:0]  listed,
+    input logic [2:0]  code,
+    input logic [27:0] mask
+  );
+    logic [8:0]  touched;
+    logic [4:0]  touched_capped;
+    logic [27:0] span_mask;
+    touched = groups_touched(listed, code);
+    touched_capped = touched > 9'd28 ? 5'd28 : touched[4:0];
+    for (int g = 0; g < 28; g++) begin
+      span_mask[g] = 5'(g) < touched_capped;
+    end
+    group_span = {touched > 9'd28, touched_capped, code == 3'd0 ? 28'd1 : mask & span_mask};
+  endfunction
+
+  // Weight of the included groups and the overhang of a partial last group,
+  // as {weight, overhang}
+  function automatic logic [13:0] group_weight(
+    input logic [8:0]  listed,
+    input logic [2:0]  code,
+    input logic [27:0] groups,
+    input logic [4:0]  touched,
+    input logic        capped
+  );
+    logic [4:0] population;
+    logic [8:0] span;
+    logic       partial;
+    span = group_multiple(touched, code);
+    partial = !capped && touched != 5'd0 && groups[touched - 5'd1];
+    population = '0;
+    for (int g = 0; g < 28; g++) begin
+      population = population + 5'(groups[g]);
+    end
+    group_weight = {code == 3'd0 ? listed : group_multiple(population, code),
+                    code != 3'd0 && partial ? 5'(span - listed) : 5'd0};
+  endfunction
+
   logic [8:0]  carrier;
 
   logic        symbol_present;
   logic        boundary_valid;
   logic [23:0] boundary_tag;
   logic        held_set;
+  logic [8:0]  held_prbs;
+  logic [8:0]  held_prbs_next;
 
   // Intake stage registers
   logic        first_valid;
   logic [87:0] first_data;
   logic [8:0]  first_listed;
-  logic        first_bad;
+  logic        first_malformed;
+  logic        first_range_bad;
+  logic [8:0]  first_prbs;
 
   logic        second_valid;
   logic [59:0] second_data;
+  logic [27:0] second_mask;
   logic [8:0]  second_listed;
-  logic        second_bad;
+  logic        second_malformed;
+  logic        second_range_bad;
+  logic [8:0]  second_prbs;
   logic [27:0] second_groups;
   logic [4:0]  second_touched;
   logic        second_capped;
 
   logic        third_valid;
   logic [59:0] third_data;
+  logic [27:0] third_mask;
   logic [8:0]  third_listed;
-  logic        third_bad;
+  logic        third_malformed;
+  logic        third_range_bad;
+  logic [8:0]  third_prbs;
+  logic        third_prbs_match;
   logic [27:0] third_groups;
   logic [8:0]  third_weight;
   logic [4:0]  third_overhang;
@@ -217,15 +298,16 @@ module ulsg_scheduler (
   logic        held_full;
   logic [25:0] last_key;
 
-  section_t    wait_queue [WAIT_DEPTH];
+  waiting_t    wait_queue [WAIT_DEPTH];
   logic [4:0]  wait_read;
   logic [4:0]  wait_write;
   logic [5:0]  wait_count;
   logic [23:0] wait_head_tag;
-  section_t    wait_head;
-  // Only the tag of the entry behind the head is read
+  logic        wait_prbs_match;
+  waiting_t    wait_head;
+  // Only the tag and PRB count of the entry behind the head are read
   /* verilator lint_off UNUSEDSIGNAL */
-  section_t    wait_second;
+  waiting_t    wait_second;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] wait_second_tag;
 
@@ -249,6 +331,27 @@ module ulsg_scheduler (
   group_t      issue_group;
   logic        record_valid;
   logic        record_in_current;
+
+  // Resize copy
+  logic        resize_busy;
+  logic [2:0]  resize_step;
+  logic        resize_for_wait;
+  logic [9:0]  resize_start;
+  logic [7:0]  resize_num_prb;
+  logic        resize_rb;
+  logic [2:0]  resize_code;
+  logic [27:0] resize_mask;
+  logic [8:0]  resize_prbs;
+  logic [8:0]  resize_listed;
+  logic        resize_range_bad;
+  logic [27:0] resize_groups;
+  logic [4:0]  resize_touched;
+  logic        resize_capped;
+  logic [8:0]  resize_weight;
+  logic [4:0]  resize_overhang;
+  logic        resize_done;
+  logic        resize_to_wait;
+  logic        resize_to_third;
 
   // Intake stage zero: the crossing FIFO's word
   // The word is registered before any arithmetic, because the FIFO's read
@@ -275,26 +378,15 @@ module ulsg_scheduler (
   logic [9:0]  zero_start;
   logic [7:0]  zero_num_prb;
   logic        zero_rb;
-  logic [9:0]  zero_span;
-  logic [10:0] zero_last_prb;
+  logic [8:0]  zero_prbs;
   logic [8:0]  zero_listed;
   logic        zero_range_bad;
 
   assign zero_start   = zero_data[47:38];
   assign zero_num_prb = zero_data[55:48];
   assign zero_rb      = zero_data[56];
-  assign zero_span    = {1'b0, carrier} - zero_start;
-  assign zero_last_prb = 11'(zero_start) + (11'(zero_num_prb - 8'd1) << zero_rb);
-
-  always_comb begin
-    if (zero_num_prb != 8'd0) begin
-      zero_listed    = 9'(zero_num_prb);
-      zero_range_bad = zero_last_prb >= 11'(carrier);
-    end else begin
-      zero_listed    = zero_rb ? 9'((zero_span + 10'd1) >> 1) : 9'(zero_span);
-      zero_range_bad = zero_start >= 10'(carrier);
-    end
-  end
+  assign zero_prbs    = symbol_present ? held_prbs : carrier;
+  assign {zero_range_bad, zero_listed} = listed_range(zero_start, zero_num_prb, zero_rb, zero_prbs);
 
   // Intake stage one: listed PRBs and range
   assign first_ready  = !first_valid || second_ready;
@@ -303,9 +395,11 @@ module ulsg_scheduler (
   always_ff @(posedge clk) begin
     carrier <= num_prb;
     if (first_ready) begin
-      first_data   <= zero_data[87:0];
-      first_listed <= zero_listed;
-      first_bad    <= zero_data[88] || zero_range_bad;
+      first_data      <= zero_data[87:0];
+      first_listed    <= zero_listed;
+      first_malformed <= zero_data[88];
+      first_range_bad <= zero_range_bad;
+      first_prbs      <= zero_prbs;
     end
     if (reset) begin
       first_valid <= 1'b0;
@@ -315,29 +409,25 @@ module ulsg_scheduler (
   end
 
   // Intake stage two: groups touched by the listed PRBs
-  logic [8:0]  first_touched;
-  logic [4:0]  first_touched_capped;
-  logic [27:0] first_span_mask;
   logic [2:0]  first_code;
+  logic [27:0] first_groups;
+  logic [4:0]  first_touched;
+  logic        first_capped;
 
-  assign first_code    = first_data[59:57];
-  assign first_touched = groups_touched(first_listed, first_code);
-  assign first_touched_capped = first_touched > 9'd28 ? 5'd28 : first_touched[4:0];
-
-  always_comb begin
-    for (int g = 0; g < 28; g++) begin
-      first_span_mask[g] = 5'(g) < first_touched_capped;
-    end
-  end
+  assign first_code = first_data[59:57];
+  assign {first_capped, first_touched, first_groups} = group_span(first_listed, first_code, first_data[87:60]);
 
   always_ff @(posedge clk) begin
     if (second_ready) begin
-      second_data    <= first_data[59:0];
-      second_listed  <= first_listed;
-      second_bad     <= first_bad;
-      second_groups  <= first_code == 3'd0 ? 28'd1 : first_data[87:60] & first_span_mask;
-      second_touched <= first_touched_capped;
-      second_capped  <= first_touched > 9'd28;
+      second_data      <= first_data[59:0];
+      second_mask      <= first_data[87:60];
+      second_listed    <= first_listed;
+      second_malformed <= first_malformed;
+      second_range_bad <= first_range_bad;
+      second_prbs      <= first_prbs;
+      second_groups    <= first_groups;
+      second_touched   <= first_touched;
+      second_capped    <= first_capped;
     end
     if (reset) begin
       second_valid <= 1'b0;
@@ -348,29 +438,31 @@ module ulsg_scheduler (
 
   // Intake stage three: weight of the included groups
   logic [2:0]  second_code;
-  logic [4:0]  second_population;
-  logic [8:0]  second_span;
-  logic        second_partial;
+  logic [8:0]  second_weight;
+  logic [4:0]  second_overhang;
 
   assign second_code = second_data[59:57];
-  assign second_span = group_multiple(second_touched, second_code);
-  assign second_partial = !second_capped && second_touched != 5'd0 && second_groups[second_touched - 5'd1];
-
-  always_comb begin
-    second_population = '0;
-    for (int g = 0; g < 28; g++) begin
-      second_population = second_population + 5'(second_groups[g]);
-    end
-  end
+  assign {second_weight, second_overhang} = group_weight(second_listed, second_code, second_groups,
+                                                         second_touched, second_capped);
 
   always_ff @(posedge clk) begin
-    if (third_ready) begin
-      third_data     <= second_data;
-      third_listed   <= second_listed;
-      third_bad      <= second_bad;
-      third_groups   <= second_groups;
-      third_weight   <= second_code == 3'd0 ? second_listed : group_multiple(second_population, second_code);
-      third_overhang <= second_code != 3'd0 && second_partial ? 5'(second_span - second_listed) : 5'd0;
+    if (resize_to_third) begin
+      third_listed    <= resize_listed;
+      third_range_bad <= resize_range_bad;
+      third_prbs      <= resize_prbs;
+      third_groups    <= resize_groups;
+      third_weight    <= resize_weight;
+      third_overhang  <= resize_overhang;
+    end else if (third_ready) begin
+      third_data      <= second_data;
+      third_mask      <= second_mask;
+      third_listed    <= second_listed;
+      third_malformed <= second_malformed;
+      third_range_bad <= second_range_bad;
+      third_prbs      <= second_prbs;
+      third_groups    <= second_groups;
+      third_weight    <= second_weight;
+      third_overhang  <= second_overhang;
     end
     if (reset) begin
       third_valid <= 1'b0;
@@ -384,6 +476,10 @@ module ulsg_scheduler (
   logic [12:0] third_bytes;
   logic [1:0]  third_compare;
   logic [23:0] boundary_next;
+  logic        third_tag_early;
+  logic        third_tag_match;
+  logic        third_resize;
+  logic        third_bad;
   logic        third_early;
   logic        third_match;
   logic        third_late;
@@ -407,13 +503,23 @@ module ulsg_scheduler (
 
   assign third_bytes = 13'd4 + 13'(third_section.prb_count) * 13'd28;
 
-  assign third_early = !third_bad && (!boundary_valid || third_compare[1]);
-  assign third_match = !third_bad && !third_early && symbol_present && third_compare[0];
-  assign third_late  = !third_bad && !third_early && !third_match;
+  // An early descriptor's range is checked once its symbol is held. One for
+  // the held symbol but sized with another PRB count stalls here while the
+  // resize copy sizes it again.
+  assign third_tag_early = !boundary_valid || third_compare[1];
+  assign third_tag_match = !third_tag_early && symbol_present && third_compare[0];
+  assign third_resize = third_valid && !third_malformed && third_tag_match && !third_prbs_match;
+  assign third_bad    = third_malformed || (!third_tag_early && !third_resize && third_range_bad);
+  assign third_early  = !third_malformed && third_tag_early;
+  assign third_match  = !third_bad && !third_resize && third_tag_match;
+  assign third_late   = !third_bad && !third_resize && !third_tag_early && !third_tag_match;
 
   // Waiting head
   logic [1:0]  wait_compare;
   logic        wait_active;
+  logic        wait_tag_match;
+  logic        wait_resize;
+  logic        wait_bad;
   logic        wait_match;
   logic        wait_late;
   logic        wait_pop;
@@ -421,18 +527,23 @@ module ulsg_scheduler (
   logic        third_to_wait;
 
   assign wait_second     = wait_queue[wait_read + 5'd1];
-  assign wait_second_tag = wait_second.tag;
-  assign wait_active = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
-  assign wait_match  = wait_active && symbol_present && wait_compare[0];
-  assign wait_late   = wait_active && !wait_match;
-  assign wait_pop    = wait_late || (wait_match && (wait_head.excluded || !held_full));
-  assign wait_to_held = wait_match && !wait_head.excluded && !held_full;
+  assign wait_second_tag = wait_second.section.tag;
+  assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
+  assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
+  assign wait_resize    = wait_tag_match && !wait_prbs_match;
+  assign wait_bad       = wait_tag_match && wait_prbs_match && wait_head.range_bad;
+  assign wait_match     = wait_tag_match && wait_prbs_match && !wait_head.range_bad;
+  assign wait_late      = wait_active && !wait_tag_match;
+  assign wait_pop       = wait_late || wait_bad || (wait_match && (wait_head.section.excluded || !held_full));
+  assign wait_to_held   = wait_match && !wait_head.section.excluded && !held_full;
 
-  // Waiting descriptors for the held symbol go first, and one late drop is
-  // counted a cycle, so the compare stage waits behind the waiting head.
-  assign third_go = third_valid
+  // Waiting descriptors for the held symbol go first, and one late drop and
+  // one bad drop are counted a cycle, so the compare stage waits behind the
+  // waiting head.
+  assign third_go = third_valid && !third_resize
                     && !(third_match && (wait_active || (!third_section.excluded && held_full)))
-                    && !(third_late && wait_late);
+                    && !(third_late && wait_late)
+                    && !(third_bad && wait_bad);
   assign third_ready = !third_valid || third_go;
   assign third_to_wait = third_go && third_early && wait_count != 6'(WAIT_DEPTH);
 
@@ -481,6 +592,7 @@ module ulsg_scheduler (
       boundary_valid <= 1'b0;
       boundary_tag   <= '0;
       held_set       <= 1'b0;
+      held_prbs      <= '0;
       symbol_held    <= 1'b0;
     end else begin
       symbol_held <= symbol_done && symbol_valid;
@@ -489,6 +601,7 @@ module ulsg_scheduler (
         boundary_valid <= 1'b1;
         boundary_tag   <= symbol_tag;
         held_set       <= symbol_set;
+        held_prbs      <= symbol_prbs;
       end
     end
   end
@@ -505,14 +618,38 @@ module ulsg_scheduler (
     end else begin
       late_drop      <= (third_go && third_late) || wait_late;
       early_drop     <= third_go && third_early && wait_count == 6'(WAIT_DEPTH);
-      bad_descriptor <= third_go && third_bad;
+      bad_descriptor <= (third_go && third_bad) || wait_bad;
     end
   end
 
   // Waiting queue
+  waiting_t third_waiting;
+  waiting_t wait_resized;
+
+  always_comb begin
+    third_waiting.section   = third_section;
+    third_waiting.mask      = third_mask;
+    third_waiting.prbs      = third_prbs;
+    third_waiting.range_bad = third_range_bad;
+  end
+
+  always_comb begin
+    wait_resized                   = wait_head;
+    wait_resized.section.listed    = resize_listed;
+    wait_resized.section.groups    = resize_groups;
+    wait_resized.section.excluded  = resize_groups == 28'd0;
+    wait_resized.section.prb_count = resize_weight - 9'(resize_overhang);
+    wait_resized.prbs              = resize_prbs;
+    wait_resized.range_bad         = resize_range_bad;
+  end
+
   always_ff @(posedge clk) begin
-    if (third_to_wait) begin
-      wait_queue[wait_write] <= third_section;
+    for (int k = 0; k < WAIT_DEPTH; k++) begin
+      if (third_to_wait && wait_write == 5'(k)) begin
+        wait_queue[k] <= third_waiting;
+      end else if (resize_to_wait && wait_read == 5'(k)) begin
+        wait_queue[k] <= wait_resized;
+      end
     end
   end
 
@@ -539,7 +676,7 @@ module ulsg_scheduler (
   // is read with a pointer copy of its own. The copies toggle from their own
   // state, because synthesis merges flip-flops with the same inputs and a keep
   // attribute on the declaration does not reach the flip-flops.
-  localparam int SECTION_BITS = $bits(section_t);
+  localparam int SECTION_BITS = $bits(waiting_t);
 
   logic [4:1] wait_toggle;
   logic [4:0] head_read [SECTION_BITS];
@@ -586,6 +723,28 @@ module ulsg_scheduler (
   assign head_next_compare   = compare_tags(wait_head_tag, boundary_next);
   assign behind_next_compare = compare_tags(wait_second_tag, boundary_next);
 
+  // PRB counts are compared a cycle ahead in the same way.
+  assign held_prbs_next = symbol_done ? symbol_prbs : held_prbs;
+
+  always_ff @(posedge clk) begin
+    if (resize_to_third) begin
+      third_prbs_match <= resize_prbs == held_prbs_next;
+    end else if (third_ready) begin
+      third_prbs_match <= second_prbs == held_prbs_next;
+    end else begin
+      third_prbs_match <= third_prbs == held_prbs_next;
+    end
+    if (resize_to_wait) begin
+      wait_prbs_match <= resize_prbs == held_prbs_next;
+    end else if (wait_pop && wait_count > 6'd1) begin
+      wait_prbs_match <= wait_second.prbs == held_prbs_next;
+    end else if ((wait_pop || wait_count == 6'd0) && third_to_wait) begin
+      wait_prbs_match <= third_prbs == held_prbs_next;
+    end else begin
+      wait_prbs_match <= wait_head.prbs == held_prbs_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     third_compare <= third_ready ? second_next_compare : third_next_compare;
     if (wait_pop && wait_count > 6'd1) begin
@@ -597,6 +756,53 @@ module ulsg_scheduler (
     end
   end
 
+  // Resize copy
+  // The waiting head goes first. The copy takes a descriptor's fields and the
+  // held symbol's PRB count, runs the intake's three steps a cycle each, and
+  // writes the result back in place. It gives up when its descriptor stops
+  // waiting for it, after a symbol hand-over, say.
+  assign resize_done     = resize_busy && resize_step == 3'd3;
+  assign resize_to_wait  = resize_done && resize_for_wait && wait_resize;
+  assign resize_to_third = resize_done && !resize_for_wait && third_resize;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush_fronthaul) begin
+      resize_busy <= 1'b0;
+      resize_step <= '0;
+    end else if (!resize_busy) begin
+      resize_busy <= wait_resize || third_resize;
+      resize_step <= '0;
+    end else if (resize_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
+      resize_busy <= 1'b0;
+    end else begin
+      resize_step <= resize_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!resize_busy) begin
+      resize_for_wait <= wait_resize;
+      resize_prbs     <= held_prbs;
+      if (wait_resize) begin
+        resize_start   <= wait_head.section.start_prb;
+        resize_num_prb <= wait_head.section.to_carrier_end ? 8'd0 : wait_head.section.listed[7:0];
+        resize_rb      <= wait_head.section.rb;
+        resize_code    <= wait_head.section.group_code;
+        resize_mask    <= wait_head.mask;
+      end else begin
+        resize_start   <= third_data[47:38];
+        resize_num_prb <= third_data[55:48];
+        resize_rb      <= third_data[56];
+        resize_code    <= third_data[59:57];
+        resize_mask    <= third_mask;
+      end
+    end
+    {resize_range_bad, resize_listed} <= listed_range(resize_start, resize_num_prb, resize_rb, resize_prbs);
+    {resize_capped, resize_touched, resize_groups} <= group_span(resize_listed, resize_code, resize_mask);
+    {resize_weight, resize_overhang} <= group_weight(resize_listed, resize_code, resize_groups,
+                                                     resize_touched, resize_capped);
+  end
+
   // Held queue, shifting toward entry 0
   logic       held_push;
   section_t   held_entry;
@@ -606,8 +812,8 @@ module ulsg_scheduler (
 
   assign held_push = wait_to_held || third_to_held;
   assign held_full = held_count == 4'(HELD_DEPTH);
-  assign held_entry       = wait_to_held ? wait_head : third_section;
-  assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_head.prb_count) * 13'd28 : third_bytes;
+  assign held_entry       = wait_to_held ? wait_head.section : third_section;
+  assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_head.section.prb_count) * 13'd28 : third_bytes;
   assign held_entry_same  = {held_entry.stream, held_entry.tag} == last_key;
   assign held_slot = held_count - 4'(issue_head);
 

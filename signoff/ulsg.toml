@@ -138,7 +138,7 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "fh_rst_n"]
 to = [
   "core_reset_sync.*", "cfg_reset_sync.*", "fh_reset_sync.*",
-  "core_fifo_reset_sync.*", "fh_fifo_reset_sync.*",
+  "core_fifo_clear_sync.*", "core_fifo_reset_sync.*", "fh_fifo_reset_sync.*",
   "clock_mux.fr2_sync.*", "clock_mux.fr1_sync.*",
 ]
 stages = 2
@@ -146,27 +146,27 @@ reason = "Each pin clears its two-stage reset synchroniser asynchronously and is
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_sync.second_stage_n", "fh_reset_sync.second_stage_n"]
-to = ["fh_fifo_reset_sync.*", "core_fifo_reset_sync.*"]
+from = ["fh_reset_sync.second_stage_n", "core_fifo_clear_sync.second_stage_n", "fh_fifo_reset_sync.second_stage_n"]
+to = ["core_fifo_clear_sync.*", "fh_fifo_reset_sync.*", "core_fifo_reset_sync.*"]
 stages = 2
-reason = "A reset of either side also resets the crossing FIFOs on the other side. It is asserted asynchronously and released through that side's two-stage synchroniser."
+reason = "Either reset empties both sides of the crossing FIFOs, whose pointers clear at a clock edge. The fronthaul reset asserts core_fifo_clear, which holds the fronthaul side until the core side has had two edges in reset. The core side is held until the fronthaul side's reset has ended. Each is asserted asynchronously and released through a two-stage synchroniser of the receiving domain."
 
 # Clock mux enables
+# A leg's request also reads the other leg's first stage, and its enable
+# checks the request again as it rises, so these chains are not plain
+# synchronisers. The clock-switch bench asserts that the two enables are
+# never high together and that no core clock phase is shorter than 500 ps.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["clk_sel"]
-to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage"]
-gated_by = ["clock_mux.fr1_sync.enable", "clock_mux.fr2_sync.enable"]
-stages = 2
-reason = "The select enters each leg's two-stage synchroniser on that leg's falling edge, and the other leg's enable holds the request low until that leg is off."
+to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
+reason = "The select enters each leg's request, which a two-stage chain takes on that leg's falling edge. The request is held low while the other leg is on or has a request in its first stage, and the enable rises only if the request still holds, so the legs never overlap."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["clock_mux.fr1_sync.enable", "clock_mux.fr2_sync.enable"]
-to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage"]
-gated_by = ["clk_sel"]
-stages = 2
-reason = "Each leg's enable is taken by the other leg's two-stage synchroniser, so a leg turns on only after the other has turned off."
+scheme = "other"
+from = ["clock_mux.fr1_sync.enable", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.first_stage"]
+to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
+reason = "Each leg's enable and first stage hold the other leg's request low, so a leg turns on only after the other is off and has no request in flight. An enable that samples a changing request has the low half of its clock to settle before the clock gate's latch closes."
 
 # Crossing FIFO pointers
 [[crossing]]
