@@ -161,21 +161,21 @@ proof below.
      - fr2, fr1, flow
      - core period
      - The C-plane FIFO's write pointer and words, the egress FIFO's read
-       pointer, the fronthaul reset into the core side FIFO reset and the
-       abort toggle. Pointers are Gray coded and synchronised in two stages.
+       pointer, the fronthaul reset and the fronthaul side FIFO reset into the
+       core side FIFO resets, and the abort toggle. Pointers are Gray coded and synchronised in two stages.
        At the faster period the pointer bits arrive within one capture cycle
        of each other, and a word settles before its pointer is synchronised.
    * - Core clock to ``fh_clk``
      - fr2, fr1, flow
      - core period
      - The egress FIFO's write pointer and words, the C-plane FIFO's read
-       pointer and the core reset into the fronthaul side FIFO reset, on the
-       same grounds.
+       pointer and the core side FIFO clear into the fronthaul side FIFO
+       reset, on the same grounds.
    * - ``clk_fr2`` and ``clk_fr1``, both ways
      - all
      - 1,000
-     - Each mux leg's request holds the other leg's synchronised enable, and
-       is taken by a two-stage synchroniser on the leg's falling edge.
+     - Each mux leg's request holds the other leg's enable and first stage,
+       and is taken by a two-stage synchroniser on the leg's falling edge.
    * - From ``core_rst_n``
      - all
      - core period

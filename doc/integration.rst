@@ -283,7 +283,7 @@ outcome of each.
    * - ``fh_rst_n``
      - ``fh_clk``
      - The descriptor and the sections in progress are dropped and
-       ``cp_tready`` falls. An open U-plane message is closed with an abort
+       ``cp_tready`` falls at once. An open U-plane message is closed with an abort
        beat after the release. Queued descriptors stay queued.
 
 An access in the first cycle after a reset ends is served normally.

@@ -220,7 +220,9 @@ the same tag, and ``fft_tlast`` marks the last beat of the symbol.
 A symbol is *valid* when, at ``fft_tlast``, each stream has delivered exactly
 ``3 * N`` beats and every beat carried the tag of the first. Otherwise the
 symbol is *short*: it is counted in ``CNT_SHORT``, sets ``IRQ_STATUS.SHORT``
-and is never served. Beats of a stream beyond ``3 * N`` are discarded.
+and is never served. A short symbol's tag is that of its first beat, and for
+the symbol discarded after a core reset, that of the first beat taken after
+the reset. Beats of a stream beyond ``3 * N`` are discarded.
 
 ``fft_tready`` is low while the core is in reset, for up to six cycles after
 ``fft_tlast`` while the symbol's last words are written, and while the next
@@ -284,7 +286,12 @@ exactly three beats with ``cp_tlast`` on the third. Reserved bits are ignored.
      - Must be ``0x91`` (9-bit mantissa, block floating point)
 
 The section lists ``n`` PRBs, where ``n`` is numPrb, or for numPrb = 0 the
-number of PRBs from startPrb to ``N - 1`` at the step of the section. PRB
+number of PRBs from startPrb to ``N - 1`` at the step of the section. ``N`` is
+the PRB count of the symbol that the descriptor is served from, whatever
+``CARRIER`` holds when the core takes it. A descriptor that is late when the
+core takes it is checked against the held symbol's count, or against
+``CARRIER`` when no symbol is held. An early descriptor is checked only once
+its symbol is held, so one that becomes late while it waits is counted late. PRB
 ``i`` (``i`` = 0 to ``n - 1``) is PRB number ``startPrb + i * (1 + rb)``. It
 is *included* when rbgSize is 0, or when bit ``floor(i / size)`` of rbgMask
 is 1, ``size`` being the group size. Groups beyond bit 27 are excluded.
@@ -294,7 +301,12 @@ A descriptor is *malformed*, and is dropped and counted in ``CNT_BAD``, when
 than ``0xFF``, when udCompHdr is not ``0x91``, when its last listed PRB is
 ``N`` or more, or when numPrb is 0 and startPrb is ``N`` or more. After a missing ``cp_tlast`` the beats up to and including the
 next ``cp_tlast`` belong to the malformed descriptor. After an early
-``cp_tlast`` the next beat starts a new descriptor. A section whose PRBs are
+``cp_tlast`` the next beat starts a new descriptor. A malformed descriptor
+enters the crossing FIFO when its third beat or an early ``cp_tlast`` is
+taken, and is counted when the core takes it from there, or for an early
+descriptor's PRB range, when its symbol is held. A fronthaul reset drops,
+uncounted, one that has not reached the core, even while its extra beats are
+still arriving. A section whose PRBs are
 all excluded is classified like any other, but when matched it sends
 nothing and is not counted in ``CNT_SECTIONS``.
 
@@ -343,9 +355,12 @@ The C-plane holds ``cp_tready`` low only while the core is in reset or the
 fronthaul domain is in reset, and while the crossing FIFO is full. The FIFO
 fills only while the descriptor at its head waits: because it is matched and
 the held queue is full, or for up to 32 cycles while waiting descriptors are
-matched after a symbol becomes held. An early descriptor never
+matched after a symbol becomes held, and five more core cycles for each
+descriptor that is sized again for a symbol of another PRB count. An early descriptor never
 stalls the port, so a late descriptor for the held symbol is never kept out
 by early ones. Up to 32 descriptors may be sent ahead of their symbol.
+``cp_tready`` rises within five ``fh_clk`` cycles once the core and fronthaul
+resets have both ended.
 
 Before the first symbol after a core reset has ended, no symbol is held and
 every descriptor waits. Power-up counts as a core reset, so the first symbol
@@ -361,7 +376,8 @@ other keeps the held symbol. When the last write of a symbol has landed:
   symbol ends;
 - a short symbol ends service of the previous held symbol too, and nothing is
   held until the next valid symbol. Descriptors for the short symbol's tag or
-  older are late.
+  older are late. Waiting ones are dropped from its end, as when a symbol
+  becomes held.
 
 In both cases the next symbol goes to the other set. Its first beat is
 accepted only when no matched descriptor for that set has PRBs left to read,
@@ -407,7 +423,8 @@ service order. Its bytes are:
      - ecpriPcid: ``0x00``, then the stream number
    * - 6
      - Sequence number, counting messages of the stream modulo 256 from 0
-       after a core reset. Aborted messages count too
+       after a core reset. Aborted messages count too, and so do messages
+       that a fronthaul reset drops before their first beat leaves
    * - 7
      - ``0x80``: E bit set, subsequence 0
    * - 8
@@ -433,7 +450,8 @@ receiver must accept any grouping within the rules above.
 Only the grouping is left to the block, not the order. Sections leave the
 port in service order over all four streams together (the order of matching,
 see *Descriptor service*), and a message holds only sections that are next
-to each other in that order. For example, a section of stream 2 matched
+to each other in that order. A matched section that sends nothing takes no
+place in the service order. For example, a section of stream 2 matched
 before one of stream 0 leaves first, even when both wait in the held queue
 at the same time. A symbol's descriptors are matched only once it is held, so
 every section of the held symbol leaves before any section of the next one.
@@ -463,7 +481,9 @@ Messages do not interleave: every beat from a message's first beat to its
        *Descriptor service*, sets the service order
 
 Bytes are packed densely: each message starts at byte 0 of a beat, and the
-last beat is partly filled. A message cut by a reset ends with one beat in
+last beat is partly filled. A message is open at the port from the transfer
+of its first beat until the transfer of its ``up_tlast`` beat. A message cut
+by a reset ends with one beat in
 which ``up_tlast`` and ``up_tuser`` are 1 and ``up_tkeep`` is 0.
 
 Throughput and latency
@@ -471,12 +491,19 @@ Throughput and latency
 
 In FR2 with ``up_tready`` high, the block keeps the U-plane port busy for a
 whole symbol: four descriptors of 264 PRBs, queued before their symbol ends,
-leave as 464 beats within 1,200 core cycles of the first. In FR1 the core
-sets the rate, about one PRB per core cycle over a whole symbol.
+leave as 464 beats within 1,200 core cycles of the first. In FR1 with
+``up_tready`` high, four descriptors of 273 PRBs queued before their symbol
+ends leave within 1,100 core cycles of the first beat. Sections of three PRBs
+or more keep this rate. Sections of one PRB leave at one every two core
+cycles, and sections of two PRBs at 0.8 PRB a core cycle.
 
 The first PRB of a descriptor enters the egress FIFO within 18 core cycles
 (FR2) of the descriptor's last beat at ``cp_tdata``, when nothing is queued
-ahead of it and its symbol is held.
+ahead of it and its symbol is held. The 18 cycles run from the ``fh_clk``
+edge that takes the descriptor's last beat to the egress FIFO write of the
+beat that holds the PRB's last byte. ``CNT_PRBS`` counts the PRB one core
+cycle after that write, and a register read returns the value at the
+``cfg_clk`` edge after its address handshake.
 
 Registers
 ---------
@@ -500,8 +527,8 @@ Registers
    * - ``0x008``
      - ``CARRIER``
      - RW
-     - ``[8:0]`` num_prb, reset 264. A write of a value outside 1 to 273 is
-       ignored.
+     - ``[8:0]`` num_prb, reset 264. A write that leaves ``[8:0]``, after the
+       byte strobes, at 0 or above 273 is ignored.
    * - ``0x00C``
      - ``IRQ_ENABLE``
      - RW
@@ -552,6 +579,8 @@ Registers
      - RO
      - Messages closed with an abort beat after a fronthaul reset
 
+Bits not listed read as 0, and writes to them are ignored.
+
 Counters are 32 bits, wrap, and count in the core clock, so every event is
 counted exactly once. They and ``IRQ_STATUS`` reset with the core, and
 ``CARRIER`` and ``IRQ_ENABLE`` with the register file. ``irq`` is the OR of
@@ -562,8 +591,8 @@ Access rules
 
 The slave accepts the write address and the write data independently, and
 takes one write at a time: after both are accepted it writes the register and
-raises ``s_axil_bvalid``, and accepts the next write once the response has
-been taken. Reads are also taken one at a time, with ``s_axil_rvalid`` one or
+raises ``s_axil_bvalid``, and accepts the next write from the cycle after the
+response has been taken. Reads are also taken one at a time, with ``s_axil_rvalid`` one or
 more cycles after ``s_axil_arready``. ``s_axil_wstrb`` selects the bytes
 written. An access to an unmapped offset returns SLVERR (``2'b10``) and, for a
 read, zero data. A write to a read-only register is ignored and returns OKAY.
@@ -614,7 +643,8 @@ both sides when either side is reset.
        sequence numbers restart at 0. ``fft_tready`` falls at once, and
        ``cp_tready`` within two ``fh_clk`` cycles. A message open at the
        U-plane port is closed with an abort beat within four ``fh_clk``
-       cycles of the reset, and that beat is not counted.
+       cycles of the reset, not counting cycles in which a beat already
+       offered waits with ``up_tready`` low, and that beat is not counted.
        Beats up to the next ``fft_tlast`` are discarded.
        Every clock keeps running.
    * - ``cfg_rst_n``
@@ -623,7 +653,7 @@ both sides when either side is reset.
        running, and changes of ``CARRIER`` take effect as stated above.
    * - ``fh_rst_n``
      - The C-plane parser drops a descriptor in progress, both crossing FIFOs
-       are emptied, and ``cp_tready`` falls. The core drops the section in
+       are emptied, and ``cp_tready`` falls at once. The core drops the section in
        progress, that is every section it has begun to read, and the message
        it belongs to. A message open at the port is closed
        with an abort beat after the reset ends and counted in
@@ -658,12 +688,12 @@ of it arrives.
 Scan
 ----
 
-In ``test_mode`` every register except the clock mux synchronisers and the
-first stages of the reset and crossing synchronisers is clocked by
-``scan_clk`` and shifts from ``scan_in[c]`` to ``scan_out[c]`` on chain ``c``
+In ``test_mode`` every register except the clock mux synchronisers, the
+first stages of the reset and crossing synchronisers, and the registers that
+clear asynchronously is clocked by ``scan_clk`` and shifts from ``scan_in[c]`` to ``scan_out[c]`` on chain ``c``
 while ``scan_en`` is high. The chains are inserted after synthesis.
 
 In shift every input and output is timed against ``scan_clk``, with half the
 period for the tester on each side (5,000 ps of input and output delay).
-``scan_in`` keeps that budget in fr2 and fr1, where ``scan_en`` low keeps it
-from every register.
+In fr2 and fr1 ``scan_in`` has a zero input delay on ``scan_clk`` and a bound
+of one core period, and ``scan_en`` low keeps it from every register.

@@ -70,7 +70,8 @@ Each unit is one module in one file under ``rtl/``.
        Keeps the sequence number of each stream.
    * - ``ulsg_async_fifo``
      - Gray-pointer FIFO between two clocks, emptied on both sides by either
-       side's reset.
+       side's reset. A side is released only after the other side's pointers
+       are at zero.
    * - ``ulsg_regs``
      - AXI4-Lite slave on ``cfg_clk`` and the counters and sticky bits on the
        core clock.
@@ -162,8 +163,11 @@ Clocks and resets
 
 The clock mux has three legs, each an integrated clock gate, and the three
 gated clocks meet in one OR. Each functional leg enables through a
-two-stage synchroniser on its own falling edge, which takes the select and
-the other leg's state, so one leg is always off before the other turns on.
+two-stage synchroniser on its own falling edge. Its request takes the select
+and is held low while the other leg is on or has a request in its first
+stage, and the enable rises only if the request still holds when the first
+stage brings it. One leg is therefore always off before the other turns on,
+however quickly the select returns.
 The functional legs are also held off by ``test_mode``, and the scan leg is
 enabled by ``test_mode`` alone. The test enables of these three gates are
 tied low, because a gate forced open by ``scan_en`` would put a PLL clock on
@@ -183,6 +187,15 @@ their clock may be stopped (``fft_tready`` and the AXI4-Lite ready and valid
 outputs), which are cleared asynchronously by their reset pin, and the
 fronthaul packet-open flag, which only the power-on condition clears so that
 a fronthaul reset alone can still close the open message.
+
+The crossing FIFOs clear their pointers at a clock edge, so a side must not
+leave reset before the other side has cleared. Three synchronisers order
+the release. ``core_fifo_clear`` (core clock) follows ``core_rst_n`` and the
+fronthaul reset, and holds the fronthaul side's FIFO reset, which therefore
+ends only after the core side has had two edges in reset. The core side's
+FIFO reset is held until the fronthaul side's has ended. A core reset of
+100 ps that falls between two ``fh_clk`` edges thus still clears both sides,
+and so does a fronthaul reset while the core clock is stopped for a switch.
 
 Symbol buffer
 -------------
