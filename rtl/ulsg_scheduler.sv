@@ -4,7 +4,7 @@
 // where each is matched into the held queue, put in the waiting queue, or
 // dropped. The intake sizes a descriptor with the held symbol's PRB count, or
 // CARRIER's when none is held. A descriptor matched to a symbol of another
-// count is sized again by a slow copy of the intake before it goes on. Sections leave the held queue in order: each gets a record for the
+// count is sized again, one group a cycle, before it goes on. Sections leave the held queue in order: each gets a record for the
 // packer, and is expanded group by group into PRB requests, one a cycle, with
 // the next group found while the current one is sent. The scheduler also
 // tracks which buffer set still has PRBs to read and tells the writer when a
@@ -79,12 +79,11 @@ module ulsg_scheduler (
     logic [27:0] rest;
   } group_t;
 
-  // A waiting descriptor keeps its mask and the PRB count it was sized with,
-  // to be sized again if its symbol arrives with another count.
+  // A waiting descriptor that runs to the carrier's end under a mask keeps
+  // the whole mask in its groups, because its PRB count is known only when
+  // its symbol is held. Such a descriptor is always sized again at the head.
   typedef struct packed {
     section_t    section;
-    logic [27:0] mask;
-    logic [8:0]  prbs;
     logic        range_bad;
   } waiting_t;
 
@@ -303,9 +302,9 @@ module ulsg_scheduler (
   logic [4:0]  wait_write;
   logic [5:0]  wait_count;
   logic [23:0] wait_head_tag;
-  logic        wait_prbs_match;
+  logic [WAIT_DEPTH-1:0] wait_fresh;
   waiting_t    wait_head;
-  // Only the tag and PRB count of the entry behind the head are read
+  // Only the tag of the entry behind the head is read
   /* verilator lint_off UNUSEDSIGNAL */
   waiting_t    wait_second;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -332,9 +331,10 @@ module ulsg_scheduler (
   logic        record_valid;
   logic        record_in_current;
 
-  // Resize copy
+  // Resize
   logic        resize_busy;
-  logic [2:0]  resize_step;
+  logic        resize_counting;
+  logic        resize_finished;
   logic        resize_for_wait;
   logic [9:0]  resize_start;
   logic [7:0]  resize_num_prb;
@@ -344,14 +344,20 @@ module ulsg_scheduler (
   logic [8:0]  resize_prbs;
   logic [8:0]  resize_listed;
   logic        resize_range_bad;
+  logic [8:0]  resize_offset;
+  logic [4:0]  resize_index;
   logic [27:0] resize_groups;
-  logic [4:0]  resize_touched;
-  logic        resize_capped;
   logic [8:0]  resize_weight;
-  logic [4:0]  resize_overhang;
   logic        resize_done;
   logic        resize_to_wait;
   logic        resize_to_third;
+
+  // Head sized again
+  logic        sized_valid;
+  logic [8:0]  sized_listed;
+  logic [27:0] sized_groups;
+  logic [8:0]  sized_prb_count;
+  logic        sized_range_bad;
 
   // Intake stage zero: the crossing FIFO's word
   // The word is registered before any arithmetic, because the FIFO's read
@@ -452,7 +458,7 @@ module ulsg_scheduler (
       third_prbs      <= resize_prbs;
       third_groups    <= resize_groups;
       third_weight    <= resize_weight;
-      third_overhang  <= resize_overhang;
+      third_overhang  <= '0;
     end else if (third_ready) begin
       third_data      <= second_data;
       third_mask      <= second_mask;
@@ -518,6 +524,9 @@ module ulsg_scheduler (
   logic [1:0]  wait_compare;
   logic        wait_active;
   logic        wait_tag_match;
+  logic        wait_sized;
+  logic        wait_excluded;
+  logic        wait_range_bad;
   logic        wait_resize;
   logic        wait_bad;
   logic        wait_match;
@@ -530,12 +539,16 @@ module ulsg_scheduler (
   assign wait_second_tag = wait_second.section.tag;
   assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
   assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
-  assign wait_resize    = wait_tag_match && !wait_prbs_match;
-  assign wait_bad       = wait_tag_match && wait_prbs_match && wait_head.range_bad;
-  assign wait_match     = wait_tag_match && wait_prbs_match && !wait_head.range_bad;
+  assign wait_sized     = sized_valid || (wait_fresh[wait_read]
+                          && !(wait_head.section.to_carrier_end && wait_head.section.group_code != 3'd0));
+  assign wait_excluded  = sized_valid ? sized_groups == 28'd0 : wait_head.section.excluded;
+  assign wait_range_bad = sized_valid ? sized_range_bad : wait_head.range_bad;
+  assign wait_resize    = wait_tag_match && !wait_sized;
+  assign wait_bad       = wait_tag_match && wait_sized && wait_range_bad;
+  assign wait_match     = wait_tag_match && wait_sized && !wait_range_bad;
   assign wait_late      = wait_active && !wait_tag_match;
-  assign wait_pop       = wait_late || wait_bad || (wait_match && (wait_head.section.excluded || !held_full));
-  assign wait_to_held   = wait_match && !wait_head.section.excluded && !held_full;
+  assign wait_pop       = wait_late || wait_bad || (wait_match && (wait_excluded || !held_full));
+  assign wait_to_held   = wait_match && !wait_excluded && !held_full;
 
   // Waiting descriptors for the held symbol go first, and one late drop and
   // one bad drop are counted a cycle, so the compare stage waits behind the
@@ -624,32 +637,29 @@ module ulsg_scheduler (
 
   // Waiting queue
   waiting_t third_waiting;
-  waiting_t wait_resized;
 
   always_comb begin
     third_waiting.section   = third_section;
-    third_waiting.mask      = third_mask;
-    third_waiting.prbs      = third_prbs;
     third_waiting.range_bad = third_range_bad;
-  end
-
-  always_comb begin
-    wait_resized                   = wait_head;
-    wait_resized.section.listed    = resize_listed;
-    wait_resized.section.groups    = resize_groups;
-    wait_resized.section.excluded  = resize_groups == 28'd0;
-    wait_resized.section.prb_count = resize_weight - 9'(resize_overhang);
-    wait_resized.prbs              = resize_prbs;
-    wait_resized.range_bad         = resize_range_bad;
+    if (third_section.to_carrier_end && third_section.group_code != 3'd0) begin
+      third_waiting.section.groups = third_mask;
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < WAIT_DEPTH; k++) begin
-      if (third_to_wait && wait_write == 5'(k)) begin
-        wait_queue[k] <= third_waiting;
-      end else if (resize_to_wait && wait_read == 5'(k)) begin
-        wait_queue[k] <= wait_resized;
-      end
+    if (third_to_wait) begin
+      wait_queue[wait_write] <= third_waiting;
+    end
+  end
+
+  // An entry is fresh while the held symbol's PRB count is the one it was
+  // sized with.
+  always_ff @(posedge clk) begin
+    if (reset || (symbol_done && symbol_prbs != held_prbs)) begin
+      wait_fresh <= '0;
+    end
+    if (third_to_wait) begin
+      wait_fresh[wait_write] <= third_prbs == held_prbs_next;
     end
   end
 
@@ -734,15 +744,6 @@ module ulsg_scheduler (
     end else begin
       third_prbs_match <= third_prbs == held_prbs_next;
     end
-    if (resize_to_wait) begin
-      wait_prbs_match <= resize_prbs == held_prbs_next;
-    end else if (wait_pop && wait_count > 6'd1) begin
-      wait_prbs_match <= wait_second.prbs == held_prbs_next;
-    end else if ((wait_pop || wait_count == 6'd0) && third_to_wait) begin
-      wait_prbs_match <= third_prbs == held_prbs_next;
-    end else begin
-      wait_prbs_match <= wait_head.prbs == held_prbs_next;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -756,26 +757,37 @@ module ulsg_scheduler (
     end
   end
 
-  // Resize copy
-  // The waiting head goes first. The copy takes a descriptor's fields and the
-  // held symbol's PRB count, runs the intake's three steps a cycle each, and
-  // writes the result back in place. It gives up when its descriptor stops
+  // Resize
+  // The waiting head goes first. The fields and the held symbol's PRB count
+  // are loaded, the listed PRBs and range come a cycle later, and a masked
+  // descriptor then takes one group a cycle until its groups pass the listed
+  // PRBs. The result goes to the compare stage in place, or for the waiting
+  // head to its own registers. A resize is dropped when its descriptor stops
   // waiting for it, after a symbol hand-over, say.
-  assign resize_done     = resize_busy && resize_step == 3'd3;
+  logic [4:0] resize_size;
+  logic [8:0] resize_left;
+  logic       resize_included;
+  logic       resize_last;
+
+  assign resize_size     = group_size(resize_code);
+  assign resize_left     = resize_listed - resize_offset;
+  assign resize_included = resize_mask[resize_index] && resize_offset < resize_listed;
+  assign resize_last     = resize_index == 5'd27 || 9'(resize_offset + 9'(resize_size)) >= resize_listed;
+  assign resize_done     = resize_busy && resize_finished;
   assign resize_to_wait  = resize_done && resize_for_wait && wait_resize;
   assign resize_to_third = resize_done && !resize_for_wait && third_resize;
 
   always_ff @(posedge clk) begin
     if (reset || flush_fronthaul) begin
-      resize_busy <= 1'b0;
-      resize_step <= '0;
+      resize_busy     <= 1'b0;
+      resize_counting <= 1'b0;
     end else if (!resize_busy) begin
-      resize_busy <= wait_resize || third_resize;
-      resize_step <= '0;
+      resize_busy     <= wait_resize || third_resize;
+      resize_counting <= 1'b0;
     end else if (resize_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
       resize_busy <= 1'b0;
     end else begin
-      resize_step <= resize_step + 3'd1;
+      resize_counting <= 1'b1;
     end
   end
 
@@ -788,7 +800,7 @@ module ulsg_scheduler (
         resize_num_prb <= wait_head.section.to_carrier_end ? 8'd0 : wait_head.section.listed[7:0];
         resize_rb      <= wait_head.section.rb;
         resize_code    <= wait_head.section.group_code;
-        resize_mask    <= wait_head.mask;
+        resize_mask    <= wait_head.section.groups;
       end else begin
         resize_start   <= third_data[47:38];
         resize_num_prb <= third_data[55:48];
@@ -797,10 +809,42 @@ module ulsg_scheduler (
         resize_mask    <= third_mask;
       end
     end
-    {resize_range_bad, resize_listed} <= listed_range(resize_start, resize_num_prb, resize_rb, resize_prbs);
-    {resize_capped, resize_touched, resize_groups} <= group_span(resize_listed, resize_code, resize_mask);
-    {resize_weight, resize_overhang} <= group_weight(resize_listed, resize_code, resize_groups,
-                                                     resize_touched, resize_capped);
+    if (!resize_counting) begin
+      {resize_range_bad, resize_listed} <= listed_range(resize_start, resize_num_prb, resize_rb, resize_prbs);
+      resize_offset   <= '0;
+      resize_index    <= '0;
+      resize_groups   <= resize_code == 3'd0 ? 28'd1 : 28'd0;
+      resize_weight   <= '0;
+      resize_finished <= 1'b0;
+    end else if (!resize_finished) begin
+      resize_offset   <= resize_offset + 9'(resize_size);
+      resize_index    <= resize_index + 5'd1;
+      resize_finished <= resize_code == 3'd0 || resize_last;
+      if (resize_code == 3'd0) begin
+        resize_weight <= resize_listed;
+      end else if (resize_included) begin
+        resize_groups[resize_index] <= 1'b1;
+        resize_weight <= resize_weight + (resize_left < 9'(resize_size) ? resize_left : 9'(resize_size));
+      end
+    end
+  end
+
+  // The waiting head's own size registers hold until it leaves.
+  always_ff @(posedge clk) begin
+    if (reset || flush_fronthaul || wait_pop || symbol_done) begin
+      sized_valid <= 1'b0;
+    end else if (resize_to_wait) begin
+      sized_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resize_to_wait) begin
+      sized_listed    <= resize_listed;
+      sized_groups    <= resize_groups;
+      sized_prb_count <= resize_weight;
+      sized_range_bad <= resize_range_bad;
+    end
   end
 
   // Held queue, shifting toward entry 0
@@ -812,8 +856,20 @@ module ulsg_scheduler (
 
   assign held_push = wait_to_held || third_to_held;
   assign held_full = held_count == 4'(HELD_DEPTH);
-  assign held_entry       = wait_to_held ? wait_head.section : third_section;
-  assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_head.section.prb_count) * 13'd28 : third_bytes;
+  section_t   wait_entry;
+
+  always_comb begin
+    wait_entry = wait_head.section;
+    if (sized_valid) begin
+      wait_entry.listed    = sized_listed;
+      wait_entry.groups    = sized_groups;
+      wait_entry.excluded  = sized_groups == 28'd0;
+      wait_entry.prb_count = sized_prb_count;
+    end
+  end
+
+  assign held_entry       = wait_to_held ? wait_entry : third_section;
+  assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_entry.prb_count) * 13'd28 : third_bytes;
   assign held_entry_same  = {held_entry.stream, held_entry.tag} == last_key;
   assign held_slot = held_count - 4'(issue_head);
 

@@ -2,6 +2,7 @@
 """Size the core of ulsg from the synthesized cell area and write it as make variables."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -78,8 +79,10 @@ def main():
     width = COLUMNS * (CHANNEL_UM + macro_width)
     if abs(width / SITE_WIDTH_UM - round(width / SITE_WIDTH_UM)) > 1e-6:
         sys.exit(f"outline: core width {width} um is not a whole number of sites")
+    # The core takes the whole step at or below the 56% height, so the
+    # starting utilization is 56% or up to one step above it.
     height = (chip_area / UTILIZATION) / width
-    height = round(height / HEIGHT_STEP_UM) * HEIGHT_STEP_UM
+    height = math.floor(height / HEIGHT_STEP_UM + 1e-9) * HEIGHT_STEP_UM
     if height < 2 * macro_height + CHANNEL_UM:
         sys.exit(f"outline: a core {height:.2f} um high leaves no band between the macro rows")
     aspect = max(width, height) / min(width, height)
