@@ -220,9 +220,12 @@ class Scheduler:
         while self.waiting:
             descriptor = self.waiting[0]
             if descriptor.tag == self.held.tag:
-                if self.held_queue_full():
+                if descriptor.out_of_range(self.held.num_prb):
+                    self.event("bad")
+                elif self.held_queue_full():
                     break
-                self.match(descriptor)
+                else:
+                    self.match(descriptor)
             elif newer(descriptor.tag, self.held.tag):
                 break
             else:
@@ -237,17 +240,26 @@ class Scheduler:
         self.take_descriptors()
 
     def take_descriptors(self):
-        """The intake takes descriptors in order, and one matched on a full held queue waits."""
+        """The intake takes descriptors in order, and one matched on a full held queue waits.
+
+        A descriptor is range-checked with the PRB count of the symbol it would be served from.
+        An early one is checked only once its symbol is held, and one that goes late at intake
+        with the held symbol's count, or with CARRIER's while nothing is held.
+        """
         while self.blocked:
             descriptor = parse_descriptor(self.blocked[0])
-            if descriptor is None or descriptor.out_of_range(self.carrier_prb):
+            held_prb = self.held.num_prb if self.held is not None else self.carrier_prb
+            if descriptor is None:
                 self.event("bad")
             elif self.held is not None and descriptor.tag == self.held.tag:
-                if self.held_queue_full():
+                if descriptor.out_of_range(held_prb):
+                    self.event("bad")
+                elif self.held_queue_full():
                     return
-                self.match(descriptor)
+                else:
+                    self.match(descriptor)
             elif self.last_ended is not None and not newer(descriptor.tag, self.last_ended):
-                self.event("late")
+                self.event("bad" if descriptor.out_of_range(held_prb) else "late")
             elif len(self.waiting) < WAITING_QUEUE_ENTRIES:
                 self.waiting.append(descriptor)
             else:
@@ -265,7 +277,7 @@ class Scheduler:
             self.take_descriptors()
 
     def match(self, descriptor):
-        prbs = descriptor.included(self.carrier_prb)
+        prbs = descriptor.included(self.held.num_prb)
         if not prbs:
             return
         section = Section(descriptor, self.held, prbs)
