@@ -723,7 +723,73 @@ def registers():
     case.end()
     case.drain()
     case.counters()
+    carrier_of_symbol(case, tags[3])
     case.finish()
+
+
+def carrier_of_symbol(case, held_tag):
+    """Descriptors sized and range-checked by their symbol's PRB count while CARRIER changes."""
+    tags = tag_series(next_tag(held_tag), 6)
+    case.write(0x014, 1)
+
+    # Register file reset while a 24-PRB symbol is held
+    case.write(0x008, 24)
+    case.symbol(tags[0])
+    case.end()
+    case.reset(RESET_CFG)
+    case.read(0x008, 264)
+    for stream, start in enumerate((21, 22, 23)):
+        case.descriptor(stream, tags[0], start, 0)
+    case.descriptor(3, tags[0], 15, 0, rb=1)
+    case.descriptor(0, tags[0], 2, 0, rbg_size=1, rbg_mask=0xFFFFFFF)
+    case.drain()
+    case.counters()
+
+    # Switch from FR1 to FR2 with descriptors in flight for both carriers
+    case.clock_select(1)
+    case.write(0x008, 273)
+    case.symbol(tags[1])
+    case.end()
+    for stream, start in enumerate((258, 259, 260)):
+        case.descriptor(stream, tags[2], start, 0)
+    case.descriptor(3, tags[2], 240, 0, rbg_size=2, rbg_mask=0x5555555)
+    case.descriptor(0, tags[2], 266, 2)
+    case.clock_select(0)
+    case.write(0x008, 264)
+    for stream, start in enumerate((266, 267, 268)):
+        case.descriptor(stream, tags[1], start, 0)
+    case.descriptor(3, tags[1], 262, 0, rb=1)
+    case.descriptor(1, tags[1], 265, 8)
+    case.descriptor(2, tags[0], 266, 0)
+    case.symbol(tags[2])
+    case.end()
+    case.drain()
+    case.counters()
+
+    # Switch back to FR1, with early descriptors beyond the old CARRIER
+    case.descriptor(0, tags[3], 268, 0)
+    case.descriptor(1, tags[3], 264, 9)
+    case.descriptor(2, tags[3], 262, 0, rb=1)
+    case.clock_select(1)
+    case.write(0x008, 273)
+    case.symbol(tags[3])
+    case.end()
+    case.drain()
+    case.counters()
+
+    # A waiting descriptor goes late, and late ones meet CARRIER while nothing is held
+    case.clock_select(0)
+    case.write(0x008, 264)
+    case.descriptor(3, tags[3], 270, 0, rb=1)
+    case.descriptor(0, tags[4], 268, 0)
+    case.symbol(tags[4], short_kind=1)
+    case.end()
+    case.descriptor(1, tags[3], 266, 0)
+    case.descriptor(2, tags[3], 200, 0)
+    case.symbol(tags[5])
+    case.end()
+    case.drain()
+    case.counters()
 
 
 def latency():
