@@ -3,8 +3,8 @@
 // Self-checking testbench of ulsg, driven by the runs under tests/cases
 module ulsg_tb;
 
-  localparam int COMMAND_DEPTH = 4096;
-  localparam int SYMBOL_DEPTH = 1024;
+  localparam int COMMAND_DEPTH = 16384;
+  localparam int SYMBOL_DEPTH = 4096;
   localparam int BEAT_DEPTH = 4096;
   localparam int EXPECTED_DEPTH = 65536;
   localparam int MAX_RECORDS = 1024;
@@ -34,6 +34,8 @@ module ulsg_tb;
   localparam logic [7:0] OP_AT_BEAT = 8'h17;
   localparam logic [7:0] OP_CPLANE_SETTLE = 8'h18;
   localparam logic [7:0] OP_CPLANE_COUNT = 8'h19;
+  localparam logic [7:0] OP_RESET_PULSE = 8'h1A;
+  localparam logic [7:0] OP_CPLANE_RESET = 8'h1B;
   localparam logic [7:0] OP_FINISH = 8'hFF;
 
   localparam logic [31:0] ID_VALUE = 32'h554C5347;
@@ -106,6 +108,7 @@ module ulsg_tb;
 
   // Run files
   string test_name = "workload";
+  string later_tests = "";
   logic [31:0] commands [0:COMMAND_DEPTH-1];
   logic [31:0] symbols [0:SYMBOL_DEPTH-1];
   logic [79:0] cplane_beats [0:BEAT_DEPTH-1];
@@ -1112,6 +1115,133 @@ module ulsg_tb;
     join_none
   endtask
 
+  // Reset pulse of any width, from a phase after an fh_clk rising edge. With
+  // a clk_fr2 offset, that edge is one that comes within 21 ps of the offset
+  // after a clk_fr2 rising edge. Against clk_fr2, the fh_clk edges step
+  // through every 40 ps.
+  realtime fr2_rise_time = 0.0;
+
+  always @(posedge clk_fr2)
+    fr2_rise_time = $realtime;
+
+  task automatic reset_pulse(input logic [2:0] which, input bit aligned, input real fr2_offset,
+                             input real phase, input real width);
+    real offset;
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge fh_clk);
+      edges++;
+      offset = $realtime - fr2_rise_time;
+      if (offset > fr2_period - 0.02)
+        offset = offset - fr2_period;
+      if (!aligned || (offset > fr2_offset - 0.021 && offset < fr2_offset + 0.021))
+        break;
+      if (edges > 100) begin
+        fail($sformatf("no fh_clk rising edge %0.3f ns after a clk_fr2 rising edge", fr2_offset));
+        break;
+      end
+    end
+    #(phase);
+    $display("reset pulse %b of %0.3f ns at %0t ps, %0.3f ns after an fh_clk and %0.3f ns after a clk_fr2 rising edge",
+             which, width, $time, phase, offset + phase);
+    reset_recent = 1'b1;
+    if (which[0])
+      core_rst_n = 1'b0;
+    if (which[1])
+      cfg_rst_n = 1'b0;
+    if (which[2])
+      fh_rst_n = 1'b0;
+    #(width / 2.0);
+    if (which[0] && fft_tready !== 1'b0)
+      fail("fft_tready did not fall at once with core_rst_n");
+    #(width / 2.0);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    fh_rst_n = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      if (which[2])
+        sequence_loose[s] = 1'b1;
+      if (which[0]) begin
+        expected_sequence[s] = 0;
+        sequence_loose[s] = 1'b0;
+      end
+    end
+    fork
+      begin
+        #(100.0);
+        reset_recent = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Descriptor offered while fh_rst_n falls at a phase after an fh_clk rising
+  // edge. The source is not reset with the block, so it keeps its beat on the
+  // bus and goes on with the next beat only after a handshake. Handshakes are
+  // sampled 1 ps ahead of each rising edge, since cp_tready may fall at once
+  // with the reset. The fronthaul domain is in reset up to and including the
+  // second rising edge after the release.
+  task automatic cplane_across_reset(input int first, input int count, input real phase,
+                                     input real hold);
+    int beat;
+    int edges_released;
+    int edges;
+    bit valid_seen;
+    bit ready_seen;
+    bit released_seen;
+    background_settle();
+    @(posedge fh_clk);
+    #(fh_period * 0.1);
+    beat = first;
+    cp_tvalid = 1'b1;
+    {cp_tlast, cp_tkeep, cp_tdata} = cplane_beats[beat][72:0];
+    #(phase - fh_period * 0.1);
+    fh_rst_n = 1'b0;
+    reset_recent = 1'b1;
+    for (int s = 0; s < 4; s++)
+      sequence_loose[s] = 1'b1;
+    fork
+      begin
+        #(hold);
+        fh_rst_n = 1'b1;
+        #(100.0);
+        reset_recent = 1'b0;
+      end
+    join_none
+    #(fh_period - phase - 0.001);
+
+    edges_released = 0;
+    edges = 0;
+    while (beat < first + count && edges < 2000) begin
+      valid_seen = cp_tvalid;
+      ready_seen = (cp_tready !== 1'b0);
+      released_seen = fh_rst_n;
+      @(posedge fh_clk);
+      edges++;
+      if (valid_seen && ready_seen) begin
+        if (!released_seen || edges_released < 2)
+          fail($sformatf("C-plane beat %0d of a descriptor taken with the fronthaul in reset, %s",
+                         beat - first, released_seen ? $sformatf("at edge %0d after the release", edges_released + 1)
+                                                     : "fh_rst_n low"));
+        beat++;
+      end
+      if (released_seen)
+        edges_released++;
+      #(fh_period * 0.1);
+      if (beat < first + count)
+        {cp_tlast, cp_tkeep, cp_tdata} = cplane_beats[beat][72:0];
+      else
+        cp_tvalid = 1'b0;
+      #(fh_period * 0.9 - 0.001);
+    end
+    cp_tvalid = 1'b0;
+    cp_tlast = 1'b0;
+    if (beat < first + count)
+      fail("descriptor offered across a fronthaul reset not taken");
+    cplane_sent++;
+    #(SETTLE_NS);
+  endtask
+
   // Counters and status against the model
   task automatic check_counters(input int position);
     static string names [8] = '{"CNT_SYMBOLS", "CNT_SECTIONS", "CNT_PRBS", "CNT_LATE",
@@ -1179,24 +1309,33 @@ module ulsg_tb;
   endfunction
 
   // Watchdog
+  realtime test_start = 0.0;
+
   initial begin
-    #(WATCHDOG_NS);
-    $display("ERROR %0t ps [%s] watchdog expired", $time, test_name);
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #(1000.0);
+      if ($realtime - test_start > WATCHDOG_NS) begin
+        $display("ERROR %0t ps [%s] watchdog expired", $time, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
-  // Command interpreter
-  initial begin
-    int position;
-    int offset;
-    logic [31:0] word;
-    logic [7:0] op;
-    real period_argument;
+  // Runs chained in one plusarg, as in +test=resets_fh,cplane_fh_reset
+  function automatic void take_next_test(inout string names);
+    test_name = names;
+    names = "";
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",") begin
+        names = test_name.substr(i + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+  endfunction
 
-    if ($value$plusargs("period_ns=%f", period_argument))
-      fr2_period = period_argument;
-    void'($value$plusargs("test=%s", test_name));
+  task automatic load_run();
+    int offset;
     $readmemh($sformatf("tests/cases/%s.cmd.hex", test_name), commands);
     $readmemh($sformatf("tests/cases/%s.sym.hex", test_name), symbols);
     $readmemh($sformatf("tests/cases/%s.cp.hex", test_name), cplane_beats);
@@ -1204,6 +1343,9 @@ module ulsg_tb;
 
     // Expected sections by stream
     offset = 0;
+    record_count = 0;
+    for (int s = 0; s < 4; s++)
+      expected_queue[s].delete();
     while (expected_words[offset] != 32'hFFFF_FFFF && record_count < MAX_RECORDS) begin
       if (expected_words[offset][31:28] != 4'hE) begin
         fail($sformatf("expected-section file unreadable at word %0d", offset));
@@ -1215,6 +1357,47 @@ module ulsg_tb;
       record_count++;
       offset += 3 + 7 * int'(expected_words[offset][9:0]);
     end
+  endtask
+
+  task automatic check_sections_left();
+    for (int s = 0; s < 4; s++)
+      if (expected_queue[s].size() > 0)
+        fail($sformatf("stream %0d: %0d expected sections left", s, expected_queue[s].size()));
+  endtask
+
+  // The next chained test starts from a power-on reset, under the select it
+  // was written for.
+  task automatic chain_next_test();
+    logic [31:0] word;
+    check_sections_left();
+    $display("test %s finished with %0d errors, simulated %0t ps", test_name, errors, $time);
+    take_next_test(later_tests);
+    load_run();
+    word = commands[0];
+    if (word[31:24] != OP_INIT || clk_sel != word[0] || fr2_running != !word[1]) begin
+      $display("ERROR [%s] run files missing or unreadable, or written for another clock select",
+               test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    test_start = $realtime;
+    apply_reset({OP_RESET, 16'd30, 8'b0000_0111});
+  endtask
+
+  // Command interpreter
+  initial begin
+    int position;
+    logic [31:0] word;
+    logic [7:0] op;
+    real period_argument;
+
+    if ($value$plusargs("period_ns=%f", period_argument))
+      fr2_period = period_argument;
+    void'($value$plusargs("test=%s", later_tests));
+    if (later_tests == "")
+      later_tests = test_name;
+    take_next_test(later_tests);
+    load_run();
 
     // Power-up
     word = commands[0];
@@ -1365,7 +1548,24 @@ module ulsg_tb;
         end
         OP_REGISTERS: register_checks();
         OP_TEST_MODE: test_mode_check();
-        OP_FINISH: break;
+        OP_RESET_PULSE: begin
+          reset_pulse(word[2:0], word[3], real'(word[23:8]) / 1000.0,
+                      real'(commands[position][31:16]) / 1000.0,
+                      real'(commands[position][15:0]) / 1000.0);
+          position++;
+        end
+        OP_CPLANE_RESET: begin
+          cplane_across_reset(int'(word[15:0]), int'(word[19:16]),
+                              real'(commands[position][31:16]) / 1000.0,
+                              real'(commands[position][15:0]));
+          position++;
+        end
+        OP_FINISH: begin
+          if (later_tests == "")
+            break;
+          chain_next_test();
+          position = 1;
+        end
         default: begin
           fail($sformatf("unknown command %08h at %0d", word, position - 1));
           break;
@@ -1373,9 +1573,7 @@ module ulsg_tb;
       endcase
     end
 
-    for (int s = 0; s < 4; s++)
-      if (expected_queue[s].size() > 0)
-        fail($sformatf("stream %0d: %0d expected sections left", s, expected_queue[s].size()));
+    check_sections_left();
     if (latency_worst >= 0)
       $display("FIGURE first_beat_latency %0d", latency_worst);
     $display("%0d U-plane beats, %0d aborted messages, simulated %0t ps", beats_received,
