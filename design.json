@@ -80,8 +80,8 @@
       "+test=exclusions",
       "+test=early_late",
       "+test=backpressure",
-      "+test=resets_core",
-      "+test=resets_fh",
+      "+test=resets_core,core_reset_pulse",
+      "+test=resets_fh,cplane_fh_reset",
       "+test=clocks",
       "+test=registers",
       "+test=latency",

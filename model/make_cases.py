@@ -38,6 +38,8 @@ OP_PAUSE = 0x16
 OP_AT_BEAT = 0x17
 OP_CPLANE_SETTLE = 0x18
 OP_CPLANE_COUNT = 0x19
+OP_RESET_PULSE = 0x1A
+OP_CPLANE_RESET = 0x1B
 OP_FINISH = 0xFF
 
 RESET_CORE = 1
@@ -200,6 +202,32 @@ class Case:
             self.model.irq_enable = 0
             if not which & RESET_CORE:
                 self.irq_known = False
+
+    def reset_pulse(self, which, width_ps, phase_ps, fr2_offset_ps=None):
+        """A reset of any width, falling phase_ps after an fh_clk rising edge, and with
+        fr2_offset_ps after a clk_fr2 rising edge that comes within 21 ps of the offset."""
+        aligned = (1 << 3) | (fr2_offset_ps << 8) if fr2_offset_ps is not None else 0
+        self.command(OP_RESET_PULSE, which | aligned, (phase_ps << 16) | width_ps)
+        if which & RESET_FH:
+            self.model.fronthaul_reset(False)
+        if which & RESET_CORE:
+            self.model.core_reset()
+            self.irq_known = True
+        if which & RESET_CFG:
+            self.model.carrier_prb = 264
+            self.model.irq_enable = 0
+
+    def descriptor_across_reset(self, stream, tag, start_prb, num_prb, phase_ps, hold_ns=20):
+        """A descriptor whose first beat is offered when fh_rst_n falls phase_ps after an
+        fh_clk rising edge, and stays offered until the port takes it."""
+        descriptor = Descriptor(stream, tag, self.next_section_id(), start_prb, num_prb)
+        data = descriptor.beats(self.random.getrandbits(64))
+        beats = [(word, 0xFF, int(index == 2)) for index, word in enumerate(data)]
+        first = len(self.beats)
+        self.beats.extend(beats)
+        self.command(OP_CPLANE_RESET, first | (len(beats) << 16), (phase_ps << 16) | hold_ns)
+        self.model.fronthaul_reset(False)
+        self.model.descriptor(beats)
 
     def write(self, address, data):
         self.command(OP_WRITE, address | (0xF << 12), data)
@@ -803,10 +831,55 @@ def handover():
     case.finish()
 
 
+def cplane_fh_reset():
+    """fh_rst_n falls at phases across one fh_clk period while a descriptor's first beat waits."""
+    case = Case("cplane_fh_reset")
+    tag = make_tag(140, 2, 6, 4)
+    case.flush(tag)
+    case.symbol(tag)
+    case.end()
+    for index, phase in enumerate(range(350, 2500, 300)):
+        case.descriptor(index & 3, tag, 10 * index, 6)
+        case.drain()
+        case.descriptor_across_reset((index + 1) & 3, tag, 5 * index + 1, 4, phase)
+        case.drain()
+    case.counters()
+    case.finish()
+
+
+def core_reset_pulse():
+    """Core reset pulses of 100 to 500 ps at phases across one fh_clk period and one clk_fr2
+    period, each with one to six descriptors gone through the C-plane crossing FIFO since the
+    last. Short symbols keep each pulse to well under a microsecond."""
+    case = Case("core_reset_pulse")
+    pulses = [(width, phase, offset) for width in range(100, 501, 100)
+              for phase in range(0, 2560, 320) for offset in range(0, 1000, 200)]
+    tags = tag_series(make_tag(9, 7, 5, 1), 2 * len(pulses) + 1)
+    case.write(0x008, 6)
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+    case.descriptor(0, tags[0], 0, 2)
+    case.drain()
+    for index, (width, phase, offset) in enumerate(pulses):
+        case.reset_pulse(RESET_CORE, width, phase, offset)
+        case.symbol(tags[2 * index + 1])
+        case.end()
+        held = tags[2 * index + 2]
+        case.symbol(held)
+        case.end()
+        for number in range(1 + index % 6):
+            case.descriptor((index + number) & 3, held, number, 1, settle=False)
+        case.drain()
+        case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
-                     resets_core, resets_fh, clocks, registers, latency, handover):
+                     resets_core, resets_fh, clocks, registers, latency, handover,
+                     cplane_fh_reset, core_reset_pulse):
         generate()
 
 
