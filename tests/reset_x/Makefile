@@ -11,12 +11,13 @@ CELL_MODELS := \
   $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SOURCES := $(ROOT)/tests/reset_x/reset_x_tb.sv $(ROOT)/sim/fakeram7_256x256.sv $(wildcard $(RTL_DIR)/*.sv)
-RUNS := fr2 fr1 fr1_stop_fr2
+RUNS := fr2 fr1 fr1_stop_fr2 cplane
 TIME_LIMIT := 600
 
 fr2_ARGS :=
 fr1_ARGS := +fr1
 fr1_stop_fr2_ARGS := +fr1 +stop_fr2
+cplane_ARGS := +cplane
 
 .PHONY: run clean $(RUNS)
 

@@ -97,6 +97,44 @@ module reset_x_tb;
     end
   end
 
+  // C-plane source offering a descriptor from power-on (+cplane). Handshakes
+  // are judged at each fh_clk rising edge, and the fronthaul domain is in
+  // reset up to and including the second rising edge after fh_rst_n rises.
+  logic         cplane_source = 1'b0;
+  integer       cplane_beat = 0;
+  integer       fh_edges_released = 0;
+
+  function automatic logic [63:0] cplane_data(input integer beat);
+    case (beat)
+      0: cplane_data = {6'd0, 10'd3, 4'd0, 12'h5A1, 24'h0C_4103, 6'd0, 2'd1};
+      1: cplane_data = {56'd0, 8'd2};
+      default: cplane_data = {56'd0, 8'h91};
+    endcase
+  endfunction
+
+  always @(posedge fh_clk) begin
+    if (cplane_source && cp_tvalid === 1'b1 && cp_tready !== 1'b0) begin
+      if (fh_rst_n !== 1'b1 || fh_edges_released < 2) begin
+        errors = errors + 1;
+        $display("FAIL %0t C-plane beat %0d taken with the fronthaul in reset, cp_tready %b",
+                 $time, cplane_beat, cp_tready);
+      end
+      cplane_beat = cplane_beat + 1;
+      if (cplane_beat < 3) begin
+        cp_tdata <= cplane_data(cplane_beat);
+        cp_tlast <= (cplane_beat == 2);
+      end else begin
+        cp_tvalid <= 1'b0;
+        cp_tlast <= 1'b0;
+      end
+    end
+    if (fh_rst_n === 1'b1) begin
+      fh_edges_released = fh_edges_released + 1;
+    end else begin
+      fh_edges_released = 0;
+    end
+  end
+
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
     @(negedge cfg_clk_out);
     s_axil_arvalid = 1'b1;
@@ -125,6 +163,12 @@ module reset_x_tb;
     if ($test$plusargs("stop_fr2")) begin
       fr2_running = 1'b0;
     end
+    if ($test$plusargs("cplane")) begin
+      cplane_source = 1'b1;
+      cp_tvalid = 1'b1;
+      cp_tkeep = 8'hFF;
+      cp_tdata = cplane_data(0);
+    end
 
     // Power-on
     // The resets fall from unknown after time 0, so that the asynchronous
@@ -133,7 +177,13 @@ module reset_x_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     fh_rst_n = 1'b0;
-    #99ns;
+    #0.1ns;
+    if (cplane_source && cp_tready !== 1'b0) begin
+      errors = errors + 1;
+      $display("FAIL %0t cp_tready %b in the power-on reset before the first fh_clk edge",
+               $time, cp_tready);
+    end
+    #98.9ns;
     core_rst_n = 1'b1;
     #3ns;
     cfg_rst_n = 1'b1;
@@ -168,6 +218,10 @@ module reset_x_tb;
 
     if ($time < CHECK_END) begin
       #(CHECK_END - $time);
+    end
+    if (cplane_source && cplane_beat != 3) begin
+      errors = errors + 1;
+      $display("FAIL descriptor offered from power-on: %0d of 3 beats taken", cplane_beat);
     end
     if (cfg_edges < 100) begin
       errors = errors + 1;
