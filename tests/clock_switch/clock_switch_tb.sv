@@ -7,7 +7,7 @@ module clock_switch_tb;
 
   localparam int FFT_DEPTH = 16384;
   localparam int CPLANE_DEPTH = 1024;
-  localparam int STEP_DEPTH = 256;
+  localparam int STEP_DEPTH = 4096;
 
   localparam logic [7:0] STEP_SYMBOL = 8'h01;
   localparam logic [7:0] STEP_DESCRIPTORS = 8'h02;
@@ -16,6 +16,7 @@ module clock_switch_tb;
   localparam logic [7:0] STEP_SELECT = 8'h05;
   localparam logic [7:0] STEP_WRITE = 8'h06;
   localparam logic [7:0] STEP_DRAIN = 8'h07;
+  localparam logic [7:0] STEP_RETURN = 8'h08;
   localparam logic [7:0] STEP_FINISH = 8'hFF;
 
   localparam realtime QUIET_BEFORE = 20.0ns;
@@ -25,6 +26,10 @@ module clock_switch_tb;
   localparam realtime FR1_PERIOD = 2.0345ns;
   localparam realtime RESET_RELEASE = 41.3ns;
   localparam realtime SWITCH_SPAN = 160.0ns;
+  localparam realtime RETURN_SETTLE = 60.0ns;
+  localparam int STEADY_RISES = 8;
+  localparam realtime PHASE_TOLERANCE = 0.005ns;
+  localparam realtime SHORTEST_CFG_PHASE = 1.0ns;
 
   logic         clk_fr2 = 1'b0;
   logic         clk_fr1 = 1'b0;
@@ -133,6 +138,16 @@ module clock_switch_tb;
   realtime to_fr2_low = 1.0e9;
   realtime to_fr2_gap = 0.0;
 
+  // Quick returns of clk_sel
+  bit released = 1'b0;
+  bit returning = 1'b0;
+  int returns = 0;
+  int overlaps = 0;
+  realtime return_high = 1.0e9;
+  realtime return_low = 1.0e9;
+  realtime steady_period = 0.0;
+  int steady_rises = 0;
+
   always @(core_clock) begin
     realtime length;
     string kind;
@@ -161,12 +176,40 @@ module clock_switch_tb;
         end
       end
     end
+    // A high phase that is not a whole PLL high phase means two legs overlapped
+    if (measuring && released && core_clock === 1'b0
+        && (length < FR2_PERIOD / 2 - PHASE_TOLERANCE || length > FR2_PERIOD / 2 + PHASE_TOLERANCE)
+        && (length < FR1_PERIOD / 2 - PHASE_TOLERANCE || length > FR1_PERIOD / 2 + PHASE_TOLERANCE)) begin
+      overlaps = overlaps + 1;
+      fail($sformatf("core clock high phase of %0.3f ns is neither PLL's", length));
+    end
+    if (returning) begin
+      if (core_clock == 1'b0 && length < return_high) return_high = length;
+      if (core_clock == 1'b1 && length < return_low) return_low = length;
+    end
     if (core_clock === 1'b1) begin
       if (first_rise < 0.0) first_rise = $realtime;
       last_period = $realtime - last_rise;
       last_rise = $realtime;
+      if (last_period > steady_period - 0.01ns && last_period < steady_period + 0.01ns)
+        steady_rises = steady_rises + 1;
+      else
+        steady_rises = 0;
     end
     core_edge_time = $realtime;
+  end
+
+  // Register clock phases
+  realtime cfg_edge_time = 0.0;
+  realtime shortest_cfg = 1.0e9;
+
+  always @(cfg_clk_out) begin
+    if (measuring && released) begin
+      if ($realtime - cfg_edge_time < shortest_cfg) shortest_cfg = $realtime - cfg_edge_time;
+      if ($realtime - cfg_edge_time < SHORTEST_CFG_PHASE)
+        fail($sformatf("cfg_clk_out phase of %0.3f ns", $realtime - cfg_edge_time));
+    end
+    cfg_edge_time = $realtime;
   end
 
   // Control outputs known after reset
@@ -342,6 +385,37 @@ module clock_switch_tb;
              value, select_time, last_period, beats - beats_before);
   endtask
 
+  // clk_sel changes and changes back after gap. The core clock must then run
+  // steadily on the first select again within the quiet window.
+  task automatic clock_return(input logic value, input realtime gap);
+    int errors_before;
+    errors_before = errors;
+    if (fft_tvalid || axi_open || $realtime - fft_valid_time < QUIET_BEFORE) begin
+      window_violations = window_violations + 1;
+      fail($sformatf("FFT beat or AXI4-Lite access %0.1f ns before a clk_sel return",
+                     $realtime - fft_valid_time));
+    end
+    if (clk_sel !== !value) fail("clk_sel return that does not start from the other select");
+    returning = 1'b1;
+    switch_direction = -1;
+    clk_sel = value;
+    select_time = $realtime;
+    #(gap);
+    clk_sel = !value;
+    select_time = $realtime;
+    returns = returns + 1;
+    steady_period = value ? FR2_PERIOD : FR1_PERIOD;
+    steady_rises = 0;
+    while (steady_rises < STEADY_RISES && $realtime - select_time < RETURN_SETTLE) #0.5ns;
+    if (steady_rises < STEADY_RISES)
+      fail($sformatf("core clock not back on %s within %0.1f ns of a return, last period %0.4f ns",
+                     value ? "clk_fr2" : "clk_fr1", RETURN_SETTLE, last_period));
+    if (errors > errors_before)
+      $display("FAIL clk_sel %0d to %0d and back %0.1f ns later, at %0.3f ns", !value, value, gap,
+               select_time - gap);
+    returning = 1'b0;
+  endtask
+
   // Steps
   initial begin
     int position;
@@ -379,6 +453,7 @@ module clock_switch_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     fh_rst_n = 1'b1;
+    released = 1'b1;
     recording = 1'b1;
     #40ns;
     outputs_checked = 1'b1;
@@ -421,6 +496,7 @@ module clock_switch_tb;
             #10ns;
           end
         end
+        STEP_RETURN: clock_return(step[0], real'(step[23:1]) * 1ps);
         STEP_FINISH: break;
         default: begin
           fail($sformatf("unknown step %08h", step));
@@ -442,6 +518,9 @@ module clock_switch_tb;
              to_fr1_switches, to_fr1_high, to_fr1_low, to_fr1_gap);
     $display("switch fr1 to fr2: %0d switches, shortest high %0.3f ns, shortest low %0.3f ns, longest low %0.3f ns",
              to_fr2_switches, to_fr2_high, to_fr2_low, to_fr2_gap);
+    $display("clk_sel returns %0d, shortest high %0.3f ns, shortest low %0.3f ns, %0d high phases of neither PLL",
+             returns, return_high, return_low, overlaps);
+    $display("cfg_clk_out shortest phase %0.3f ns", shortest_cfg);
     $display("quiet window violations %0d", window_violations);
     $display("U-plane beats %0d, simulated %0.1f ns", beats, $realtime);
     if (errors == 0) $display("PASS clock_switch bench");

@@ -30,10 +30,14 @@ STEP_WAIT = 0x04
 STEP_SELECT = 0x05
 STEP_WRITE = 0x06
 STEP_DRAIN = 0x07
+STEP_RETURN = 0x08
 STEP_FINISH = 0xFF
 
 FR2_PRBS = 264
 FR1_PRBS = 273
+
+# clk_sel returns, the second change this many picoseconds after the first
+RETURN_GAPS = range(200, 8001, 100)
 
 
 def fail(message):
@@ -48,10 +52,15 @@ def make_tag(frame, subframe, slot, symbol):
 class Run:
     """The stimulus of the run, and the model kept in step with it."""
 
-    def __init__(self, fr2_prbs, fr1_prbs, toggles):
+    def __init__(self, fr2_prbs, fr1_prbs, toggles, return_rounds, return_every=1, seed=0):
         self.fr2_prbs = fr2_prbs
         self.fr1_prbs = fr1_prbs
         self.toggles = toggles
+        self.return_rounds = return_rounds
+        self.return_every = return_every
+        self.return_start = seed % return_every
+        self.return_first_round = seed
+        self.return_count = 0
         self.model = Scheduler()
         self.fft = []
         self.cplane = []
@@ -115,6 +124,24 @@ class Run:
         self.step(STEP_WRITE, address, data)
         self.model.write_register(address, data)
 
+    def returns(self):
+        """clk_sel returns both ways, each round at other phases of both PLLs.
+
+        The wait before each return steps by 173 ps, so the returns of one gap
+        start at phases spread over clk_fr2 and clk_fr1 from round to round.
+        """
+        count = 0
+        gaps = RETURN_GAPS[self.return_start::self.return_every]
+        for round_number in range(self.return_first_round, self.return_first_round + self.return_rounds):
+            for value in (0, 1):
+                self.step(STEP_SELECT, 1 - value)
+                for index, gap in enumerate(gaps):
+                    self.step(STEP_WAIT, 2000 + (173 * (index + 37 * round_number)) % 2035)
+                    self.step(STEP_RETURN, value | (gap << 1))
+                    count += 1
+        self.step(STEP_SELECT, 0)
+        return count
+
     def build(self, window_kept):
         """FR2, FR1, FR2, with each switch while sections are still being read."""
         tags = [make_tag(12, 4, 1, 3 + i) for i in range(3)]
@@ -142,6 +169,7 @@ class Run:
             self.step(STEP_SELECT, 0)
             self.step(STEP_WAIT, 1000 + 311 * index)
         self.step(STEP_DRAIN)
+        self.return_count = self.returns()
         self.step(STEP_FINISH)
 
     def write_files(self, folder):
@@ -456,6 +484,12 @@ def main():
     parser.add_argument("--fr1-prbs", type=int, default=FR1_PRBS)
     parser.add_argument("--toggles", type=int, default=8,
                         help="extra switch pairs in the last burst")
+    parser.add_argument("--return-rounds", type=int,
+                        help="rounds of clk_sel returns both ways, each at other phases "
+                        "(default 4 on the RTL, 1 on a netlist)")
+    parser.add_argument("--return-every", type=int,
+                        help="take every Nth gap of the returns, from the seed's own start "
+                        "(default 1 on the RTL, 3 on a netlist)")
     parser.add_argument("--break-window", action="store_true",
                         help="switch the clock in the middle of an FFT symbol")
     parser.add_argument("--hold-reset-off", choices=sorted(RESET_FAULTS),
@@ -544,7 +578,17 @@ def main():
         file.write(f"`define CORE_CLOCK {clock}\n")
 
     # Stimulus and expectations
-    run = Run(arguments.fr2_prbs, arguments.fr1_prbs, arguments.toggles)
+    # A netlist run takes every third gap, and the seeds of make
+    # clock-switch-seeds take different ones at different phases, since a
+    # return costs about a second of simulation on the full netlist.
+    return_rounds = arguments.return_rounds
+    if return_rounds is None:
+        return_rounds = 4 if arguments.rtl else 1
+    return_every = arguments.return_every
+    if return_every is None:
+        return_every = 1 if arguments.rtl else 3
+    run = Run(arguments.fr2_prbs, arguments.fr1_prbs, arguments.toggles, return_rounds,
+              return_every, 0 if arguments.rtl else arguments.seed)
     run.build(not arguments.break_window)
     run_folder = os.path.join(build, "run")
     run.write_files(run_folder)
@@ -593,7 +637,7 @@ def main():
         output = file.read().splitlines()
     for line in output:
         if re.match(r"(FAIL|PASS|clk_sel|clock switches|core clock phases|power-up|switch fr|"
-                    r"quiet window|U-plane beats)", line):
+                    r"cfg_clk_out|quiet window|U-plane beats)", line):
             print(line)
     print(f"run time: compile {compile_seconds:.0f} s, simulation {simulation_seconds:.1f} s")
 
@@ -617,6 +661,16 @@ def main():
             problems.append(f"no switch {direction} measured")
         else:
             shortest[direction] = min(float(found.group(2)), float(found.group(3)))
+    line = next((line for line in output if line.startswith("clk_sel returns")), "")
+    found = re.search(r"returns (\d+), shortest high ([\d.]+) ns, shortest low ([\d.]+) ns, "
+                      r"(\d+) high phases", line)
+    if found is None or int(found.group(1)) != run.return_count:
+        problems.append(f"clk_sel returns: {run.return_count} planned, line '{line}'")
+    else:
+        if run.return_count:
+            shortest["returns"] = min(float(found.group(2)), float(found.group(3)))
+        if int(found.group(4)):
+            problems.append(f"{found.group(4)} core clock high phases of neither PLL")
     prbs_expected = prbs_good = 0
     if not os.path.isfile(uplane):
         problems.append("no U-plane beats file")
