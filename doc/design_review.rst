@@ -76,7 +76,8 @@ Findings of the first review
      - serious
      - Close a cut packet with ``up_tlast`` and abort, drop the section, and
        hold ``cp_tready`` low while the core is in reset.
-     - ``resets_core``, ``resets_fh``
+     - ``resets_core``, ``resets_fh``, ``core_reset_pulse``,
+       ``cplane_fh_reset``
    * - R9
      - The FFT block resumes at beat k after a core reset while the writer
        restarts at word 0.

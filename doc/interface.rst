@@ -355,8 +355,10 @@ The C-plane holds ``cp_tready`` low only while the core is in reset or the
 fronthaul domain is in reset, and while the crossing FIFO is full. The FIFO
 fills only while the descriptor at its head waits: because it is matched and
 the held queue is full, or for up to 32 cycles while waiting descriptors are
-matched after a symbol becomes held, and five more core cycles for each
-descriptor that is sized again for a symbol of another PRB count. An early descriptor never
+matched after a symbol becomes held. A waiting descriptor that runs to the
+end of the carrier under a mask, or one sized for another PRB count, is sized
+again when its symbol is held, which adds up to 31 core cycles to that
+wait. An early descriptor never
 stalls the port, so a late descriptor for the held symbol is never kept out
 by early ones. Up to 32 descriptors may be sent ahead of their symbol.
 ``cp_tready`` rises within five ``fh_clk`` cycles once the core and fronthaul

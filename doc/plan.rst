@@ -444,7 +444,7 @@ The RTL is frozen at commit d2de37c. By then the bench passed all its runs
 with coverage and mutants in CI, and the placed design met fr2 setup at the
 slow corner, so the first placement and clock-tree runs called for no RTL
 change. Every later RTL change needs a reason from a report, a review
-finding or a failing test, written in its commit. There have been three
+finding or a failing test, written in its commit. There have been four
 such changes. e74f122 registers the C-plane crossing word ahead of the scheduler's
 intake, because every fr2 setup miss after the trial clock tree ended there.
 c5279c6 keeps the four keep bits that are always set out of the egress FIFO
@@ -455,3 +455,11 @@ sign-off's RTL comparison failed on both.
 its read pointer for each of the 100 section bits, because the pointer's
 lowest bit drove 3,200 mux inputs and its buffer tree was the worst fr2
 setup path of run 012 (-49.9 ps at the slow corner).
+51b3bfd and abca2dd mend four defects that whole-block simulation showed:
+a clock mux return that turned both legs on, ``cp_tready`` high at the first
+``fh_clk`` edge of a fronthaul reset, a crossing FIFO side released before
+the other side had cleared, and descriptors sized by ``CARRIER`` rather than
+by their symbol. The first sizing mend kept a mask and a PRB count in every
+waiting entry and took the die to 103,497 um2 (run 018). abca2dd keeps a
+range flag and a fresh bit instead, and sizes a stale or masked head again
+one group a cycle, so the die stays at 99,878 um2.

@@ -209,3 +209,13 @@ violations.
      - 0 after 4 extra iterations
      - 0 after 8 passes, in both routes
      -
+   * - 018
+     - 2026-12-24
+     - clean clone of 51b3bfd (the first form of the four RTL mends)
+     - global route and its repair; stopped as detailed routing began, the die over the outline
+     - +0.24 after the tree, +0.13 at global route after its repair
+     - 0 at global route
+     - +10.01 (FF, fr2) at global route
+     - 0
+     -
+     - die 103,497 (335.07 x 308.88 um); cells 17,478.5 with scan twins

@@ -14,8 +14,26 @@ flow on OpenROAD and Yosys.
 The RTL is frozen at commit d2de37c (see the block plan), and has changed
 since in e74f122, which registers the C-plane crossing word for timing, in
 c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
-comparison failed on, and in 9cb2264, which reads the scheduler's waiting
-queue head through per-bit copies of its read pointer for timing.
+comparison failed on, in 9cb2264, which reads the scheduler's waiting
+queue head through per-bit copies of its read pointer for timing, and in
+51b3bfd and abca2dd, which mend four defects that simulation of the whole
+block showed (see below).
+
+**Main after release 1.0 is not signed off.** Its RTL mends a clock mux
+return of `clk_sel` within a few nanoseconds that turned both PLL legs on,
+`cp_tready` still high at the first `fh_clk` edge of a fronthaul reset, a
+crossing FIFO side released before the other side had cleared after a
+short core reset, and descriptors sized and range-checked with `CARRIER`
+as it stood rather than with the PRB count of the symbol they are served
+from. Each has a test that fails on release 1.0's RTL and passes on main's
+(bench runs `core_reset_pulse`, `cplane_fh_reset` and the end of
+`registers`, the four-state run `cplane`, and the `clk_sel` return sweep of
+the clock-switch run). The first form of the sizing mend (51b3bfd) took the
+die to 103,497 um2 and was stopped at detailed routing (run 018); abca2dd
+sizes again one group a cycle and keeps the die at 99,878 um2. Run 019
+builds a clean clone of c63eb92 and had not finished when this was
+written. Release 1.0's figures below are of its own RTL (5f20314 and
+earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
 its finished database gave **SIGNOFF PASS** (28 groups passed; frozen,
@@ -49,7 +67,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet; run 017's `make signoff` of a clean clone of 7faf660 gave SIGNOFF FAIL (26 groups passed; slack failed on setup alone); 3408632 adds the Vt swaps that mend it; a kept clean clone of 374fe32 stands built through the ECO's edits (run 017), its ECO route and sign-off not run | open | 327.8 and 322.3 ps (run 017, clock-tree check on the finished database) | 46.4 ps (run 017, sign-off) | run 017, sign-off: setup -3.5 ps (fr2, SS), hold +6.9 ps (FF, every mode); +6.41 ps setup after the Vt swaps, by hand in the flow | 4 h 44 min (run 017, 7faf660, without the Vt swaps' 4 minutes) |
+| 1.1 | not yet made | none yet; main's RTL has changed since (51b3bfd, abca2dd), and run 019 builds a clean clone of c63eb92; before that, run 017's `make signoff` of a clean clone of 7faf660 gave SIGNOFF FAIL (26 groups passed; slack failed on setup alone); 3408632 adds the Vt swaps that mend it; a kept clean clone of 374fe32 stands built through the ECO's edits (run 017), its ECO route and sign-off not run | open | 327.8 and 322.3 ps (run 017, clock-tree check on the finished database) | 46.4 ps (run 017, sign-off) | run 017, sign-off: setup -3.5 ps (fr2, SS), hold +6.9 ps (FF, every mode); +6.41 ps setup after the Vt swaps, by hand in the flow | 4 h 44 min (run 017, 7faf660, without the Vt swaps' 4 minutes) |
 
 ## Targets
 
@@ -61,17 +79,17 @@ a 10% derate, so those figures are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 9cb2264 | met |
-| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 | met |
-| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 | met |
+| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 9cb2264 and c63eb92 | met |
+| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 and c63eb92 | met |
+| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 and c63eb92 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches | `signoff --only coverage`, 9cb2264 | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 9cb2264 | met |
-| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537) | run 013 synthesis, f1152ac | within the allowance |
+| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537); main: 115,281 with 18,958 (51b3bfd: 129,207) | run 013 synthesis, f1152ac; `make synth` of c63eb92 (run 019) | within the allowance |
 | Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
-| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.40% of the core, 15,694.0 um2 of cells; 51b3bfd: 103,497 um2, run 018) | sign-off, run 013 third build, `make signoff` at 4b88c59; outline of c63eb92 (run 019) | met for release 1.0; main's not yet signed off |
 | Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met, 0.3 ps inside |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
@@ -93,6 +111,28 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
+- The clock mux's request now also reads the other leg's first stage, and
+  its enable checks the request again as it rises, so the enable can sample
+  a changing signal. It has the low half of its clock to settle before the
+  clock gate's latch closes. The sign-off's crossing check takes these
+  chains as scheme `other`, on their written reason alone. The clock-switch
+  run's `clk_sel` return sweep (632 returns on the RTL; seeds 1 to 3 on the
+  synthesized netlists of 5f20314 and 51b3bfd) checks every core clock and
+  `cfg_clk_out` phase; the routed netlist of main has not run it.
+- A waiting descriptor that runs to the carrier's end under a mask, or one
+  sized for another PRB count, is sized again at the head one group a
+  cycle, up to 31 core cycles. No bench figure moved (c63eb92), but the
+  bench has no run that times such descriptors.
+- Not tested: the fronthaul-side form of the FIFO reset order (a short
+  `fh_rst_n` pulse while the core clock is stopped for a switch), which
+  rests on the logic alone; the bound of five `fh_clk` cycles for
+  `cp_tready` to rise after both resets end, taken from the synchroniser
+  count; `cp_tready` at power-up in the main bench, where Verilator starts
+  every register at zero (the four-state run `cplane` covers it); and the
+  order of the range check against a full held queue.
+- The mutant proofs (`make mutant-proofs`) were brought up to 51b3bfd's
+  scheduler; abca2dd changed the waiting queue and the resize again, and
+  their state on main is given under CI below.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
