@@ -84,7 +84,7 @@
       "+test=resets_fh,cplane_fh_reset",
       "+test=clocks",
       "+test=registers",
-      "+test=latency",
+      "+test=latency,ready_bound",
       "+test=handover"
     ]
   },

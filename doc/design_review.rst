@@ -77,7 +77,7 @@ Findings of the first review
      - Close a cut packet with ``up_tlast`` and abort, drop the section, and
        hold ``cp_tready`` low while the core is in reset.
      - ``resets_core``, ``resets_fh``, ``core_reset_pulse``,
-       ``cplane_fh_reset``
+       ``cplane_fh_reset``, ``ready_bound``
    * - R9
      - The FFT block resumes at beat k after a core reset while the writer
        restarts at word 0.

@@ -40,6 +40,7 @@ OP_CPLANE_SETTLE = 0x18
 OP_CPLANE_COUNT = 0x19
 OP_RESET_PULSE = 0x1A
 OP_CPLANE_RESET = 0x1B
+OP_READY_RESET = 0x1C
 OP_FINISH = 0xFF
 
 RESET_CORE = 1
@@ -228,6 +229,19 @@ class Case:
         self.command(OP_CPLANE_RESET, first | (len(beats) << 16), (phase_ps << 16) | hold_ns)
         self.model.fronthaul_reset(False)
         self.model.descriptor(beats)
+
+    def ready_after_reset(self, which, core_offset_ps, phase_ps, width_ps, gap_ps=0,
+                          core_last=False):
+        """Resets falling phase_ps after an fh_clk rising edge that comes core_offset_ps after a
+        core clock rising edge, the first pin up width_ps later and the other gap_ps after it.
+        The bench times cp_tready from the later reset's end."""
+        self.command(OP_READY_RESET, which | (int(core_last) << 3) | (phase_ps << 8),
+                     (core_offset_ps << 16) | width_ps, gap_ps)
+        if which & RESET_FH:
+            self.model.fronthaul_reset(False)
+        if which & RESET_CORE:
+            self.model.core_reset()
+            self.irq_known = True
 
     def write(self, address, data):
         self.command(OP_WRITE, address | (0xF << 12), data)
@@ -941,11 +955,58 @@ def core_reset_pulse():
     case.finish()
 
 
+FH_PERIOD_PS = 2560
+
+# The bench's FR1 half period rounds to 1,017 ps
+CORE_PERIOD_PS = {0: 1000, 1: 2034}
+
+
+def clear_of_edges(time_ps, core_offset_ps, core_period_ps, margin_ps=70):
+    """Whether a pin rising time_ps after the aligned fh_clk edge keeps margin_ps from every
+    rising edge of fh_clk and of the core clock."""
+    fh_phase = time_ps % FH_PERIOD_PS
+    core_phase = (time_ps + core_offset_ps) % core_period_ps
+    return (margin_ps <= fh_phase <= FH_PERIOD_PS - margin_ps
+            and margin_ps <= core_phase <= core_period_ps - margin_ps)
+
+
+def ready_bound():
+    """cp_tready after fh_rst_n alone, core_rst_n alone and both with either released last, at
+    eight phases against fh_clk and the core clock, in FR2 and then in FR1. Each mode ends with a
+    descriptor served."""
+    case = Case("ready_bound")
+    kinds = [(RESET_FH, False), (RESET_CORE, False), (RESET_CORE | RESET_FH, False),
+             (RESET_CORE | RESET_FH, True)]
+    case.write(0x008, 6)
+    for select, first_tag in ((0, make_tag(60, 1, 2, 3)), (1, make_tag(61, 4, 1, 7))):
+        core_period = CORE_PERIOD_PS[select]
+        if select:
+            case.clock_select(1)
+        for number, (which, core_last) in enumerate(kinds):
+            both = which == RESET_CORE | RESET_FH
+            for index in range(8):
+                phase = 50 + 320 * index
+                offset = core_period * ((3 * index + number) % 8) // 8 + 30
+                width = 5000 + 131 * index
+                gap = (300, 1100, 2700, 4300)[index % 4] if both else 0
+                while not all(clear_of_edges(phase + width + extra, offset, core_period)
+                              for extra in {0, gap}):
+                    width += 90
+                case.ready_after_reset(which, offset, phase, width, gap, core_last)
+        case.flush(first_tag)
+        case.symbol(first_tag)
+        case.end()
+        case.descriptor(select, first_tag, 1, 3)
+        case.drain()
+        case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
-                     cplane_fh_reset, core_reset_pulse):
+                     cplane_fh_reset, core_reset_pulse, ready_bound):
         generate()
 
 

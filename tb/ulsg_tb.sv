@@ -36,6 +36,7 @@ module ulsg_tb;
   localparam logic [7:0] OP_CPLANE_COUNT = 8'h19;
   localparam logic [7:0] OP_RESET_PULSE = 8'h1A;
   localparam logic [7:0] OP_CPLANE_RESET = 8'h1B;
+  localparam logic [7:0] OP_READY_RESET = 8'h1C;
   localparam logic [7:0] OP_FINISH = 8'hFF;
 
   localparam logic [31:0] ID_VALUE = 32'h554C5347;
@@ -1242,6 +1243,240 @@ module ulsg_tb;
     #(SETTLE_NS);
   endtask
 
+  // cp_tready against the end of the core and fronthaul resets. A reset ends
+  // at the second rising edge of its domain's clock after its pin rises.
+  localparam real READY_BOUND_CYCLES = 5.0;
+
+  realtime fh_rise_time = 0.0;
+  realtime fr1_rise_time = 0.0;
+  realtime fh_end_time = -1.0;
+  realtime core_end_time = -1.0;
+  bit ready_logging = 1'b0;
+  realtime ready_change_time [$];
+  logic ready_change_value [$];
+  real ready_worst [2][4];
+  int ready_resets [2][4];
+
+  always @(posedge fh_clk)
+    fh_rise_time = $realtime;
+
+  always @(posedge clk_fr1)
+    fr1_rise_time = $realtime;
+
+  always @(cp_tready)
+    if (ready_logging) begin
+      ready_change_time.push_back($realtime);
+      ready_change_value.push_back(cp_tready);
+    end
+
+  function automatic string ready_kind_name(input int kind);
+    case (kind)
+      0: return "fh_rst_n alone";
+      1: return "core_rst_n alone";
+      2: return "both, fh_rst_n released last";
+      default: return "both, core_rst_n released last";
+    endcase
+  endfunction
+
+  function automatic string pin_name(input bit core);
+    if (core)
+      return "core_rst_n";
+    return "fh_rst_n";
+  endfunction
+
+  function automatic real phase_in(input real time_value, input real period);
+    return time_value - period * $floor(time_value / period);
+  endfunction
+
+  // Started as the pin rises rather than waiting on the pin. In Verilator
+  // 5.046 a forked wait on a reset pin's edge kept the design's asynchronous
+  // clears from seeing the pin fall. A pin that rises within 10 ps of an edge
+  // of its domain has no certain end.
+  task automatic reset_end(input bit core);
+    realtime released;
+    real period;
+    real phase;
+    released = $realtime;
+    period = core ? core_period : fh_period;
+    phase = phase_in(released - (core ? (clk_sel ? fr1_rise_time : fr2_rise_time) : fh_rise_time),
+                     period);
+    if (core)
+      core_edge();
+    else
+      @(posedge fh_clk);
+    if (phase < 0.01 || phase > period - 0.01 || $realtime - released < 0.01)
+      fail($sformatf("%s rose within 10 ps of a clock edge", pin_name(core)));
+    if (core) begin
+      core_edge();
+      core_end_time = $realtime;
+    end else begin
+      @(posedge fh_clk);
+      fh_end_time = $realtime;
+    end
+  endtask
+
+  task automatic release_pin(input bit core);
+    if (core)
+      core_rst_n = 1'b1;
+    else
+      fh_rst_n = 1'b1;
+    fork
+      reset_end(core);
+    join_none
+  endtask
+
+  // Resets fall at a phase after an fh_clk rising edge that comes within 21 ps
+  // of core_offset after a core clock rising edge. The first pin rises after
+  // width and, with both resets, the other after a further gap. cp_tready must
+  // be low from the fall of fh_rst_n, or from two fh_clk cycles after the fall
+  // of core_rst_n alone, up to the later end, and high within the bound after it.
+  task automatic ready_after_reset(input logic [2:0] which, input bit core_last, input real core_offset,
+                                   input real phase, input real width, input real gap);
+    bit core;
+    bit fh;
+    int kind;
+    int mode;
+    int edges;
+    real offset;
+    realtime aligned_edge;
+    realtime fall_time;
+    realtime last_release;
+    realtime low_from;
+    realtime later_end;
+    realtime rise_time;
+    real cycles;
+    real fall_delay;
+    logic value;
+    bit early;
+
+    core = which[0];
+    fh = which[2];
+    kind = (core && fh) ? (core_last ? 3 : 2) : (core ? 1 : 0);
+    mode = int'(clk_sel);
+    background_settle();
+    if (cp_tready !== 1'b1)
+      fail($sformatf("cp_tready is %b before a reset of %s", cp_tready, ready_kind_name(kind)));
+
+    edges = 0;
+    forever begin
+      @(posedge fh_clk);
+      edges++;
+      offset = $realtime - (clk_sel ? fr1_rise_time : fr2_rise_time);
+      if (offset > core_period - 0.02)
+        offset = offset - core_period;
+      if (offset > core_offset - 0.021 && offset < core_offset + 0.021)
+        break;
+      if (edges > 1000) begin
+        fail($sformatf("no fh_clk rising edge %0.3f ns after a core clock rising edge", core_offset));
+        break;
+      end
+    end
+    aligned_edge = $realtime;
+    #(phase);
+
+    // Falls
+    fall_time = $realtime;
+    ready_change_time.delete();
+    ready_change_value.delete();
+    ready_change_time.push_back(fall_time);
+    ready_change_value.push_back(cp_tready);
+    ready_logging = 1'b1;
+    fh_end_time = -1.0;
+    core_end_time = -1.0;
+    reset_recent = 1'b1;
+    if (core)
+      core_rst_n = 1'b0;
+    if (fh)
+      fh_rst_n = 1'b0;
+
+    // Releases
+    #(width);
+    if (core && fh) begin
+      release_pin(!core_last);
+      #(gap);
+    end
+    last_release = $realtime;
+    if (fh && !fh_rst_n)
+      release_pin(1'b0);
+    if (core && !core_rst_n)
+      release_pin(1'b1);
+    for (int s = 0; s < 4; s++) begin
+      if (fh)
+        sequence_loose[s] = 1'b1;
+      if (core) begin
+        expected_sequence[s] = 0;
+        sequence_loose[s] = 1'b0;
+      end
+    end
+    fork
+      begin
+        #(100.0);
+        reset_recent = 1'b0;
+      end
+    join_none
+
+    wait ((!fh || fh_end_time >= 0.0) && (!core || core_end_time >= 0.0));
+    later_end = (fh_end_time > core_end_time) ? fh_end_time : core_end_time;
+    for (int i = 0; i < 40 && cp_tready !== 1'b1; i++)
+      @(posedge fh_clk);
+    #(0.001);
+    ready_logging = 1'b0;
+
+    // Low up to the later end
+    fall_delay = -1.0;
+    foreach (ready_change_time[i])
+      if (fall_delay < 0.0 && ready_change_value[i] === 1'b0)
+        fall_delay = ready_change_time[i] - fall_time;
+    low_from = fh ? fall_time : fall_time + 2.0 * fh_period;
+    value = 1'bx;
+    foreach (ready_change_time[i])
+      if (ready_change_time[i] <= low_from + 0.0005)
+        value = ready_change_value[i];
+    if (value !== 1'b0)
+      fail($sformatf("cp_tready is %b %0.3f ns after the fall of %s", value, low_from - fall_time,
+                     pin_name(!fh)));
+    early = 1'b0;
+    foreach (ready_change_time[i])
+      if (!early && ready_change_time[i] > low_from + 0.0005
+          && ready_change_time[i] < later_end - 0.0005 && ready_change_value[i] !== 1'b0) begin
+        fail($sformatf("cp_tready %b %0.3f ns before the end of %s", ready_change_value[i],
+                       later_end - ready_change_time[i], ready_kind_name(kind)));
+        early = 1'b1;
+      end
+
+    // High within the bound
+    rise_time = -1.0;
+    foreach (ready_change_time[i])
+      if (rise_time < 0.0 && ready_change_time[i] > low_from + 0.0005 && ready_change_value[i] === 1'b1)
+        rise_time = ready_change_time[i];
+    if (rise_time < 0.0) begin
+      fail($sformatf("cp_tready still low 40 fh_clk cycles after the end of %s in %s",
+                     ready_kind_name(kind), clk_sel ? "FR1" : "FR2"));
+      return;
+    end
+    cycles = (rise_time - later_end) / fh_period;
+    $display("cp_tready after %s in %s: low %0.3f ns after the fall, last pin up %0.3f ns after an fh_clk and %0.3f ns after a core clock edge, %s ends last, high %0.2f fh_clk cycles after",
+             ready_kind_name(kind), clk_sel ? "FR1" : "FR2", fall_delay,
+             phase_in(last_release - aligned_edge, fh_period),
+             phase_in(last_release - aligned_edge + offset, core_period),
+             pin_name(core_end_time >= fh_end_time), cycles);
+    if (cycles > READY_BOUND_CYCLES + 0.0005)
+      fail($sformatf("cp_tready high %0.2f fh_clk cycles after the end of %s in %s, over %0.0f",
+                     cycles, ready_kind_name(kind), clk_sel ? "FR1" : "FR2", READY_BOUND_CYCLES));
+    if (ready_resets[mode][kind] == 0 || cycles > ready_worst[mode][kind])
+      ready_worst[mode][kind] = cycles;
+    ready_resets[mode][kind]++;
+  endtask
+
+  task automatic ready_summary();
+    for (int mode = 0; mode < 2; mode++)
+      for (int kind = 0; kind < 4; kind++)
+        if (ready_resets[mode][kind] > 0)
+          $display("cp_tready worst rise after %s in %s: %0.2f fh_clk cycles over %0d resets",
+                   ready_kind_name(kind), mode ? "FR1" : "FR2", ready_worst[mode][kind],
+                   ready_resets[mode][kind]);
+  endtask
+
   // Counters and status against the model
   task automatic check_counters(input int position);
     static string names [8] = '{"CNT_SYMBOLS", "CNT_SECTIONS", "CNT_PRBS", "CNT_LATE",
@@ -1560,7 +1795,14 @@ module ulsg_tb;
                               real'(commands[position][15:0]));
           position++;
         end
+        OP_READY_RESET: begin
+          ready_after_reset(word[2:0], word[3], real'(commands[position][31:16]) / 1000.0,
+                            real'(word[23:8]) / 1000.0, real'(commands[position][15:0]) / 1000.0,
+                            real'(commands[position + 1]) / 1000.0);
+          position += 2;
+        end
         OP_FINISH: begin
+          ready_summary();
           if (later_tests == "")
             break;
           chain_next_test();

@@ -125,11 +125,20 @@ a 10% derate, so those figures are estimates.
   bench has no run that times such descriptors.
 - Not tested: the fronthaul-side form of the FIFO reset order (a short
   `fh_rst_n` pulse while the core clock is stopped for a switch), which
-  rests on the logic alone; the bound of five `fh_clk` cycles for
-  `cp_tready` to rise after both resets end, taken from the synchroniser
-  count; `cp_tready` at power-up in the main bench, where Verilator starts
-  every register at zero (the four-state run `cplane` covers it); and the
-  order of the range check against a full held queue.
+  rests on the logic alone; `cp_tready` at power-up in the main bench,
+  where Verilator starts every register at zero (the four-state run
+  `cplane` covers it); and the order of the range check against a full
+  held queue.
+- The bound of five `fh_clk` cycles for `cp_tready` to rise once both
+  resets have ended is timed by bench run `ready_bound`, chained behind
+  `latency`: `fh_rst_n` alone, `core_rst_n` alone and both with either
+  released last, eight phases each, in FR2 and in FR1, with `cp_tvalid`
+  low. The worst rise on c63eb92's RTL is 3.00 cycles in FR2 and 4.00 in
+  FR1 (fronthaul reset ending last), one cycle inside the bound. The run
+  times it only with the core clock running, not across a clock switch.
+  A core reset alone leaves `cp_tready` high up to the next `fh_clk` edge,
+  which the specification's two cycles allow, so the port can take a beat
+  in that time.
 - The mutant proofs (`make mutant-proofs`) were brought up to 51b3bfd's
   scheduler; abca2dd changed the waiting queue and the resize again, and
   their state on main is given under CI below.
