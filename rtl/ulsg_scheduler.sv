@@ -773,7 +773,7 @@ module ulsg_scheduler (
   assign resize_left     = resize_listed - resize_offset;
   assign resize_included = resize_mask[resize_index] && resize_offset < resize_listed;
   assign resize_last     = resize_index == 5'd27 || 9'(resize_offset + 9'(resize_size)) >= resize_listed;
-  assign resize_done     = resize_busy && resize_finished;
+  assign resize_done     = resize_busy && resize_counting && resize_finished;
   assign resize_to_wait  = resize_done && resize_for_wait && wait_resize;
   assign resize_to_third = resize_done && !resize_for_wait && third_resize;
 
@@ -785,7 +785,8 @@ module ulsg_scheduler (
       resize_busy     <= wait_resize || third_resize;
       resize_counting <= 1'b0;
     end else if (resize_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
-      resize_busy <= 1'b0;
+      resize_busy     <= 1'b0;
+      resize_counting <= 1'b0;
     end else begin
       resize_counting <= 1'b1;
     end
