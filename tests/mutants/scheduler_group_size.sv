@@ -16,6 +16,7 @@ module scheduler_group_size_invariant (
   input  logic         symbol_done,
   input  logic         symbol_valid,
   input  logic [23:0]  symbol_tag,
+  input  logic [8:0]   symbol_prbs,
   input  logic         symbol_set,
   input  logic [1:0]   read_busy,
   input  logic         section_ready,
@@ -24,7 +25,7 @@ module scheduler_group_size_invariant (
 
   ulsg_scheduler original (
     .clk, .reset, .flush_fronthaul, .num_prb, .fifo_valid, .fifo_data, .symbol_done,
-    .symbol_valid, .symbol_tag, .symbol_set, .read_busy, .section_ready, .prb_ready,
+    .symbol_valid, .symbol_tag, .symbol_prbs, .symbol_set, .read_busy, .section_ready, .prb_ready,
     .fifo_ready (), .set_free (), .section_valid (), .message_first (), .message_last (),
     .section_stream (), .section_tag (), .payload_size (), .section_id (), .section_rb (),
     .section_start_prb (), .section_num_prb (), .section_prb_count (), .prb_valid (),
@@ -54,11 +55,25 @@ module scheduler_group_size_invariant (
     slot_layout    : assert (pending_ok == pending_fields_ok);
   end
 
-  // Every earlier holder of a mask
-  // Intake clears each group bit at or beyond the listed count, and later
-  // stages copy a mask whole or clear its lowest bit.
+  // Current slot
+  // The mutant does not reach it, but it holds a mask all the same.
+  logic current_ok;
+
+  scheduler_slot_mask current_mask (
+    .slot (original.current),
+    .ok   (current_ok)
+  );
+
+  always_comb current_masked : assert (current_ok);
+
+  // Intake stages
+  // The second stage clears each group bit at or beyond the listed count.
+  // The third also takes the resize unit's result, which may be that of the
+  // descriptor sized just before, so it may hold group 0 under no listed PRB
+  // with a bad range. Its bad range keeps it out of the held queue.
   logic second_ok;
   logic third_ok;
+  logic third_unlisted;
 
   scheduler_group_mask second_mask (
     .code   (original.second_data[59:57]),
@@ -74,24 +89,58 @@ module scheduler_group_size_invariant (
     .ok     (third_ok)
   );
 
+  assign third_unlisted = original.third_groups == 28'd1 && original.third_listed == 9'd0
+                          && original.third_range_bad;
+
   always_comb begin
-    assert (second_ok);
-    assert (third_ok);
+    second_masked : assert (second_ok);
+    third_masked  : assert (third_ok || third_unlisted);
   end
 
+  // Waiting entries
+  // An entry that runs to the carrier's end under a mask keeps the whole
+  // mask, and is used only after the resize unit has sized it.
   for (genvar k = 0; k < 32; k++) begin : wait_entries
     logic ok;
+    logic whole_mask;
+    logic unlisted;
 
     scheduler_group_mask mask (
-      .code   (original.wait_queue[k].group_code),
-      .listed (original.wait_queue[k].listed),
-      .groups (original.wait_queue[k].groups),
+      .code   (original.wait_queue[k].section.group_code),
+      .listed (original.wait_queue[k].section.listed),
+      .groups (original.wait_queue[k].section.groups),
       .ok     (ok)
     );
 
-    always_comb assert (ok);
+    assign whole_mask = original.wait_queue[k].section.to_carrier_end
+                        && original.wait_queue[k].section.group_code != 3'd0;
+    assign unlisted   = original.wait_queue[k].section.groups == 28'd1
+                        && original.wait_queue[k].section.listed == 9'd0
+                        && original.wait_queue[k].range_bad;
+
+    always_comb waiting_masked : assert (ok || whole_mask || unlisted);
   end
 
+  logic head_whole_mask;
+
+  assign head_whole_mask = original.wait_head.section.to_carrier_end
+                           && original.wait_head.section.group_code != 3'd0;
+
+  always_comb begin
+    if (original.wait_to_held && head_whole_mask) begin
+      whole_mask_sized : assert (original.sized_valid);
+    end
+  end
+
+  // Head pointer copies
+  // The held sections read the waiting queue's head through per-bit copies of
+  // the read pointer. Induction from an arbitrary state would otherwise mix
+  // entries in the head, which no run from reset can do.
+  for (genvar j = 0; j < 101; j++) begin : head_copies
+    always_comb head_copy : assert (original.head_read[j] == original.wait_read);
+  end
+
+  // Held queue
   for (genvar k = 0; k < 8; k++) begin : held_entries
     logic ok;
 
@@ -102,15 +151,68 @@ module scheduler_group_size_invariant (
       .ok     (ok)
     );
 
-    always_comb assert (ok);
+    always_comb held_masked : assert (ok);
   end
 
-  // Head pointer copies
-  // The held sections read the waiting queue's head through per-bit copies of
-  // the read pointer. Induction from an arbitrary state would otherwise mix
-  // entries in the head, which no run from reset can do.
-  for (genvar j = 0; j < 100; j++) begin : head_copies
-    always_comb assert (original.head_read[j] == original.wait_read);
+  // Resize unit
+  // A group bit is set only where the group's first PRB is below the listed
+  // count, and that PRB is never below the group's index. The result is held
+  // to its listed count whatever the group code, because a resize that starts
+  // the cycle after another finished reports the earlier result at once.
+  logic resize_ok;
+  logic sized_ok;
+  logic resize_stepping;
+
+  scheduler_groups_listed resize_mask (
+    .listed    (original.resize_listed),
+    .groups    (original.resize_groups),
+    .range_bad (original.resize_range_bad),
+    .ok        (resize_ok)
+  );
+
+  scheduler_groups_listed sized_mask (
+    .listed    (original.sized_listed),
+    .groups    (original.sized_groups),
+    .range_bad (original.sized_range_bad),
+    .ok        (sized_ok)
+  );
+
+  assign resize_stepping = original.resize_counting && original.resize_code != 3'd0;
+
+  always_comb begin
+    resize_masked : assert (resize_ok);
+    sized_masked  : assert (sized_ok);
+    if (resize_stepping) begin
+      resize_offset_low  : assert (9'(original.resize_index) <= original.resize_offset);
+      resize_offset_high : assert (original.resize_offset <= 9'(original.resize_index) << 4);
+    end
+    if (resize_stepping && !original.resize_finished) begin
+      resize_index_bound : assert (original.resize_index <= 5'd27);
+    end
+  end
+
+endmodule
+
+// Group mask against its listed PRBs, whatever the group code
+// Group 0 alone under no listed PRB is allowed when the range is bad, since
+// a code 0 descriptor holds group 0 whatever its range.
+module scheduler_groups_listed (
+  input  logic [8:0]  listed,
+  input  logic [27:0] groups,
+  input  logic        range_bad,
+  output logic        ok
+);
+
+  always_comb begin
+    ok = 1'b1;
+    for (int g = 0; g < 28; g++) begin
+      if (groups[g] && 9'(g) >= listed) begin
+        ok = 1'b0;
+      end
+    end
+    if (groups == 28'd1 && listed == 9'd0 && range_bad) begin
+      ok = 1'b1;
+    end
   end
 
 endmodule
