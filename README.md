@@ -16,8 +16,8 @@ since in e74f122, which registers the C-plane crossing word for timing, in
 c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing, and in
-51b3bfd and abca2dd, which mend four defects that simulation of the whole
-block showed (see below).
+51b3bfd, abca2dd and 5da21a8, which mend four defects that simulation of
+the whole block showed (see below).
 
 **Main after release 1.0 is not signed off.** Its RTL mends a clock mux
 return of `clk_sel` within a few nanoseconds that turned both PLL legs on,
@@ -30,9 +30,12 @@ from. Each has a test that fails on release 1.0's RTL and passes on main's
 `registers`, the four-state run `cplane`, and the `clk_sel` return sweep of
 the clock-switch run). The first form of the sizing mend (51b3bfd) took the
 die to 103,497 um2 and was stopped at detailed routing (run 018); abca2dd
-sizes again one group a cycle and keeps the die at 99,878 um2. Run 019
-builds a clean clone of c63eb92 and had not finished when this was
-written. Release 1.0's figures below are of its own RTL (5f20314 and
+sizes again one group a cycle and keeps the die at 99,878 um2. The
+induction proof of the mutant proofs then found that abca2dd's resize
+could report done at once with the previous descriptor's sizes when a new
+resize started in the cycle after one ended, and 5da21a8 mends it. Run 019
+builds a clean clone of c63eb92, which lacks 5da21a8, and had not finished
+when this was written. Release 1.0's figures below are of its own RTL (5f20314 and
 earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
@@ -84,8 +87,8 @@ a 10% derate, so those figures are estimates.
 | FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 and c63eb92 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches | `signoff --only coverage`, 9cb2264 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 9cb2264 | met |
+| Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches; main 99.26% and 99.41% | `signoff --only coverage`, 9cb2264; `make mutants` at 5f7fd51 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; main 28 of 30, 17 of 20 (93.3% and 85%) | `signoff --only mutants`, 9cb2264; `make mutants` at 5f7fd51 | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537); main: 115,281 with 18,958 (51b3bfd: 129,207) | run 013 synthesis, f1152ac; `make synth` of c63eb92 (run 019) | within the allowance |
 | Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
@@ -139,9 +142,18 @@ a 10% derate, so those figures are estimates.
   A core reset alone leaves `cp_tready` high up to the next `fh_clk` edge,
   which the specification's two cycles allow, so the port can take a beat
   in that time.
-- The mutant proofs (`make mutant-proofs`) were brought up to 51b3bfd's
-  scheduler; abca2dd changed the waiting queue and the resize again, and
-  their state on main is given under CI below.
+- The sign-off's mutant run on 5f7fd51 left three mutants alive besides
+  the two that `tests/mutants/run.py` proves equivalent: the clock mux's
+  `!fr2_pending` term of `fr1_request`, which guards only a window of gate
+  delays that a zero-delay simulation cannot open, the compare of the
+  resize's PRB count with the held symbol's when it writes the compare
+  stage, and `!boundary_valid` in the compare stage's early test. Tests
+  for the last two are being written and are not in main.
+- `make mutant-proofs` passes on 5da21a8's scheduler (390 s at
+  e673a88's harness). That harness still allows, at the compare stage and
+  the waiting entries, the state that abca2dd's resize bug reached (group
+  0, no listed PRB, range flagged bad); the tighter invariant without it
+  has not been run.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
