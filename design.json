@@ -74,7 +74,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,before_first_symbol",
       "+test=fr1",
       "+test=sections",
       "+test=exclusions",

@@ -911,6 +911,26 @@ def handover():
     case.finish()
 
 
+def before_first_symbol():
+    """Well-formed descriptors taken before the first symbol after a core reset has ended. The
+    held tag register clears to zero, and these tags are zero or compare as older than zero,
+    so only the missing boundary keeps them waiting."""
+    case = Case("before_first_symbol")
+    tags = tag_series(make_tag(255, 9, 7, 13), 2)
+    case.descriptor(1, tags[0], 4, 20)
+    case.descriptor(0, tags[0], 250, 0)
+    case.descriptor(2, tags[1], 0, 0, rb=1)
+    case.flush(tags[0])
+
+    case.symbol(tags[0])
+    case.end()
+    case.symbol(tags[1], order=ORDER_RANDOM)
+    case.end()
+    case.drain()
+    case.counters()
+    case.finish()
+
+
 def cplane_fh_reset():
     """fh_rst_n falls at phases across one fh_clk period while a descriptor's first beat waits."""
     case = Case("cplane_fh_reset")
@@ -1006,7 +1026,7 @@ def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
-                     cplane_fh_reset, core_reset_pulse, ready_bound):
+                     cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol):
         generate()
 
 
