@@ -762,8 +762,9 @@ module ulsg_scheduler (
   // are loaded, the listed PRBs and range come a cycle later, and a masked
   // descriptor then takes one group a cycle until its groups pass the listed
   // PRBs. The result goes to the compare stage in place, or for the waiting
-  // head to its own registers. A resize is dropped when its descriptor stops
-  // waiting for it, after a symbol hand-over, say.
+  // head to its own registers. A resize is dropped at a symbol hand-over,
+  // because the next symbol may repeat the tag with another PRB count, and
+  // when its descriptor stops waiting for it.
   logic [4:0] resize_size;
   logic [8:0] resize_left;
   logic       resize_included;
@@ -784,7 +785,7 @@ module ulsg_scheduler (
     end else if (!resize_busy) begin
       resize_busy     <= wait_resize || third_resize;
       resize_counting <= 1'b0;
-    end else if (resize_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
+    end else if (resize_done || symbol_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
       resize_busy     <= 1'b0;
       resize_counting <= 1'b0;
     end else begin
