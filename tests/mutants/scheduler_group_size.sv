@@ -67,13 +67,10 @@ module scheduler_group_size_invariant (
   always_comb current_masked : assert (current_ok);
 
   // Intake stages
-  // The second stage clears each group bit at or beyond the listed count.
-  // The third also takes the resize unit's result, which may be that of the
-  // descriptor sized just before, so it may hold group 0 under no listed PRB
-  // with a bad range. Its bad range keeps it out of the held queue.
+  // The second stage clears each group bit at or beyond the listed count,
+  // and the third holds either that or the resize unit's result for it.
   logic second_ok;
   logic third_ok;
-  logic third_unlisted;
 
   scheduler_group_mask second_mask (
     .code   (original.second_data[59:57]),
@@ -89,12 +86,9 @@ module scheduler_group_size_invariant (
     .ok     (third_ok)
   );
 
-  assign third_unlisted = original.third_groups == 28'd1 && original.third_listed == 9'd0
-                          && original.third_range_bad;
-
   always_comb begin
     second_masked : assert (second_ok);
-    third_masked  : assert (third_ok || third_unlisted);
+    third_masked  : assert (third_ok);
   end
 
   // Waiting entries
@@ -103,7 +97,6 @@ module scheduler_group_size_invariant (
   for (genvar k = 0; k < 32; k++) begin : wait_entries
     logic ok;
     logic whole_mask;
-    logic unlisted;
 
     scheduler_group_mask mask (
       .code   (original.wait_queue[k].section.group_code),
@@ -114,11 +107,8 @@ module scheduler_group_size_invariant (
 
     assign whole_mask = original.wait_queue[k].section.to_carrier_end
                         && original.wait_queue[k].section.group_code != 3'd0;
-    assign unlisted   = original.wait_queue[k].section.groups == 28'd1
-                        && original.wait_queue[k].section.listed == 9'd0
-                        && original.wait_queue[k].range_bad;
 
-    always_comb waiting_masked : assert (ok || whole_mask || unlisted);
+    always_comb waiting_masked : assert (ok || whole_mask);
   end
 
   logic head_whole_mask;
@@ -156,12 +146,14 @@ module scheduler_group_size_invariant (
 
   // Resize unit
   // A group bit is set only where the group's first PRB is below the listed
-  // count, and that PRB is never below the group's index. The result is held
-  // to its listed count whatever the group code, because a resize that starts
-  // the cycle after another finished reports the earlier result at once.
+  // count, and that PRB is never below the group's index. The unit and the
+  // sized registers are held to the listed count whatever the group code, as
+  // a code 0 result may be group 0 alone under no listed PRB.
   logic resize_ok;
   logic sized_ok;
   logic resize_stepping;
+  logic stepped_ok;
+  logic resize_for_third;
 
   scheduler_groups_listed resize_mask (
     .listed    (original.resize_listed),
@@ -177,17 +169,39 @@ module scheduler_group_size_invariant (
     .ok        (sized_ok)
   );
 
+  scheduler_group_mask stepped_mask (
+    .code   (3'd1),
+    .listed (original.resize_listed),
+    .groups (original.resize_groups),
+    .ok     (stepped_ok)
+  );
+
   assign resize_stepping = original.resize_counting && original.resize_code != 3'd0;
 
   always_comb begin
     resize_masked : assert (resize_ok);
     sized_masked  : assert (sized_ok);
     if (resize_stepping) begin
+      resize_stepped     : assert (stepped_ok);
       resize_offset_low  : assert (9'(original.resize_index) <= original.resize_offset);
       resize_offset_high : assert (original.resize_offset <= 9'(original.resize_index) << 4);
     end
     if (resize_stepping && !original.resize_finished) begin
       resize_index_bound : assert (original.resize_index <= 5'd27);
+    end
+  end
+
+  // Resize for the compare stage
+  // The unit counts only while busy, and while busy for the compare stage
+  // that stage keeps the descriptor it loaded, so the result written there
+  // was counted under that descriptor's group code.
+  assign resize_for_third = original.resize_busy && !original.resize_for_wait;
+
+  always_comb begin
+    counting_busy : assert (!original.resize_counting || original.resize_busy);
+    if (resize_for_third) begin
+      third_kept : assert (original.third_valid);
+      third_code : assert (original.resize_code == original.third_data[59:57]);
     end
   end
 

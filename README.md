@@ -139,9 +139,11 @@ a 10% derate, so those figures are estimates.
   A core reset alone leaves `cp_tready` high up to the next `fh_clk` edge,
   which the specification's two cycles allow, so the port can take a beat
   in that time.
-- The mutant proofs (`make mutant-proofs`) were brought up to 51b3bfd's
-  scheduler; abca2dd changed the waiting queue and the resize again, and
-  their state on main is given under CI below.
+- The mutant proofs (`make mutant-proofs`) hold on 5da21a8's scheduler.
+  Their invariant allows no group bit at or beyond the listed count in the
+  third intake stage or in a waiting entry, save an entry that runs to the
+  carrier's end under a mask, which keeps its whole mask until it is sized
+  again. The same invariant fails from reset on c63eb92's scheduler.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
