@@ -78,7 +78,7 @@
       "+test=fr1",
       "+test=sections",
       "+test=exclusions",
-      "+test=early_late",
+      "+test=early_late,resize_behind_head",
       "+test=backpressure",
       "+test=resets_core,core_reset_pulse",
       "+test=resets_fh,cplane_fh_reset",

@@ -911,6 +911,34 @@ def handover():
     case.finish()
 
 
+def resize_behind_head():
+    """A descriptor taken around its symbol's end, after CARRIER changed, while a waiting
+    descriptor for that symbol is sized again at the head."""
+    case = Case("resize_behind_head")
+    tags = tag_series(make_tag(201, 4, 2, 6), 33)
+    carriers = (24, 20)
+    case.write(0x008, carriers[1])
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+
+    # The symbol before each trial is held at the other PRB count, and the
+    # second descriptor's arrival moves one core cycle a trial.
+    for trial in range(32):
+        tag = tags[trial + 1]
+        case.write(0x008, carriers[trial % 2])
+        case.descriptor(trial & 3, tag, 2, 0, rbg_size=1, rbg_mask=0xB5A5A5D ^ (trial << 4))
+        case.symbol(tag, order=trial % 3)
+        case.at_beat(20)
+        case.wait(trial)
+        case.descriptor((trial + 1) & 3, tag, 1 + trial % 3, 0, rbg_size=2 * (trial & 1),
+                        rbg_mask=0x6F3, settle=False)
+        case.end()
+        case.drain()
+    case.counters()
+    case.finish()
+
+
 def cplane_fh_reset():
     """fh_rst_n falls at phases across one fh_clk period while a descriptor's first beat waits."""
     case = Case("cplane_fh_reset")
@@ -1006,7 +1034,7 @@ def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
-                     cplane_fh_reset, core_reset_pulse, ready_bound):
+                     cplane_fh_reset, core_reset_pulse, ready_bound, resize_behind_head):
         generate()
 
 

@@ -30,9 +30,12 @@ from. Each has a test that fails on release 1.0's RTL and passes on main's
 `registers`, the four-state run `cplane`, and the `clk_sel` return sweep of
 the clock-switch run). The first form of the sizing mend (51b3bfd) took the
 die to 103,497 um2 and was stopped at detailed routing (run 018); abca2dd
-sizes again one group a cycle and keeps the die at 99,878 um2. Run 019
-builds a clean clone of c63eb92 and had not finished when this was
-written. Release 1.0's figures below are of its own RTL (5f20314 and
+sizes again one group a cycle and keeps the die at 99,878 um2. Its serial
+resize reported a resize started the cycle after another ended as done at
+once, with the earlier descriptor's sizes. 5da21a8 mends it, and bench run
+`resize_behind_head`, chained behind `early_late`, fails on c63eb92's RTL
+and passes on 5da21a8's. Run 019 builds a clean clone of c63eb92 and had
+not finished when this was written. Release 1.0's figures below are of its own RTL (5f20314 and
 earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
