@@ -30,12 +30,18 @@ from. Each has a test that fails on release 1.0's RTL and passes on main's
 `registers`, the four-state run `cplane`, and the `clk_sel` return sweep of
 the clock-switch run). The first form of the sizing mend (51b3bfd) took the
 die to 103,497 um2 and was stopped at detailed routing (run 018); abca2dd
-sizes again one group a cycle and keeps the die at 99,878 um2. The
-induction proof of the mutant proofs then found that abca2dd's resize
-could report done at once with the previous descriptor's sizes when a new
-resize started in the cycle after one ended, and 5da21a8 mends it. Run 019
-builds a clean clone of c63eb92, which lacks 5da21a8, and had not finished
-when this was written. Release 1.0's figures below are of its own RTL (5f20314 and
+sizes again one group a cycle and keeps the die at 99,878 um2. Its serial
+resize reported a resize started the cycle after another ended as done at
+once, with the earlier descriptor's sizes (found by the induction proof of
+the mutant proofs). 5da21a8 mends it, and bench run `resize_behind_head`,
+chained behind `early_late`, fails on c63eb92's RTL and passes on
+5da21a8's. 06e7b80 also ends a resize at every symbol hand-over, because a
+symbol repeating the held tag with another PRB count left a waiting
+descriptor sized for the old symbol. Bench run `before_first_symbol`
+(behind `workload`) catches a mutant of the early test that no run caught.
+Run 019 builds a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80,
+and had not finished when this was written. Release 1.0's figures below
+are of its own RTL (5f20314 and
 earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
@@ -143,17 +149,22 @@ a 10% derate, so those figures are estimates.
   which the specification's two cycles allow, so the port can take a beat
   in that time.
 - The sign-off's mutant run on 5f7fd51 left three mutants alive besides
-  the two that `tests/mutants/run.py` proves equivalent: the clock mux's
-  `!fr2_pending` term of `fr1_request`, which guards only a window of gate
-  delays that a zero-delay simulation cannot open, the compare of the
-  resize's PRB count with the held symbol's when it writes the compare
-  stage, and `!boundary_valid` in the compare stage's early test. Tests
-  for the last two are being written and are not in main.
-- `make mutant-proofs` passes on 5da21a8's scheduler (390 s at
-  e673a88's harness). That harness still allows, at the compare stage and
-  the waiting entries, the state that abca2dd's resize bug reached (group
-  0, no listed PRB, range flagged bad); the tighter invariant without it
-  has not been run.
+  the two that `tests/mutants/run.py` proves equivalent. Bench run
+  `before_first_symbol` now catches the third, `!boundary_valid` in the
+  compare stage's early test (control mutants 90% on 4bed5f7). The clock
+  mux's `!fr2_pending` term of `fr1_request` guards only a window of gate
+  delays that a zero-delay simulation cannot open, and no check of the
+  specification tells it apart. The compare of the resize's PRB count with
+  the held symbol's, when the resize writes the compare stage, matters only
+  when a symbol repeating the held tag with a third PRB count ends within
+  the resize, about two cycles after the descriptor's intake, which the
+  bench cannot time; both stay alive.
+- The mutant proofs (`make mutant-proofs`) hold on 5da21a8's scheduler.
+  Their invariant allows no group bit at or beyond the listed count in the
+  third intake stage or in a waiting entry, save an entry that runs to the
+  carrier's end under a mask, which keeps its whole mask until it is sized
+  again. The same invariant fails from reset on c63eb92's scheduler. They
+  have not run on 06e7b80's.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
