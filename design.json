@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload,before_first_symbol",
       "+test=fr1",
-      "+test=sections",
+      "+test=sections,repeated_tag",
       "+test=exclusions",
       "+test=early_late",
       "+test=backpressure",

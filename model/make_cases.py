@@ -41,6 +41,7 @@ OP_CPLANE_COUNT = 0x19
 OP_RESET_PULSE = 0x1A
 OP_CPLANE_RESET = 0x1B
 OP_READY_RESET = 0x1C
+OP_SYMBOL_AFTER = 0x1D
 OP_FINISH = 0xFF
 
 RESET_CORE = 1
@@ -100,6 +101,7 @@ class Case:
         self.current = None
         self.irq_known = True
         self.section_ids = 0
+        self.within_resize = False
         self.commands.append((OP_INIT << 24) | clock_select | (int(fr2_stopped) << 1))
 
     def command(self, op, argument=0, *words):
@@ -125,10 +127,23 @@ class Case:
         self.symbol((first_tag - 1) & 0xFFFFFF, short_kind=4)
         self.end()
 
+    def symbol_after(self, tag, carrier_prb, gap):
+        """Once the current symbol has ended, CARRIER is written and the next symbol's first
+        beat is offered gap core cycles after the last fft_tlast. Its end may then come while
+        descriptors matched at the last hand-over are still being sized again."""
+        self.model.symbol_end(self.current)
+        self.model.write_register(0x008, carrier_prb)
+        symbol = Symbol(tag, self.random.getrandbits(32), self.model.carrier_prb)
+        self.symbols.append(symbol)
+        self.current = symbol
+        self.within_resize = True
+        self.command(OP_SYMBOL_AFTER, len(self.symbols) - 1, (gap << 16) | carrier_prb)
+
     def end(self, free_running=False):
         self.command(OP_END, int(free_running))
-        self.model.symbol_end(self.current)
+        self.model.symbol_end(self.current, self.within_resize)
         self.current = None
+        self.within_resize = False
 
     def tlast(self):
         self.command(OP_TLAST)
@@ -299,13 +314,27 @@ class Case:
         with open(base + ".exp.hex", "w") as file:
             file.write(TITLE)
             for section in self.model.sections:
-                record = (0xE << 28) | (int(section.optional) << 24) | (section.stream << 16)
-                file.write(f"{record | section.prb_count:08x}\n{section.tag:08x}\n"
-                           f"{section.header:08x}\n")
-                payload = section.payload
-                for offset in range(0, len(payload), 4):
-                    file.write(payload[offset:offset + 4].hex() + "\n")
+                self.write_record(file, section, section.optional)
+                if section.alternative is not None:
+                    self.check_apart(section, section.alternative)
+                    self.write_record(file, section.alternative, True, alternative=True)
             file.write("ffffffff\n")
+
+    @staticmethod
+    def check_apart(section, alternative):
+        """The bench tells two allowed outcomes apart by the first payload byte that differs."""
+        shorter = min(len(section.payload), len(alternative.payload))
+        if section.payload[:shorter] == alternative.payload[:shorter]:
+            raise ValueError(f"{section.header:08x}: outcomes agree over {shorter} bytes")
+
+    @staticmethod
+    def write_record(file, section, optional, alternative=False):
+        record = ((0xE << 28) | (int(alternative) << 25) | (int(optional) << 24)
+                  | (section.stream << 16) | section.prb_count)
+        file.write(f"{record:08x}\n{section.tag:08x}\n{section.header:08x}\n")
+        payload = section.payload
+        for offset in range(0, len(payload), 4):
+            file.write(payload[offset:offset + 4].hex() + "\n")
 
 
 def full_symbol(case, tag, order=ORDER_ROUND_ROBIN):
@@ -1022,11 +1051,45 @@ def ready_bound():
     case.finish()
 
 
+# The first gap is the least the bench meets once CARRIER is written. At the
+# last, the 1-PRB symbol's fft_tlast comes 35 core cycles after the 40-PRB
+# symbol's, within the six cycles to its hand-over and the 31 of its resize.
+REPEAT_GAP_FIRST = 14
+REPEAT_GAP_LAST = 23
+
+
+def repeated_tag():
+    """A waiting descriptor that runs to the carrier's end under a group-of-one mask is sized
+    again when its 40-PRB symbol becomes held, and a 1-PRB symbol with the same tag ends at
+    gaps swept across that resize. The specification bounds the resize but sets no least
+    time, so at every gap the descriptor may be served from either symbol, with 28 PRBs from
+    the first or one from the second. The bench accepts both and tells them apart by the
+    payload, and rejects the first symbol's size read from the second's buffer set."""
+    case = Case("repeated_tag")
+    gaps = range(REPEAT_GAP_FIRST, REPEAT_GAP_LAST + 1)
+    tags = tag_series(make_tag(12, 3, 4, 5), 1 + len(gaps))
+    case.write(0x008, 40)
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+    for index, gap in enumerate(gaps):
+        tag = tags[index + 1]
+        case.write(0x008, 40)
+        case.descriptor(index & 3, tag, 0, 0, rbg_size=1, rbg_mask=0xFFFFFFF)
+        case.symbol(tag)
+        case.symbol_after(tag, 1, gap)
+        case.end()
+        case.drain()
+    case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
-                     cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol):
+                     cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol,
+                     repeated_tag):
         generate()
 
 

@@ -37,6 +37,7 @@ module ulsg_tb;
   localparam logic [7:0] OP_RESET_PULSE = 8'h1A;
   localparam logic [7:0] OP_CPLANE_RESET = 8'h1B;
   localparam logic [7:0] OP_READY_RESET = 8'h1C;
+  localparam logic [7:0] OP_SYMBOL_AFTER = 8'h1D;
   localparam logic [7:0] OP_FINISH = 8'hFF;
 
   localparam logic [31:0] ID_VALUE = 32'h554C5347;
@@ -118,6 +119,7 @@ module ulsg_tb;
   // Expected sections
   int record_offset [0:MAX_RECORDS-1];
   bit record_optional [0:MAX_RECORDS-1];
+  bit record_alternative [0:MAX_RECORDS-1];
   int record_count = 0;
   int expected_queue [4][$];
 
@@ -400,6 +402,31 @@ module ulsg_tb;
     #(0.01);
   endtask
 
+  // The next symbol's first beat is offered gap core cycles after the last
+  // fft_tlast. CARRIER is written only once the last symbol has ended, at
+  // most six core cycles after its fft_tlast, because a change before then
+  // would make that symbol short.
+  task automatic symbol_after(input int index, input int gap, input logic [8:0] carrier);
+    realtime due;
+    wait_symbol_done();
+    repeat (6) core_edge();
+    check_write(12'h008, 32'(carrier), 4'hF, 0, 2'b00);
+    due = fft_tlast_time + (real'(gap) - 1.5) * core_period;
+    if ($realtime > due + core_period)
+      fail($sformatf("CARRIER written %0.1f core cycles after fft_tlast, past the gap of %0d",
+                     ($realtime - fft_tlast_time) / core_period, gap));
+    while ($realtime < due)
+      core_edge();
+    symbol_busy = 1'b1;
+    symbol_tlast_done = 1'b0;
+    fft_accepted = 0;
+    fft_stalls = 0;
+    fork
+      fft_symbol(index);
+    join_none
+    #(0.01);
+  endtask
+
   // C-plane driver
   realtime descriptor_time = 0.0;
   int cplane_sent = 0;
@@ -485,6 +512,7 @@ module ulsg_tb;
   int section_length = 0;
   logic [31:0] section_header = '0;
   int section_record = -1;
+  int section_alternative = -1;
   int message_records [$];
   int expected_sequence [4] = '{0, 0, 0, 0};
   bit sequence_loose [4] = '{0, 0, 0, 0};
@@ -536,9 +564,13 @@ module ulsg_tb;
           && expected_words[record_offset[record] + 2] == section_header) begin
         void'(expected_queue[message_stream].pop_front());
         section_record = record;
+        section_alternative = -1;
         section_length = 28 * int'(info[9:0]);
         message_records.push_back(record);
         check_order(record);
+        if (expected_queue[message_stream].size() > 0
+            && record_alternative[expected_queue[message_stream][0]])
+          section_alternative = expected_queue[message_stream].pop_front();
         return;
       end
       if (record_optional[record]) begin
@@ -552,6 +584,25 @@ module ulsg_tb;
       message_bad = 1'b1;
       return;
     end
+  endtask
+
+  // A section with two allowed outcomes is checked against both until a
+  // payload byte tells them apart
+  task automatic choose_outcome(input logic [7:0] value, input int index);
+    logic [7:0] first_value;
+    logic [7:0] second_value;
+    first_value = expected_byte(section_record, index);
+    second_value = expected_byte(section_alternative, index);
+    if (first_value == second_value)
+      return;
+    if (value == second_value) begin
+      $display("stream %0d section %08h: record %0d arrived as its alternative, record %0d",
+               message_stream, section_header, section_record, section_alternative);
+      section_record = section_alternative;
+      section_length = 28 * int'(expected_words[record_offset[section_record]][9:0]);
+      message_records[message_records.size() - 1] = section_record;
+    end
+    section_alternative = -1;
   endtask
 
   task automatic receive_byte(input logic [7:0] value);
@@ -596,6 +647,8 @@ module ulsg_tb;
         match_section();
       return;
     end
+    if (section_alternative >= 0)
+      choose_outcome(value, section_byte - 4);
     if (value != expected_byte(section_record, section_byte - 4)) begin
       fail($sformatf("stream %0d section %08h: PRB %0d byte %0d is %02h, expected %02h",
                      message_stream, section_header, (section_byte - 4) / 28,
@@ -1588,6 +1641,7 @@ module ulsg_tb;
       end
       record_offset[record_count] = offset;
       record_optional[record_count] = expected_words[offset][24];
+      record_alternative[record_count] = expected_words[offset][25];
       expected_queue[expected_words[offset][17:16]].push_back(record_count);
       record_count++;
       offset += 3 + 7 * int'(expected_words[offset][9:0]);
@@ -1793,6 +1847,10 @@ module ulsg_tb;
           cplane_across_reset(int'(word[15:0]), int'(word[19:16]),
                               real'(commands[position][31:16]) / 1000.0,
                               real'(commands[position][15:0]));
+          position++;
+        end
+        OP_SYMBOL_AFTER: begin
+          symbol_after(int'(word[15:0]), int'(commands[position][31:16]), commands[position][8:0]);
           position++;
         end
         OP_READY_RESET: begin

@@ -124,8 +124,11 @@ a 10% derate, so those figures are estimates.
   `cfg_clk_out` phase; the routed netlist of main has not run it.
 - A waiting descriptor that runs to the carrier's end under a mask, or one
   sized for another PRB count, is sized again at the head one group a
-  cycle, up to 31 core cycles. No bench figure moved (c63eb92), but the
-  bench has no run that times such descriptors.
+  cycle, up to 31 core cycles. No bench figure moved (c63eb92). Bench run
+  `repeated_tag`, chained behind `sections`, ends a 1-PRB symbol with the
+  same tag at ten gaps across that resize and accepts service from either
+  symbol. It fails on 5da21a8's RTL, which read the 40-PRB size from the
+  1-PRB symbol's buffer set, and passes on 06e7b80's.
 - Not tested: the fronthaul-side form of the FIFO reset order (a short
   `fh_rst_n` pulse while the core clock is stopped for a switch), which
   rests on the logic alone; `cp_tready` at power-up in the main bench,
