@@ -219,3 +219,13 @@ violations.
      - 0
      -
      - die 103,497 (335.07 x 308.88 um); cells 17,478.5 with scan twins
+   * - 019
+     - 2026-12-24
+     - clean clone of c63eb92 (the mends with the serial resize, without 5da21a8 and 06e7b80)
+     - global route and its repair, detailed route running (see the record)
+     - +1.62 after the tree, -45.99 at global route before its repair and +0.16 after it
+     - 0 at global route after its repair
+     - +10.00 (FF, every mode) at global route, 678 buffers after the tree, 318 and 119 at global route
+     - 0
+     -
+     - die 99,878 (335.07 x 298.08 um); cells 15,694.0 with scan twins

@@ -166,8 +166,19 @@ a 10% derate, so those figures are estimates.
   Their invariant allows no group bit at or beyond the listed count in the
   third intake stage or in a waiting entry, save an entry that runs to the
   carrier's end under a mask, which keeps its whole mask until it is sized
-  again. The same invariant fails from reset on c63eb92's scheduler. They
-  have not run on 06e7b80's.
+  again. The same invariant fails from reset on c63eb92's scheduler.
+  `make mutant-proofs` passed on 7983fab (06e7b80's RTL) in 6 min 51 s.
+- Run 019 (clean clone of c63eb92) closed global route with +0.16 ps of
+  setup, +10.0 ps of hold and no overflow, but its core clock read 383.3
+  ps of insertion and 82.3 ps of skew there (limits 350 and 80), against
+  350.3 and 51.9 ps in run 017 with release 1.0's RTL. The latest sinks
+  are in the scheduler's waiting queue. The tree has not been reworked
+  for main's RTL.
+- CI (`.ci/run`) passed all nine steps on a clean clone of cb81047 with
+  an empty HOME and `CI_CORES=6` in 1,975 s, beside run 019's global
+  route and a mutant-proof run, over the 20-minute aim; the floorplan
+  check read 56.78%. 7983fab adds only the bench run `repeated_tag`, with
+  its model and bench changes, and `make bench` passed on it.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
