@@ -16,33 +16,33 @@ since in e74f122, which registers the C-plane crossing word for timing, in
 c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
 comparison failed on, in 9cb2264, which reads the scheduler's waiting
 queue head through per-bit copies of its read pointer for timing, and in
-51b3bfd, abca2dd and 5da21a8, which mend four defects that simulation of
-the whole block showed (see below).
+51b3bfd, abca2dd, 5da21a8 and 06e7b80, which mend four defects that
+simulation of the whole block showed, and two faults of the first mends
+(see below).
 
 **Main after release 1.0 is not signed off.** Its RTL mends a clock mux
 return of `clk_sel` within a few nanoseconds that turned both PLL legs on,
 `cp_tready` still high at the first `fh_clk` edge of a fronthaul reset, a
-crossing FIFO side released before the other side had cleared after a
-short core reset, and descriptors sized and range-checked with `CARRIER`
-as it stood rather than with the PRB count of the symbol they are served
-from. Each has a test that fails on release 1.0's RTL and passes on main's
-(bench runs `core_reset_pulse`, `cplane_fh_reset` and the end of
-`registers`, the four-state run `cplane`, and the `clk_sel` return sweep of
-the clock-switch run). The first form of the sizing mend (51b3bfd) took the
-die to 103,497 um2 and was stopped at detailed routing (run 018); abca2dd
-sizes again one group a cycle and keeps the die at 99,878 um2. Its serial
-resize reported a resize started the cycle after another ended as done at
-once, with the earlier descriptor's sizes (found by the induction proof of
-the mutant proofs). 5da21a8 mends it, and bench run `resize_behind_head`,
-chained behind `early_late`, fails on c63eb92's RTL and passes on
-5da21a8's. 06e7b80 also ends a resize at every symbol hand-over, because a
-symbol repeating the held tag with another PRB count left a waiting
-descriptor sized for the old symbol. Bench run `before_first_symbol`
-(behind `workload`) catches a mutant of the early test that no run caught.
-Run 019 builds a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80,
-and had not finished when this was written. Release 1.0's figures below
-are of its own RTL (5f20314 and
-earlier), not of main's.
+crossing FIFO side released before the other side had cleared after a short
+core reset, and descriptors sized and range-checked with `CARRIER` as it
+stood rather than with the PRB count of the symbol they are served from.
+Each has a test that fails on release 1.0's RTL and passes on main's (bench
+runs `core_reset_pulse`, `cplane_fh_reset` and the end of `registers`, the
+four-state run `cplane`, and the `clk_sel` return sweep of the clock-switch
+run). The first form of the sizing mend (51b3bfd) took the die to 103,497
+um2 and was stopped at detailed routing (run 018); abca2dd sizes again one
+group a cycle and keeps the die at 99,878 um2. Its serial resize reported a
+resize started the cycle after another ended as done at once, with the
+earlier descriptor's sizes (found by the induction proof of the mutant
+proofs). 5da21a8 mends it, and bench run `resize_behind_head`, chained
+behind `early_late`, fails on c63eb92's RTL and passes on 5da21a8's.
+06e7b80 also ends a resize at every symbol hand-over, because a symbol
+repeating the held tag with another PRB count left a waiting descriptor
+sized for the old symbol. Bench run `before_first_symbol` (behind
+`workload`) catches a mutant of the early test that no run caught. Run 019
+builds a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80, and had
+not finished when this was written. Release 1.0's figures below are of its
+own RTL (5f20314 and earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
 its finished database gave **SIGNOFF PASS** (28 groups passed; frozen,
