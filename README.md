@@ -126,8 +126,10 @@ a 10% derate, so those figures are estimates.
   clock gate's latch closes. The sign-off's crossing check takes these
   chains as scheme `other`, on their written reason alone. The clock-switch
   run's `clk_sel` return sweep (632 returns on the RTL; seeds 1 to 3 on the
-  synthesized netlists of 5f20314 and 51b3bfd) checks every core clock and
-  `cfg_clk_out` phase; the routed netlist of main has not run it.
+  synthesized netlists of 5f20314, where it fails, and of 51b3bfd and of
+  abca2dd's RTL with main's clock mux, 52 returns a seed, where every phase
+  was 0.500 ns or more) checks every core clock and `cfg_clk_out` phase;
+  no routed netlist of main has run it.
 - A waiting descriptor that runs to the carrier's end under a mask, or one
   sized for another PRB count, is sized again at the head one group a
   cycle, up to 31 core cycles. No bench figure moved (c63eb92). Bench run
