@@ -71,3 +71,23 @@ The mended block has 348 more flip-flops than release 1.0's, nearly all
 in the scheduler, whose waiting queue holds the latest sinks. If routing takes off the 22.5 ps it took in run 017, the core
 insertion would still be about 361 ps, over the 350 ps limit; that is an
 estimate, and the tree needs its own work for this RTL.
+
+Detailed route
+--------------
+
+The detailed route started at 23:22 with 14 threads. Its first pass ended
+after 52 min 40 s with 48,432 violations, at a peak of 44.2 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48432.
+   [INFO DRT-0267] cpu time = 11:23:29, elapsed time = 00:52:40, memory = 39304.38 (MB), peak = 44245.36 (MB)
+
+Release 1.0's build of run 016 ended its first pass in 19 min 34 s with
+44,577. The first 20 minutes here ran beside CI, a mutant-proof run and
+gate-level clock-switch runs on other cores, and the available memory fell
+to 3.5 GB, so the time is not a clean comparison. The optimization passes
+were still running when this record was written; the routed timing, the
+ECO, the sign-off and every own check of this run are not in it. No layout
+picture was taken.
+
