@@ -4,11 +4,11 @@
 // where each is matched into the held queue, put in the waiting queue, or
 // dropped. The intake sizes a descriptor with the held symbol's PRB count, or
 // CARRIER's when none is held. A descriptor matched to a symbol of another
-// count is sized again, one group a cycle, before it goes on. Sections leave the held queue in order: each gets a record for the
-// packer, and is expanded group by group into PRB requests, one a cycle, with
-// the next group found while the current one is sent. The scheduler also
-// tracks which buffer set still has PRBs to read and tells the writer when a
-// set is free.
+// count is sized again, one group a cycle, before it goes on. Sections leave
+// the held queue in order: each gets a record for the packer, and is expanded
+// group by group into PRB requests, one a cycle, with the next group found
+// while the current one is sent. The scheduler also tracks which buffer set
+// still has PRBs to read and tells the writer when a set is free.
 
 module ulsg_scheduler (
   input  logic         clk,
@@ -524,6 +524,7 @@ module ulsg_scheduler (
   logic [1:0]  wait_compare;
   logic        wait_active;
   logic        wait_tag_match;
+  section_t    wait_entry;
   logic        wait_sized;
   logic        wait_excluded;
   logic        wait_range_bad;
@@ -537,11 +538,23 @@ module ulsg_scheduler (
 
   assign wait_second     = wait_queue[wait_read + 5'd1];
   assign wait_second_tag = wait_second.section.tag;
+
+  // The head with its own sizes, once it has been sized again
+  always_comb begin
+    wait_entry = wait_head.section;
+    if (sized_valid) begin
+      wait_entry.listed    = sized_listed;
+      wait_entry.groups    = sized_groups;
+      wait_entry.excluded  = sized_groups == 28'd0;
+      wait_entry.prb_count = sized_prb_count;
+    end
+  end
+
   assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
   assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
   assign wait_sized     = sized_valid || (wait_fresh[wait_read]
                           && !(wait_head.section.to_carrier_end && wait_head.section.group_code != 3'd0));
-  assign wait_excluded  = sized_valid ? sized_groups == 28'd0 : wait_head.section.excluded;
+  assign wait_excluded  = wait_entry.excluded;
   assign wait_range_bad = sized_valid ? sized_range_bad : wait_head.range_bad;
   assign wait_resize    = wait_tag_match && !wait_sized;
   assign wait_bad       = wait_tag_match && wait_sized && wait_range_bad;
@@ -858,18 +871,6 @@ module ulsg_scheduler (
 
   assign held_push = wait_to_held || third_to_held;
   assign held_full = held_count == 4'(HELD_DEPTH);
-  section_t   wait_entry;
-
-  always_comb begin
-    wait_entry = wait_head.section;
-    if (sized_valid) begin
-      wait_entry.listed    = sized_listed;
-      wait_entry.groups    = sized_groups;
-      wait_entry.excluded  = sized_groups == 28'd0;
-      wait_entry.prb_count = sized_prb_count;
-    end
-  end
-
   assign held_entry       = wait_to_held ? wait_entry : third_section;
   assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_entry.prb_count) * 13'd28 : third_bytes;
   assign held_entry_same  = {held_entry.stream, held_entry.tag} == last_key;
