@@ -1085,6 +1085,30 @@ module ulsg_tb;
       fail("no open U-plane message to reset in");
   endtask
 
+  // Sequence numbers after a reset
+  // A fronthaul reset may drop a message before its first beat, which still
+  // takes a number, so the next message may skip one. A core reset restarts
+  // the numbers at 0.
+  task automatic reset_sequences(input bit fh, input bit core);
+    for (int s = 0; s < 4; s++) begin
+      if (fh)
+        sequence_loose[s] = 1'b1;
+      if (core) begin
+        expected_sequence[s] = 0;
+        sequence_loose[s] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic end_reset_window();
+    fork
+      begin
+        #(100.0);
+        reset_recent = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic apply_reset(input logic [31:0] word);
     bit core;
     bit cfg;
@@ -1119,16 +1143,7 @@ module ulsg_tb;
     if (cfg && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
                 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
       fail("AXI4-Lite ready and valid outputs did not fall at once with cfg_rst_n");
-    if (fh) begin
-      for (int s = 0; s < 4; s++)
-        sequence_loose[s] = 1'b1;
-    end
-    if (core) begin
-      for (int s = 0; s < 4; s++) begin
-        expected_sequence[s] = 0;
-        sequence_loose[s] = 1'b0;
-      end
-    end
+    reset_sequences(fh, core);
     // The fronthaul side learns of a core reset through its synchroniser
     if (was_open) begin
       abort_expected = 1'b1;
@@ -1161,12 +1176,7 @@ module ulsg_tb;
       cfg_edge_time = -1.0;
       check_phases = 1'b1;
     end
-    fork
-      begin
-        #(100.0);
-        reset_recent = 1'b0;
-      end
-    join_none
+    end_reset_window();
   endtask
 
   // Reset pulse of any width, from a phase after an fh_clk rising edge. With
@@ -1213,20 +1223,8 @@ module ulsg_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     fh_rst_n = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      if (which[2])
-        sequence_loose[s] = 1'b1;
-      if (which[0]) begin
-        expected_sequence[s] = 0;
-        sequence_loose[s] = 1'b0;
-      end
-    end
-    fork
-      begin
-        #(100.0);
-        reset_recent = 1'b0;
-      end
-    join_none
+    reset_sequences(which[2], which[0]);
+    end_reset_window();
   endtask
 
   // Descriptor offered while fh_rst_n falls at a phase after an fh_clk rising
@@ -1252,8 +1250,7 @@ module ulsg_tb;
     #(phase - fh_period * 0.1);
     fh_rst_n = 1'b0;
     reset_recent = 1'b1;
-    for (int s = 0; s < 4; s++)
-      sequence_loose[s] = 1'b1;
+    reset_sequences(1'b1, 1'b0);
     fork
       begin
         #(hold);
@@ -1453,20 +1450,8 @@ module ulsg_tb;
       release_pin(1'b0);
     if (core && !core_rst_n)
       release_pin(1'b1);
-    for (int s = 0; s < 4; s++) begin
-      if (fh)
-        sequence_loose[s] = 1'b1;
-      if (core) begin
-        expected_sequence[s] = 0;
-        sequence_loose[s] = 1'b0;
-      end
-    end
-    fork
-      begin
-        #(100.0);
-        reset_recent = 1'b0;
-      end
-    join_none
+    reset_sequences(fh, core);
+    end_reset_window();
 
     wait ((!fh || fh_end_time >= 0.0) && (!core || core_end_time >= 0.0));
     later_end = (fh_end_time > core_end_time) ? fh_end_time : core_end_time;
