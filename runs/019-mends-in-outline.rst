@@ -86,8 +86,11 @@ after 52 min 40 s with 48,432 violations, at a peak of 44.2 GB:
 Release 1.0's build of run 016 ended its first pass in 19 min 34 s with
 44,577. The first 20 minutes here ran beside CI, a mutant-proof run and
 gate-level clock-switch runs on other cores, and the available memory fell
-to 3.5 GB, so the time is not a clean comparison. The optimization passes
-were still running when this record was written; the routed timing, the
-ECO, the sign-off and every own check of this run are not in it. No layout
-picture was taken.
+to 3.5 GB, so the time is not a clean comparison. The run was stopped at
+00:39 during the first optimization pass, because its RTL is behind main's
+and its tree misses the limits, so the routed timing, the ECO, the sign-off
+and every own check of this run are not in it.
+
+.. image:: pictures/run019-global-route.png
+   :alt: run 019 at global route (5_1_grt.odb, make layout-image)
 

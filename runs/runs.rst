@@ -222,7 +222,7 @@ violations.
    * - 019
      - 2026-12-24
      - clean clone of c63eb92 (the mends with the serial resize, without 5da21a8 and 06e7b80)
-     - detailed route, first pass (48,432 violations after 52 min 40 s); its later passes still running when recorded
+     - detailed route, first pass (48,432 violations after 52 min 40 s); stopped in the first optimization pass
      - +1.62 after the tree, -45.99 at global route before its repair and +0.16 after it
      - 0 at global route after its repair
      - +10.00 (FF, every mode) at global route, 678 buffers after the tree, 318 and 119 at global route

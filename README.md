@@ -40,9 +40,9 @@ behind `early_late`, fails on c63eb92's RTL and passes on 5da21a8's.
 repeating the held tag with another PRB count left a waiting descriptor
 sized for the old symbol. Bench run `before_first_symbol` (behind
 `workload`) catches a mutant of the early test that no run caught. Run 019
-builds a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80, and had
-not finished when this was written. Release 1.0's figures below are of its
-own RTL (5f20314 and earlier), not of main's.
+built a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80, to the
+first pass of its detailed route and was stopped there. Release 1.0's
+figures below are of its own RTL (5f20314 and earlier), not of main's.
 
 **Release 1.0** is run 013's third build, signed off: `make signoff` on
 its finished database gave **SIGNOFF PASS** (28 groups passed; frozen,
@@ -76,7 +76,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet; main's RTL has changed since (51b3bfd, abca2dd), and run 019 builds a clean clone of c63eb92; before that, run 017's `make signoff` of a clean clone of 7faf660 gave SIGNOFF FAIL (26 groups passed; slack failed on setup alone); 3408632 adds the Vt swaps that mend it; a kept clean clone of 374fe32 stands built through the ECO's edits (run 017), its ECO route and sign-off not run | open | 327.8 and 322.3 ps (run 017, clock-tree check on the finished database) | 46.4 ps (run 017, sign-off) | run 017, sign-off: setup -3.5 ps (fr2, SS), hold +6.9 ps (FF, every mode); +6.41 ps setup after the Vt swaps, by hand in the flow | 4 h 44 min (run 017, 7faf660, without the Vt swaps' 4 minutes) |
+| 1.1 | not yet made | none yet; main's RTL has changed since (51b3bfd, abca2dd, 5da21a8, 06e7b80), and run 019 built a clean clone of c63eb92 to its detailed route's first pass (stopped there); before that, run 017's `make signoff` of a clean clone of 7faf660 gave SIGNOFF FAIL (26 groups passed; slack failed on setup alone); 3408632 adds the Vt swaps that mend it; a kept clean clone of 374fe32 stands built through the ECO's edits (run 017), its ECO route and sign-off not run | open | 327.8 and 322.3 ps (run 017, clock-tree check on the finished database) | 46.4 ps (run 017, sign-off) | run 017, sign-off: setup -3.5 ps (fr2, SS), hold +6.9 ps (FF, every mode); +6.41 ps setup after the Vt swaps, by hand in the flow | 4 h 44 min (run 017, 7faf660, without the Vt swaps' 4 minutes) |
 
 ## Targets
 
