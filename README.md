@@ -179,8 +179,10 @@ a 10% derate, so those figures are estimates.
 - CI (`.ci/run`) passed all nine steps on a clean clone of cb81047 with
   an empty HOME and `CI_CORES=6` in 1,975 s, beside run 019's global
   route and a mutant-proof run, over the 20-minute aim; the floorplan
-  check read 56.78%. 7983fab adds only the bench run `repeated_tag`, with
-  its model and bench changes, and `make bench` passed on it.
+  check read 56.78%. On a clean clone of 7fc63cd, with nothing beside it
+  on 15 cores, it passed all nine in 1,494 s, still over the 20-minute
+  aim (the bench runs added for the mends and the larger scheduler's
+  mutant proofs); the floorplan check read 56.79%.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
