@@ -181,8 +181,9 @@ a 10% derate, so those figures are estimates.
   route and a mutant-proof run, over the 20-minute aim; the floorplan
   check read 56.78%. On a clean clone of 7fc63cd, with nothing beside it
   on 15 cores, it passed all nine in 1,494 s, still over the 20-minute
-  aim (the bench runs added for the mends and the larger scheduler's
-  mutant proofs); the floorplan check read 56.79%.
+  aim. The flow lane set the time (synthesis and placement 1,179 s, the
+  early sign-off 301 s); the function lane took 404 s and the mutant
+  proofs 426 s beside it. The floorplan check read 56.79%.
 - Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
   tree buffer at the centre of the box of what it drives, halves level-2
   buffers that have more leaves than their fan-out, and keeps trunk and
