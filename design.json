@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload,before_first_symbol",
-      "+test=fr1",
+      "+test=fr1,section_rate",
       "+test=sections,repeated_tag",
       "+test=exclusions",
       "+test=early_late,resize_behind_head",

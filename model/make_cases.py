@@ -42,6 +42,8 @@ OP_RESET_PULSE = 0x1A
 OP_CPLANE_RESET = 0x1B
 OP_READY_RESET = 0x1C
 OP_SYMBOL_AFTER = 0x1D
+OP_DESCRIPTOR_BURST = 0x1E
+OP_RATE_END = 0x1F
 OP_FINISH = 0xFF
 
 RESET_CORE = 1
@@ -172,6 +174,19 @@ class Case:
         self.command(OP_DESCRIPTOR, argument)
         self.model.descriptor(beats)
 
+    def burst(self, tag, fields):
+        """Well-formed descriptors sent back to back, three fh_clk cycles each. Each entry of
+        fields is (stream, start_prb, num_prb, rbg_size, rbg_mask)."""
+        first = len(self.beats)
+        for stream, start_prb, num_prb, rbg_size, rbg_mask in fields:
+            descriptor = Descriptor(stream, tag, self.next_section_id(), start_prb, num_prb,
+                                    rbg_size=rbg_size, rbg_mask=rbg_mask)
+            data = descriptor.beats(self.random.getrandbits(64))
+            beats = [(word, 0xFF, int(index == 2)) for index, word in enumerate(data)]
+            self.beats.extend(beats)
+            self.model.descriptor(beats)
+        self.command(OP_DESCRIPTOR_BURST, first, len(self.beats) - first)
+
     def drain(self):
         self.command(OP_DRAIN, len(self.model.sections))
         self.model.drain()
@@ -279,6 +294,14 @@ class Case:
 
     def figure(self, identifier, start):
         self.command(OP_FIGURE_START if start else OP_FIGURE_END, identifier)
+
+    def rate_start(self):
+        self.command(OP_FIGURE_START)
+
+    def rate_end(self, sections, prbs, bound, listed):
+        """The bench fails when the U-plane beats since rate_start, first to last, took more
+        than bound core cycles."""
+        self.command(OP_RATE_END, prbs | (sections << 16) | (int(listed) << 23), bound)
 
     def counters(self):
         ranges = self.model.expected_counters()
@@ -1112,12 +1135,70 @@ def repeated_tag():
     case.finish()
 
 
+# In the interface specification (Throughput and latency), four FR1
+# descriptors of 273 PRBs leave within 1,100 core cycles of the first beat,
+# and sections of three PRBs or more keep that rate. Every section of
+# section_rate sends 4 to 273 PRBs, so each of its shapes gets 1,100 core
+# cycles for every 1,092 PRBs it sends, rounded up.
+FR1_RATE_PRBS = 4 * 273
+FR1_RATE_CYCLES = 1100
+
+
+def fr1_rate_bound(prbs):
+    return -(-prbs * FR1_RATE_CYCLES // FR1_RATE_PRBS)
+
+
+def section_rate():
+    """Early descriptors that run to the carrier's end under a group-of-one mask, timed from
+    the first to the last U-plane beat of their symbol, each shape followed by the same PRBs
+    listed by numPrb. The symbol starts 100 ns after the last descriptor."""
+    case = Case("section_rate", clock_select=1)
+    case.write(0x008, 273)
+
+    # The bound is the two-lane rate
+    case.read(0x004, 0x42, 0xFF)
+    tags = tag_series(make_tag(88, 2, 1, 3), 7, slots=2)
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+
+    # Masks with the numPrb that lists the same PRBs, None for a whole stream
+    four = [(stream, 0x0001111, 16) for stream in range(4) for _ in range(8)]
+    every = [(stream, 0xFFFFFFF, 28) for stream in range(4) for _ in range(8)]
+    halves = [(index // 2, (0x5555555, 0xAAAAAAA)[index % 2], 28) for index in range(8)]
+    halves += [(stream, None, 0) for stream in range(4)]
+
+    tag_index = 1
+    for shape in (four, every, halves):
+        for listed in (False, True):
+            tag = tags[tag_index]
+            tag_index += 1
+            fields = []
+            for stream, mask, count in shape:
+                if mask is None:
+                    fields.append((stream, 0, 0, 0, 0))
+                else:
+                    fields.append((stream, 0, count if listed else 0, 1, mask))
+            first = len(case.model.sections)
+            case.burst(tag, fields)
+            case.wait(100)
+            case.symbol(tag)
+            case.rate_start()
+            case.end(free_running=True)
+            case.drain()
+            matched = case.model.sections[first:]
+            prbs = sum(section.prb_count for section in matched)
+            case.rate_end(len(matched), prbs, fr1_rate_bound(prbs), listed)
+    case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
                      cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol,
-                     resize_behind_head, repeated_tag):
+                     resize_behind_head, repeated_tag, section_rate):
         generate()
 
 

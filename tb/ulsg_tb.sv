@@ -38,6 +38,8 @@ module ulsg_tb;
   localparam logic [7:0] OP_CPLANE_RESET = 8'h1B;
   localparam logic [7:0] OP_READY_RESET = 8'h1C;
   localparam logic [7:0] OP_SYMBOL_AFTER = 8'h1D;
+  localparam logic [7:0] OP_DESCRIPTOR_BURST = 8'h1E;
+  localparam logic [7:0] OP_RATE_END = 8'h1F;
   localparam logic [7:0] OP_FINISH = 8'hFF;
 
   localparam logic [31:0] ID_VALUE = 32'h554C5347;
@@ -1742,6 +1744,15 @@ module ulsg_tb;
           if (race_armed)
             race_time = descriptor_time;
         end
+        OP_DESCRIPTOR_BURST: begin
+          background_settle();
+          cplane_stalls = 0;
+          cplane_send(int'(word[15:0]), int'(commands[position]));
+          position++;
+          if (cplane_stalls != 0)
+            fail($sformatf("cp_tready low for %0d cycles in a burst of early descriptors",
+                           cplane_stalls));
+        end
         OP_DRAIN: drain(int'(word[23:0]));
         OP_WAIT: #(real'(word[23:0]));
         OP_UPLANE: begin
@@ -1815,6 +1826,25 @@ module ulsg_tb;
           else
             $display("FIGURE %s %0d", figure_name(int'(word[7:0])),
                      int'((figure_last - figure_first) / core_period));
+        end
+        OP_RATE_END: begin
+          real cycles;
+          string listing;
+          figure_armed = 1'b0;
+          listing = "masked to the carrier's end";
+          if (word[23])
+            listing = "listed by numPrb";
+          if (figure_first < 0.0) begin
+            fail("no U-plane beat for the section rate");
+          end else begin
+            cycles = (figure_last - figure_first) / core_period;
+            $display("section rate: %0d sections %s, %0d PRBs in %0.1f core cycles, bound %0d",
+                     word[21:16], listing, word[15:0], cycles, commands[position]);
+            if (cycles > real'(commands[position]))
+              fail($sformatf("%0d PRBs took %0.1f core cycles from the first to the last U-plane beat, over %0d",
+                             word[15:0], cycles, commands[position]));
+          end
+          position++;
         end
         OP_COUNTERS: begin
           check_counters(position);
