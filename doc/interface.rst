@@ -346,19 +346,18 @@ have become late are dropped, until the first waiting descriptor for a newer
 symbol, which keeps the rest waiting. A matched descriptor therefore passes
 every waiting one. Early descriptors should be sent in symbol order, because
 one for a later symbol keeps those behind it waiting. A waiting descriptor
-for the held symbol that cannot be matched because the held queue is full
-stays waiting, and is dropped as late if the next symbol ends first.
+for the held symbol that cannot be matched because the held queue is full,
+counting the descriptors still being sized, stays waiting, and is dropped as late if the next symbol ends first.
 Waiting descriptors for a newly held symbol are matched ahead of any that
 arrive after the symbol became held.
 
 The C-plane holds ``cp_tready`` low only while the core is in reset or the
 fronthaul domain is in reset, and while the crossing FIFO is full. The FIFO
 fills only while the descriptor at its head waits: because it is matched and
-the held queue is full, or for up to 32 cycles while waiting descriptors are
-matched after a symbol becomes held. A waiting descriptor that runs to the
-end of the carrier under a mask, or one sized for another PRB count, is sized
-again when its symbol is held, which adds up to 31 core cycles to that
-wait. An early descriptor never
+the held queue is full, or for up to 36 cycles while waiting descriptors are
+matched after a symbol becomes held. Waiting descriptors are sized with the
+held symbol's PRB count as they are matched, one a cycle, and reach the held
+queue four cycles later. An early descriptor never
 stalls the port, so a late descriptor for the held symbol is never kept out
 by early ones. Up to 32 descriptors may be sent ahead of their symbol.
 ``cp_tready`` rises within five ``fh_clk`` cycles once the core and fronthaul

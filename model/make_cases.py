@@ -103,7 +103,6 @@ class Case:
         self.current = None
         self.irq_known = True
         self.section_ids = 0
-        self.within_resize = False
         self.commands.append((OP_INIT << 24) | clock_select | (int(fr2_stopped) << 1))
 
     def command(self, op, argument=0, *words):
@@ -131,21 +130,18 @@ class Case:
 
     def symbol_after(self, tag, carrier_prb, gap):
         """Once the current symbol has ended, CARRIER is written and the next symbol's first
-        beat is offered gap core cycles after the last fft_tlast. Its end may then come while
-        descriptors matched at the last hand-over are still being sized again."""
+        beat is offered gap core cycles after the last fft_tlast."""
         self.model.symbol_end(self.current)
         self.model.write_register(0x008, carrier_prb)
         symbol = Symbol(tag, self.random.getrandbits(32), self.model.carrier_prb)
         self.symbols.append(symbol)
         self.current = symbol
-        self.within_resize = True
         self.command(OP_SYMBOL_AFTER, len(self.symbols) - 1, (gap << 16) | carrier_prb)
 
     def end(self, free_running=False):
         self.command(OP_END, int(free_running))
-        self.model.symbol_end(self.current, self.within_resize)
+        self.model.symbol_end(self.current)
         self.current = None
-        self.within_resize = False
 
     def tlast(self):
         self.command(OP_TLAST)
@@ -338,21 +334,11 @@ class Case:
             file.write(TITLE)
             for section in self.model.sections:
                 self.write_record(file, section, section.optional)
-                if section.alternative is not None:
-                    self.check_apart(section, section.alternative)
-                    self.write_record(file, section.alternative, True, alternative=True)
             file.write("ffffffff\n")
 
     @staticmethod
-    def check_apart(section, alternative):
-        """The bench tells two allowed outcomes apart by the first payload byte that differs."""
-        shorter = min(len(section.payload), len(alternative.payload))
-        if section.payload[:shorter] == alternative.payload[:shorter]:
-            raise ValueError(f"{section.header:08x}: outcomes agree over {shorter} bytes")
-
-    @staticmethod
-    def write_record(file, section, optional, alternative=False):
-        record = ((0xE << 28) | (int(alternative) << 25) | (int(optional) << 24)
+    def write_record(file, section, optional):
+        record = ((0xE << 28) | (int(optional) << 24)
                   | (section.stream << 16) | section.prb_count)
         file.write(f"{record:08x}\n{section.tag:08x}\n{section.header:08x}\n")
         payload = section.payload
@@ -985,7 +971,7 @@ def before_first_symbol():
 
 def resize_behind_head():
     """A descriptor taken around its symbol's end, after CARRIER changed, while a waiting
-    descriptor for that symbol is sized again at the head."""
+    descriptor for that symbol passes the sizing stages."""
     case = Case("resize_behind_head")
     tags = tag_series(make_tag(201, 4, 2, 6), 33)
     carriers = (24, 20)
@@ -1104,18 +1090,16 @@ def ready_bound():
 
 # The first gap is the least the bench meets once CARRIER is written. At the
 # last, the 1-PRB symbol's fft_tlast comes 35 core cycles after the 40-PRB
-# symbol's, within the six cycles to its hand-over and the 31 of its resize.
+# symbol's.
 REPEAT_GAP_FIRST = 14
 REPEAT_GAP_LAST = 23
 
 
 def repeated_tag():
-    """A waiting descriptor that runs to the carrier's end under a group-of-one mask is sized
-    again when its 40-PRB symbol becomes held, and a 1-PRB symbol with the same tag ends at
-    gaps swept across that resize. The specification bounds the resize but sets no least
-    time, so at every gap the descriptor may be served from either symbol, with 28 PRBs from
-    the first or one from the second. The bench accepts both and tells them apart by the
-    payload, and rejects the first symbol's size read from the second's buffer set."""
+    """A waiting descriptor that runs to the carrier's end under a group-of-one mask is matched
+    when its 40-PRB symbol becomes held, and a 1-PRB symbol with the same tag ends at gaps
+    swept across its sizing. At every gap the descriptor leaves with 28 PRBs from the first
+    symbol's buffer set."""
     case = Case("repeated_tag")
     gaps = range(REPEAT_GAP_FIRST, REPEAT_GAP_LAST + 1)
     tags = tag_series(make_tag(12, 3, 4, 5), 1 + len(gaps))

@@ -102,7 +102,6 @@ class Descriptor:
         self.rbg_size = rbg_size & 7
         self.rbg_mask = rbg_mask & 0xFFFFFFF
         self.comp_header = comp_header & 0xFF
-        self.sized_for = None
 
     def beats(self, reserved=0):
         """The three 64-bit beats, with the reserved bits filled from a 64-bit pattern."""
@@ -136,10 +135,6 @@ class Descriptor:
                 prbs.append(prb)
         return prbs
 
-    def sized_again(self, carrier_prb):
-        """Whether the descriptor is sized again when a symbol of carrier_prb PRBs is held."""
-        return (self.num_prb == 0 and self.rbg_size != 0) or self.sized_for != carrier_prb
-
     def out_of_range(self, carrier_prb):
         if self.num_prb == 0:
             return self.start_prb >= carrier_prb
@@ -171,7 +166,6 @@ class Section:
         self.optional = False
         self.confirmed = False
         self.unfinished = False
-        self.alternative = None
 
 
 class Scheduler:
@@ -192,7 +186,6 @@ class Scheduler:
         self.held = None
         self.last_ended = None
         self.waiting = []
-        self.resizing = []
         self.blocked = []
         self.stalled_sections = 0
         self.discard_next = True
@@ -209,11 +202,7 @@ class Scheduler:
         if name in IRQ_BITS:
             self.irq_status |= 1 << IRQ_BITS[name]
 
-    def symbol_end(self, symbol, within_resize=False):
-        """within_resize says that the symbol may end while descriptors matched at the last
-        hand-over are still being sized again, so each may instead meet this symbol."""
-        resizing = self.resizing if within_resize else []
-        self.resizing = []
+    def symbol_end(self, symbol):
         short = (self.discard_next or symbol.short_kind != 0 or symbol.carrier_changed
                  or symbol.num_prb != self.carrier_prb)
         self.discard_next = False
@@ -221,30 +210,10 @@ class Scheduler:
         if short:
             self.held = None
             self.event("short")
-        else:
-            self.held = symbol
-            self.event("symbols")
-        self.meet_after_resize(resizing)
-        if short:
             return
-        first = len(self.sections)
+        self.held = symbol
+        self.event("symbols")
         self.match_waiting()
-        self.resizing = [section for section in self.sections[first:]
-                         if section.descriptor.sized_again(symbol.num_prb)]
-
-    def meet_after_resize(self, sections):
-        """A descriptor still being sized when the next symbol ends is served from that symbol
-        when it repeats the tag, and is late otherwise."""
-        for section in sections:
-            descriptor = section.descriptor
-            if self.held is None or descriptor.tag != self.held.tag:
-                section.optional = True
-                self.late_slack += 1
-                continue
-            prbs = descriptor.included(self.held.num_prb)
-            if descriptor.out_of_range(self.held.num_prb) or not prbs:
-                raise ValueError("a resized descriptor that turns bad or empty is not modelled")
-            section.alternative = Section(descriptor, self.held, prbs)
 
     def match_waiting(self):
         if self.held is None:
@@ -252,10 +221,10 @@ class Scheduler:
         while self.waiting:
             descriptor = self.waiting[0]
             if descriptor.tag == self.held.tag:
-                if descriptor.out_of_range(self.held.num_prb):
-                    self.event("bad")
-                elif self.held_queue_full():
+                if self.held_queue_full():
                     break
+                elif descriptor.out_of_range(self.held.num_prb):
+                    self.event("bad")
                 else:
                     self.match(descriptor)
             elif newer(descriptor.tag, self.held.tag):
@@ -293,7 +262,6 @@ class Scheduler:
             elif self.last_ended is not None and not newer(descriptor.tag, self.last_ended):
                 self.event("bad" if descriptor.out_of_range(held_prb) else "late")
             elif len(self.waiting) < WAITING_QUEUE_ENTRIES:
-                descriptor.sized_for = held_prb
                 self.waiting.append(descriptor)
             else:
                 self.event("early")
@@ -357,10 +325,5 @@ class Scheduler:
         ranges["sections"] = (self.counters["sections"] - len(optional), self.counters["sections"])
         ranges["prbs"] = (self.counters["prbs"] - sum(s.prb_count for s in optional),
                           self.counters["prbs"])
-        for section in self.sections[self.counted_from:]:
-            if section.alternative is not None:
-                change = section.alternative.prb_count - section.prb_count
-                least, most = ranges["prbs"]
-                ranges["prbs"] = (least + min(change, 0), most + max(change, 0))
         ranges["late"] = (self.counters["late"], self.counters["late"] + self.late_slack)
         return ranges

@@ -3,8 +3,10 @@
 // the group mask, and are compared with the held symbol in its last stage,
 // where each is matched into the held queue, put in the waiting queue, or
 // dropped. The intake sizes a descriptor with the held symbol's PRB count, or
-// CARRIER's when none is held. A descriptor matched to a symbol of another
-// count is sized again, one group a cycle, before it goes on. Sections leave
+// CARRIER's when none is held. Waiting descriptors keep their raw fields and
+// are sized on their way to the held queue by four more stages of the same
+// steps, with the count of the symbol they are served from, as is a compare
+// stage descriptor matched to a symbol of another count. Sections leave
 // the held queue in order: each gets a record for the packer, and is expanded
 // group by group into PRB requests, one a cycle, with the next group found
 // while the current one is sent. The scheduler also tracks which buffer set
@@ -79,13 +81,27 @@ module ulsg_scheduler (
     logic [27:0] rest;
   } group_t;
 
-  // A waiting descriptor that runs to the carrier's end under a mask keeps
-  // the whole mask in its groups, because its PRB count is known only when
-  // its symbol is held. Such a descriptor is always sized again at the head.
+  // Waiting descriptors hold the crossing FIFO's fields and are sized only
+  // once their symbol is held.
   typedef struct packed {
-    section_t    section;
-    logic        range_bad;
+    logic [27:0] mask;
+    logic [59:0] data;
   } waiting_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        set;
+    logic [8:0]  prbs;
+    logic [59:0] data;
+    logic [27:0] mask;
+    logic [8:0]  listed;
+    logic        range_bad;
+    logic [27:0] groups;
+    logic [4:0]  touched;
+    logic        capped;
+    logic [8:0]  weight;
+    logic [4:0]  overhang;
+  } sizing_t;
 
   typedef struct packed {
     logic        valid;
@@ -186,7 +202,7 @@ module ulsg_scheduler (
     endcase
   endfunction
 
-  // Intake steps, shared by the intake stages and the resize copy
+  // Intake steps, shared by the intake and sizing stages
   // Listed PRBs and range against a PRB count, as {range_bad, listed}
   function automatic logic [9:0] listed_range(
     input logic [9:0] start,
@@ -242,6 +258,29 @@ module ulsg_scheduler (
     end
     group_weight = {code == 3'd0 ? listed : group_multiple(population, code),
                     code != 3'd0 && partial ? 5'(span - listed) : 5'd0};
+  endfunction
+
+  // Section entry from a descriptor's fields and sizes
+  function automatic section_t section_of(
+    input logic [59:0] data,
+    input logic [8:0]  listed,
+    input logic [27:0] groups,
+    input logic [8:0]  weight,
+    input logic [4:0]  overhang
+  );
+    section_t result;
+    result.stream         = data[1:0];
+    result.tag            = data[25:2];
+    result.section_id     = data[37:26];
+    result.start_prb      = data[47:38];
+    result.to_carrier_end = data[55:48] == 8'd0;
+    result.rb             = data[56];
+    result.group_code     = data[59:57];
+    result.listed         = listed;
+    result.groups         = groups;
+    result.excluded       = groups == 28'd0;
+    result.prb_count      = weight - 9'(overhang);
+    return result;
   endfunction
 
   logic [8:0]  carrier;
@@ -302,13 +341,20 @@ module ulsg_scheduler (
   logic [4:0]  wait_write;
   logic [5:0]  wait_count;
   logic [23:0] wait_head_tag;
-  logic [WAIT_DEPTH-1:0] wait_fresh;
   waiting_t    wait_head;
   // Only the tag of the entry behind the head is read
   /* verilator lint_off UNUSEDSIGNAL */
   waiting_t    wait_second;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] wait_second_tag;
+
+  // Sizing stages, each field read only from its own stage on
+  /* verilator lint_off UNUSEDSIGNAL */
+  sizing_t     sizing [4];
+  sizing_t     sizing_next [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  held_reserved;
+  logic        sizing_room;
 
   // Message grouping
   logic [3:0]  group_length;
@@ -330,34 +376,6 @@ module ulsg_scheduler (
   group_t      issue_group;
   logic        record_valid;
   logic        record_in_current;
-
-  // Resize
-  logic        resize_busy;
-  logic        resize_counting;
-  logic        resize_finished;
-  logic        resize_for_wait;
-  logic [9:0]  resize_start;
-  logic [7:0]  resize_num_prb;
-  logic        resize_rb;
-  logic [2:0]  resize_code;
-  logic [27:0] resize_mask;
-  logic [8:0]  resize_prbs;
-  logic [8:0]  resize_listed;
-  logic        resize_range_bad;
-  logic [8:0]  resize_offset;
-  logic [4:0]  resize_index;
-  logic [27:0] resize_groups;
-  logic [8:0]  resize_weight;
-  logic        resize_done;
-  logic        resize_to_wait;
-  logic        resize_to_third;
-
-  // Head sized again
-  logic        sized_valid;
-  logic [8:0]  sized_listed;
-  logic [27:0] sized_groups;
-  logic [8:0]  sized_prb_count;
-  logic        sized_range_bad;
 
   // Intake stage zero: the crossing FIFO's word
   // The word is registered before any arithmetic, because the FIFO's read
@@ -452,14 +470,7 @@ module ulsg_scheduler (
                                                          second_touched, second_capped);
 
   always_ff @(posedge clk) begin
-    if (resize_to_third) begin
-      third_listed    <= resize_listed;
-      third_range_bad <= resize_range_bad;
-      third_prbs      <= resize_prbs;
-      third_groups    <= resize_groups;
-      third_weight    <= resize_weight;
-      third_overhang  <= '0;
-    end else if (third_ready) begin
+    if (third_ready) begin
       third_data      <= second_data;
       third_mask      <= second_mask;
       third_listed    <= second_listed;
@@ -493,25 +504,13 @@ module ulsg_scheduler (
   logic        third_to_held;
   logic        third_bypass;
 
-  always_comb begin
-    third_section.stream     = third_data[1:0];
-    third_section.tag        = third_data[25:2];
-    third_section.section_id = third_data[37:26];
-    third_section.start_prb  = third_data[47:38];
-    third_section.to_carrier_end = third_data[55:48] == 8'd0;
-    third_section.rb         = third_data[56];
-    third_section.group_code = third_data[59:57];
-    third_section.listed     = third_listed;
-    third_section.groups     = third_groups;
-    third_section.excluded   = third_groups == 28'd0;
-    third_section.prb_count  = third_weight - 9'(third_overhang);
-  end
+  assign third_section = section_of(third_data, third_listed, third_groups, third_weight, third_overhang);
 
   assign third_bytes = 13'd4 + 13'(third_section.prb_count) * 13'd28;
 
   // An early descriptor's range is checked once its symbol is held. One for
-  // the held symbol but sized with another PRB count stalls here while the
-  // resize copy sizes it again.
+  // the held symbol but sized with another PRB count goes to the sizing
+  // stages behind the waiting descriptors.
   assign third_tag_early = !boundary_valid || third_compare[1];
   assign third_tag_match = !third_tag_early && symbol_present && third_compare[0];
   assign third_resize = third_valid && !third_malformed && third_tag_match && !third_prbs_match;
@@ -524,52 +523,47 @@ module ulsg_scheduler (
   logic [1:0]  wait_compare;
   logic        wait_active;
   logic        wait_tag_match;
-  section_t    wait_entry;
-  logic        wait_sized;
-  logic        wait_excluded;
-  logic        wait_range_bad;
-  logic        wait_resize;
-  logic        wait_bad;
-  logic        wait_match;
   logic        wait_late;
+  logic        wait_take;
   logic        wait_pop;
-  logic        wait_to_held;
   logic        third_to_wait;
+  logic        third_to_sizing;
 
   assign wait_second     = wait_queue[wait_read + 5'd1];
-  assign wait_second_tag = wait_second.section.tag;
-
-  // The head with its own sizes, once it has been sized again
-  always_comb begin
-    wait_entry = wait_head.section;
-    if (sized_valid) begin
-      wait_entry.listed    = sized_listed;
-      wait_entry.groups    = sized_groups;
-      wait_entry.excluded  = sized_groups == 28'd0;
-      wait_entry.prb_count = sized_prb_count;
-    end
-  end
+  assign wait_second_tag = wait_second.data[25:2];
 
   assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
   assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
-  assign wait_sized     = sized_valid || (wait_fresh[wait_read]
-                          && !(wait_head.section.to_carrier_end && wait_head.section.group_code != 3'd0));
-  assign wait_excluded  = wait_entry.excluded;
-  assign wait_range_bad = sized_valid ? sized_range_bad : wait_head.range_bad;
-  assign wait_resize    = wait_tag_match && !wait_sized;
-  assign wait_bad       = wait_tag_match && wait_sized && wait_range_bad;
-  assign wait_match     = wait_tag_match && wait_sized && !wait_range_bad;
   assign wait_late      = wait_active && !wait_tag_match;
-  assign wait_pop       = wait_late || wait_bad || (wait_match && (wait_excluded || !held_full));
-  assign wait_to_held   = wait_match && !wait_excluded && !held_full;
+  assign wait_take      = wait_tag_match && sizing_room;
+  assign wait_pop       = wait_late || wait_take;
+
+  // Sizing stages' output
+  // A descriptor enters the sizing stages only with a held entry free for
+  // it, so the last stage never waits and a waiting descriptor stays in the
+  // waiting queue while the held queue is full.
+  section_t    sized_section;
+  logic        sizing_busy;
+  logic        sizing_bad;
+  logic        sizing_drop;
+  logic        sizing_to_held;
+
+  assign sized_section  = section_of(sizing[3].data, sizing[3].listed, sizing[3].groups,
+                                     sizing[3].weight, sizing[3].overhang);
+  assign sizing_busy    = sizing[0].valid || sizing[1].valid || sizing[2].valid || sizing[3].valid;
+  assign sizing_bad     = sizing[3].valid && sizing[3].range_bad;
+  assign sizing_drop    = sizing[3].valid && (sizing[3].range_bad || sized_section.excluded);
+  assign sizing_to_held = sizing[3].valid && !sizing_drop;
+  assign sizing_room    = held_reserved != 4'(HELD_DEPTH);
 
   // Waiting descriptors for the held symbol go first, and one late drop and
   // one bad drop are counted a cycle, so the compare stage waits behind the
-  // waiting head.
-  assign third_go = third_valid && !third_resize
-                    && !(third_match && (wait_active || (!third_section.excluded && held_full)))
+  // waiting head and the sizing stages.
+  assign third_to_sizing = third_valid && third_resize && !wait_active && sizing_room;
+  assign third_go = third_valid && (!third_resize || third_to_sizing)
+                    && !(third_match && (wait_active || sizing_busy || (!third_section.excluded && held_full)))
                     && !(third_late && wait_late)
-                    && !(third_bad && wait_bad);
+                    && !(third_bad && sizing_bad);
   assign third_ready = !third_valid || third_go;
   assign third_to_wait = third_go && third_early && wait_count != 6'(WAIT_DEPTH);
 
@@ -644,35 +638,14 @@ module ulsg_scheduler (
     end else begin
       late_drop      <= (third_go && third_late) || wait_late;
       early_drop     <= third_go && third_early && wait_count == 6'(WAIT_DEPTH);
-      bad_descriptor <= (third_go && third_bad) || wait_bad;
+      bad_descriptor <= (third_go && third_bad) || sizing_bad;
     end
   end
 
   // Waiting queue
-  waiting_t third_waiting;
-
-  always_comb begin
-    third_waiting.section   = third_section;
-    third_waiting.range_bad = third_range_bad;
-    if (third_section.to_carrier_end && third_section.group_code != 3'd0) begin
-      third_waiting.section.groups = third_mask;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (third_to_wait) begin
-      wait_queue[wait_write] <= third_waiting;
-    end
-  end
-
-  // An entry is fresh while the held symbol's PRB count is the one it was
-  // sized with.
-  always_ff @(posedge clk) begin
-    if (reset || (symbol_done && symbol_prbs != held_prbs)) begin
-      wait_fresh <= '0;
-    end
-    if (third_to_wait) begin
-      wait_fresh[wait_write] <= third_prbs == held_prbs_next;
+      wait_queue[wait_write] <= {third_mask, third_data};
     end
   end
 
@@ -728,7 +701,7 @@ module ulsg_scheduler (
     if (wait_pop && wait_count > 6'd1) begin
       wait_head_tag <= wait_second_tag;
     end else if ((wait_pop || wait_count == 6'd0) && third_to_wait) begin
-      wait_head_tag <= third_section.tag;
+      wait_head_tag <= third_data[25:2];
     end
   end
 
@@ -750,9 +723,7 @@ module ulsg_scheduler (
   assign held_prbs_next = symbol_done ? symbol_prbs : held_prbs;
 
   always_ff @(posedge clk) begin
-    if (resize_to_third) begin
-      third_prbs_match <= resize_prbs == held_prbs_next;
-    end else if (third_ready) begin
+    if (third_ready) begin
       third_prbs_match <= second_prbs == held_prbs_next;
     end else begin
       third_prbs_match <= third_prbs == held_prbs_next;
@@ -770,95 +741,61 @@ module ulsg_scheduler (
     end
   end
 
-  // Resize
-  // The waiting head goes first. The fields and the held symbol's PRB count
-  // are loaded, the listed PRBs and range come a cycle later, and a masked
-  // descriptor then takes one group a cycle until its groups pass the listed
-  // PRBs. The result goes to the compare stage in place, or for the waiting
-  // head to its own registers. A resize is dropped at a symbol hand-over,
-  // because the next symbol may repeat the tag with another PRB count, and
-  // when its descriptor stops waiting for it.
-  logic [4:0] resize_size;
-  logic [8:0] resize_left;
-  logic       resize_included;
-  logic       resize_last;
+  // Sizing stages
+  // The same steps as the intake's stages zero to three, one a stage, with
+  // the held symbol's PRB count and buffer set taken when a descriptor
+  // enters. An entry that enters before a hand-over keeps that symbol's
+  // count and set, as the held queue's entries do.
+  always_comb begin
+    sizing_next[0]       = '0;
+    sizing_next[0].valid = wait_take || third_to_sizing;
+    sizing_next[0].set   = held_set;
+    sizing_next[0].prbs  = held_prbs;
+    sizing_next[0].data  = wait_take ? wait_head.data : third_data;
+    sizing_next[0].mask  = wait_take ? wait_head.mask : third_mask;
 
-  assign resize_size     = group_size(resize_code);
-  assign resize_left     = resize_listed - resize_offset;
-  assign resize_included = resize_mask[resize_index] && resize_offset < resize_listed;
-  assign resize_last     = resize_index == 5'd27 || 9'(resize_offset + 9'(resize_size)) >= resize_listed;
-  assign resize_done     = resize_busy && resize_counting && resize_finished;
-  assign resize_to_wait  = resize_done && resize_for_wait && wait_resize;
-  assign resize_to_third = resize_done && !resize_for_wait && third_resize;
+    sizing_next[1] = sizing[0];
+    {sizing_next[1].range_bad, sizing_next[1].listed} = listed_range(sizing[0].data[47:38], sizing[0].data[55:48],
+                                                                     sizing[0].data[56], sizing[0].prbs);
 
-  always_ff @(posedge clk) begin
-    if (reset || flush_fronthaul) begin
-      resize_busy     <= 1'b0;
-      resize_counting <= 1'b0;
-    end else if (!resize_busy) begin
-      resize_busy     <= wait_resize || third_resize;
-      resize_counting <= 1'b0;
-    end else if (resize_done || symbol_done || (resize_for_wait ? !wait_resize : !third_resize)) begin
-      resize_busy     <= 1'b0;
-      resize_counting <= 1'b0;
-    end else begin
-      resize_counting <= 1'b1;
-    end
+    sizing_next[2] = sizing[1];
+    {sizing_next[2].capped, sizing_next[2].touched, sizing_next[2].groups} =
+        group_span(sizing[1].listed, sizing[1].data[59:57], sizing[1].mask);
+
+    sizing_next[3] = sizing[2];
+    {sizing_next[3].weight, sizing_next[3].overhang} =
+        group_weight(sizing[2].listed, sizing[2].data[59:57], sizing[2].groups, sizing[2].touched,
+                     sizing[2].capped);
   end
 
   always_ff @(posedge clk) begin
-    if (!resize_busy) begin
-      resize_for_wait <= wait_resize;
-      resize_prbs     <= held_prbs;
-      if (wait_resize) begin
-        resize_start   <= wait_head.section.start_prb;
-        resize_num_prb <= wait_head.section.to_carrier_end ? 8'd0 : wait_head.section.listed[7:0];
-        resize_rb      <= wait_head.section.rb;
-        resize_code    <= wait_head.section.group_code;
-        resize_mask    <= wait_head.section.groups;
+    for (int k = 0; k < 4; k++) begin
+      sizing[k].set       <= sizing_next[k].set;
+      sizing[k].prbs      <= sizing_next[k].prbs;
+      sizing[k].data      <= sizing_next[k].data;
+      sizing[k].mask      <= sizing_next[k].mask;
+      sizing[k].listed    <= sizing_next[k].listed;
+      sizing[k].range_bad <= sizing_next[k].range_bad;
+      sizing[k].groups    <= sizing_next[k].groups;
+      sizing[k].touched   <= sizing_next[k].touched;
+      sizing[k].capped    <= sizing_next[k].capped;
+      sizing[k].weight    <= sizing_next[k].weight;
+      sizing[k].overhang  <= sizing_next[k].overhang;
+      if (reset) begin
+        sizing[k].valid <= 1'b0;
       end else begin
-        resize_start   <= third_data[47:38];
-        resize_num_prb <= third_data[55:48];
-        resize_rb      <= third_data[56];
-        resize_code    <= third_data[59:57];
-        resize_mask    <= third_mask;
-      end
-    end
-    if (!resize_counting) begin
-      {resize_range_bad, resize_listed} <= listed_range(resize_start, resize_num_prb, resize_rb, resize_prbs);
-      resize_offset   <= '0;
-      resize_index    <= '0;
-      resize_groups   <= resize_code == 3'd0 ? 28'd1 : 28'd0;
-      resize_weight   <= '0;
-      resize_finished <= 1'b0;
-    end else if (!resize_finished) begin
-      resize_offset   <= resize_offset + 9'(resize_size);
-      resize_index    <= resize_index + 5'd1;
-      resize_finished <= resize_code == 3'd0 || resize_last;
-      if (resize_code == 3'd0) begin
-        resize_weight <= resize_listed;
-      end else if (resize_included) begin
-        resize_groups[resize_index] <= 1'b1;
-        resize_weight <= resize_weight + (resize_left < 9'(resize_size) ? resize_left : 9'(resize_size));
+        sizing[k].valid <= sizing_next[k].valid;
       end
     end
   end
 
-  // The waiting head's own size registers hold until it leaves.
+  // Held entries taken or promised to the sizing stages
   always_ff @(posedge clk) begin
-    if (reset || flush_fronthaul || wait_pop || symbol_done) begin
-      sized_valid <= 1'b0;
-    end else if (resize_to_wait) begin
-      sized_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (resize_to_wait) begin
-      sized_listed    <= resize_listed;
-      sized_groups    <= resize_groups;
-      sized_prb_count <= resize_weight;
-      sized_range_bad <= resize_range_bad;
+    if (reset) begin
+      held_reserved <= '0;
+    end else begin
+      held_reserved <= held_reserved + 4'(wait_take || third_to_sizing || third_to_held)
+                       - 4'(issue_head) - 4'(sizing_drop);
     end
   end
 
@@ -867,12 +804,14 @@ module ulsg_scheduler (
   section_t   held_entry;
   logic [12:0] held_entry_bytes;
   logic       held_entry_same;
+  logic       held_entry_set;
   logic [3:0] held_slot;
 
-  assign held_push = wait_to_held || third_to_held;
+  assign held_push = sizing_to_held || third_to_held;
   assign held_full = held_count == 4'(HELD_DEPTH);
-  assign held_entry       = wait_to_held ? wait_entry : third_section;
-  assign held_entry_bytes = wait_to_held ? 13'd4 + 13'(wait_entry.prb_count) * 13'd28 : third_bytes;
+  assign held_entry       = sizing_to_held ? sized_section : third_section;
+  assign held_entry_bytes = sizing_to_held ? 13'd4 + 13'(sized_section.prb_count) * 13'd28 : third_bytes;
+  assign held_entry_set   = sizing_to_held ? sizing[3].set : held_set;
   assign held_entry_same  = {held_entry.stream, held_entry.tag} == last_key;
   assign held_slot = held_count - 4'(issue_head);
 
@@ -881,7 +820,7 @@ module ulsg_scheduler (
       if (held_push && held_slot == 4'(k)) begin
         held_sections[k] <= held_entry;
         held_bytes[k]    <= held_entry_bytes;
-        held_sets[k]     <= held_set;
+        held_sets[k]     <= held_entry_set;
         held_same[k]     <= held_entry_same;
       end else if (issue_head) begin
         held_sections[k] <= held_sections[(k + 1) % HELD_DEPTH];
@@ -1090,6 +1029,11 @@ module ulsg_scheduler (
       end
       if (current.valid && current.set == 1'(k)) begin
         set_busy[k] = 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (sizing[s].valid && sizing[s].set == 1'(k)) begin
+          set_busy[k] = 1'b1;
+        end
       end
       for (int e = 0; e < HELD_DEPTH; e++) begin
         if (4'(e) < held_count && held_sets[e] == 1'(k)) begin

@@ -121,7 +121,6 @@ module ulsg_tb;
   // Expected sections
   int record_offset [0:MAX_RECORDS-1];
   bit record_optional [0:MAX_RECORDS-1];
-  bit record_alternative [0:MAX_RECORDS-1];
   int record_count = 0;
   int expected_queue [4][$];
 
@@ -514,7 +513,6 @@ module ulsg_tb;
   int section_length = 0;
   logic [31:0] section_header = '0;
   int section_record = -1;
-  int section_alternative = -1;
   int message_records [$];
   int expected_sequence [4] = '{0, 0, 0, 0};
   bit sequence_loose [4] = '{0, 0, 0, 0};
@@ -566,13 +564,9 @@ module ulsg_tb;
           && expected_words[record_offset[record] + 2] == section_header) begin
         void'(expected_queue[message_stream].pop_front());
         section_record = record;
-        section_alternative = -1;
         section_length = 28 * int'(info[9:0]);
         message_records.push_back(record);
         check_order(record);
-        if (expected_queue[message_stream].size() > 0
-            && record_alternative[expected_queue[message_stream][0]])
-          section_alternative = expected_queue[message_stream].pop_front();
         return;
       end
       if (record_optional[record]) begin
@@ -586,25 +580,6 @@ module ulsg_tb;
       message_bad = 1'b1;
       return;
     end
-  endtask
-
-  // A section with two allowed outcomes is checked against both until a
-  // payload byte tells them apart
-  task automatic choose_outcome(input logic [7:0] value, input int index);
-    logic [7:0] first_value;
-    logic [7:0] second_value;
-    first_value = expected_byte(section_record, index);
-    second_value = expected_byte(section_alternative, index);
-    if (first_value == second_value)
-      return;
-    if (value == second_value) begin
-      $display("stream %0d section %08h: record %0d arrived as its alternative, record %0d",
-               message_stream, section_header, section_record, section_alternative);
-      section_record = section_alternative;
-      section_length = 28 * int'(expected_words[record_offset[section_record]][9:0]);
-      message_records[message_records.size() - 1] = section_record;
-    end
-    section_alternative = -1;
   endtask
 
   task automatic receive_byte(input logic [7:0] value);
@@ -649,8 +624,6 @@ module ulsg_tb;
         match_section();
       return;
     end
-    if (section_alternative >= 0)
-      choose_outcome(value, section_byte - 4);
     if (value != expected_byte(section_record, section_byte - 4)) begin
       fail($sformatf("stream %0d section %08h: PRB %0d byte %0d is %02h, expected %02h",
                      message_stream, section_header, (section_byte - 4) / 28,
@@ -1628,7 +1601,6 @@ module ulsg_tb;
       end
       record_offset[record_count] = offset;
       record_optional[record_count] = expected_words[offset][24];
-      record_alternative[record_count] = expected_words[offset][25];
       expected_queue[expected_words[offset][17:16]].push_back(record_count);
       record_count++;
       offset += 3 + 7 * int'(expected_words[offset][9:0]);
