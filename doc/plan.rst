@@ -452,14 +452,13 @@ and keeps the ingress phase in its written encoding, because synthesis
 treated the first as power-up don't-cares and recoded the second, and the
 sign-off's RTL comparison failed on both.
 9cb2264 reads the head of the scheduler's waiting queue through a copy of
-its read pointer for each of the 100 section bits, because the pointer's
+its read pointer for each entry bit, because the pointer's
 lowest bit drove 3,200 mux inputs and its buffer tree was the worst fr2
 setup path of run 012 (-49.9 ps at the slow corner).
-51b3bfd and abca2dd mend four defects that whole-block simulation showed:
+51b3bfd and 4c1480e mend four defects that whole-block simulation showed:
 a clock mux return that turned both legs on, ``cp_tready`` high at the first
 ``fh_clk`` edge of a fronthaul reset, a crossing FIFO side released before
 the other side had cleared, and descriptors sized by ``CARRIER`` rather than
-by their symbol. The first sizing mend kept a mask and a PRB count in every
-waiting entry and took the die to 103,497 um2 (run 018). abca2dd keeps a
-range flag and a fresh bit instead, and sizes a stale or masked head again
-one group a cycle, so the die stays at 99,878 um2.
+by their symbol. Waiting entries keep the descriptor's raw fields, and four
+sizing stages size each one with its symbol's PRB count as it is matched,
+one a cycle, so the die stays at 99,878 um2.
