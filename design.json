@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload,before_first_symbol",
       "+test=fr1,section_rate",
-      "+test=sections,repeated_tag",
+      "+test=sections,repeated_tag,full_queue_repeat",
       "+test=exclusions",
       "+test=early_late,resize_behind_head",
       "+test=backpressure",

@@ -1177,12 +1177,43 @@ def section_rate():
     case.finish()
 
 
+def full_queue_repeat():
+    """Three descriptors for the held symbol wait at the intake behind a full held queue while
+    a symbol with the same tag and one PRB more or less arrives and ends (120, 121, then 120
+    PRBs again). The first waits in the compare stage. All three run to the carrier's end, so
+    each must leave with the new symbol's PRB count."""
+    case = Case("full_queue_repeat")
+    tag = make_tag(150, 6, 2, 8)
+    carriers = (120, 121, 120)
+    case.write(0x008, carriers[0])
+    case.flush(tag)
+    case.symbol(tag)
+    case.end()
+
+    for carrier in carriers[1:]:
+        case.uplane(UPLANE_LOW)
+
+        # Ten sections of 100 PRBs stop the read path and fill the held queue
+        for index in range(10):
+            case.descriptor(index & 3, tag, index, 100)
+        case.descriptor(1, tag, 0, 0)
+        case.descriptor(2, tag, 0, 0, rb=1)
+        case.descriptor(3, tag, 119, 0)
+        case.write(0x008, carrier)
+        case.symbol(tag)
+        case.end()
+        case.uplane(UPLANE_HIGH)
+        case.drain()
+        case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
                      cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol,
-                     resize_behind_head, repeated_tag, section_rate):
+                     resize_behind_head, repeated_tag, section_rate, full_queue_repeat):
         generate()
 
 
