@@ -484,13 +484,13 @@ def exclusions():
     case.finish()
 
 
-def malformed(case, tag):
-    case.descriptor(0, tag, 10, 4, comp_header=0x81)
-    case.descriptor(1, tag, 0, 4, keeps=(0xFF, 0xFF, 0x0F))
-    case.descriptor(2, tag, 260, 10)
-    case.descriptor(3, tag, 264, 0)
-    case.descriptor(0, tag, 20, 4, lasts=(0, 1))
-    case.descriptor(1, tag, 30, 4, lasts=(0, 0, 0, 1), extra_beats=1)
+def malformed(case, tag, settle=True):
+    case.descriptor(0, tag, 10, 4, comp_header=0x81, settle=settle)
+    case.descriptor(1, tag, 0, 4, keeps=(0xFF, 0xFF, 0x0F), settle=settle)
+    case.descriptor(2, tag, 260, 10, settle=settle)
+    case.descriptor(3, tag, 264, 0, settle=settle)
+    case.descriptor(0, tag, 20, 4, lasts=(0, 1), settle=settle)
+    case.descriptor(1, tag, 30, 4, lasts=(0, 0, 0, 1), extra_beats=1, settle=settle)
 
 
 def early_late():
@@ -1208,12 +1208,55 @@ def full_queue_repeat():
     case.finish()
 
 
+def bad_during_sizing():
+    """Thirty waiting descriptors out of range of their 24-PRB symbol are counted in CNT_BAD one
+    a core cycle once it becomes held, while malformed descriptors arrive without a break from
+    before that symbol's end until well after. The two kinds meet in the same cycle, and
+    each must be counted on its own."""
+    case = Case("bad_during_sizing")
+    tags = tag_series(make_tag(230, 1, 7, 2), 3)
+    case.write(0x008, 24)
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+    pick = case.random
+
+    for trial, tag in enumerate(tags[1:]):
+
+        # Past the carrier's end by startPrb, by the last listed PRB, or under a mask
+        fields = []
+        for index in range(30):
+            kind = index % 3
+            if kind == 0:
+                fields.append((index & 3, pick.randrange(24, 300), 0, 0, 0))
+            elif kind == 1:
+                fields.append((index & 3, pick.randrange(24), 25, 0, 0))
+            else:
+                fields.append((index & 3, pick.randrange(8, 24), 17, 1, pick.getrandbits(28)))
+
+        # Two in range behind them
+        fields.append((0, 0, 0, 0, 0))
+        fields.append((1, 3, 12, 2, 0x2D))
+        case.burst(tag, fields)
+
+        # Malformed descriptors across the symbol's end
+        case.symbol(tag)
+        case.at_beat(40 - 20 * trial)
+        for _ in range(3):
+            malformed(case, tags[trial], settle=False)
+        case.end()
+        case.drain()
+        case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
                      cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol,
-                     resize_behind_head, repeated_tag, section_rate, full_queue_repeat):
+                     resize_behind_head, repeated_tag, section_rate, full_queue_repeat,
+                     bad_during_sizing):
         generate()
 
 
