@@ -11,61 +11,25 @@ flow on OpenROAD and Yosys.
 
 ![routed layout, run 013 third build](runs/pictures/run013-third-build-routed.png)
 
-The RTL is frozen at commit d2de37c (see the block plan), and has changed
-since in e74f122, which registers the C-plane crossing word for timing, in
-c5279c6, which removes two synthesis don't-cares that the sign-off's RTL
-comparison failed on, in 9cb2264, which reads the scheduler's waiting
-queue head through per-bit copies of its read pointer for timing, and in
-51b3bfd, abca2dd, 5da21a8 and 06e7b80, which mend four defects that
-simulation of the whole block showed, and two faults of the first mends
-(see below).
+The RTL was frozen at commit d2de37c. Later changes, each with its reason,
+are listed in the block plan's RTL freeze section. Against release 1.0,
+main's RTL has the clock mux that re-checks the other leg before it enables
+its own, `cp_tready` gated by the parser's reset, the crossing FIFO's resets
+released in order through `core_fifo_clear`, and descriptors sized and
+range-checked with the PRB count of the symbol they are served from, waiting
+ones in four sizing stages as they are matched. The interface specification
+describes that behaviour.
 
-**Main after release 1.0 is not signed off.** Its RTL mends a clock mux
-return of `clk_sel` within a few nanoseconds that turned both PLL legs on,
-`cp_tready` still high at the first `fh_clk` edge of a fronthaul reset, a
-crossing FIFO side released before the other side had cleared after a short
-core reset, and descriptors sized and range-checked with `CARRIER` as it
-stood rather than with the PRB count of the symbol they are served from.
-Each has a test that fails on release 1.0's RTL and passes on main's (bench
-runs `core_reset_pulse`, `cplane_fh_reset` and the end of `registers`, the
-four-state run `cplane`, and the `clk_sel` return sweep of the clock-switch
-run). The first form of the sizing mend (51b3bfd) took the die to 103,497
-um2 and was stopped at detailed routing (run 018); abca2dd sizes again one
-group a cycle and keeps the die at 99,878 um2. Its serial resize reported a
-resize started the cycle after another ended as done at once, with the
-earlier descriptor's sizes (found by the induction proof of the mutant
-proofs). 5da21a8 mends it, and bench run `resize_behind_head`, chained
-behind `early_late`, fails on c63eb92's RTL and passes on 5da21a8's.
-06e7b80 also ends a resize at every symbol hand-over, because a symbol
-repeating the held tag with another PRB count left a waiting descriptor
-sized for the old symbol. Bench run `before_first_symbol` (behind
-`workload`) catches a mutant of the early test that no run caught. Run 019
-built a clean clone of c63eb92, which lacks 5da21a8 and 06e7b80, to the
-first pass of its detailed route and was stopped there. Release 1.0's
-figures below are of its own RTL (5f20314 and earlier), not of main's.
+**Main is not signed off.** Its layout and sign-off stand in the Releases
+table and under Known weaknesses.
 
-**Release 1.0** is run 013's third build, signed off: `make signoff` on
-its finished database gave **SIGNOFF PASS** (28 groups passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable), and every
-own check and the views check passed in the same run. The database was
-built from a clean clone of 1083fdf (the clock trunk at the minimum width
-and twice the spacing on M6 and M7), and `make signoff` ran on it at
-4b88c59, whose changes against 1083fdf are comments, documents, the
-Makefile's `SIGNOFF_DATABASE` and the emptied pending list, so no stage
-of the flow ran again. The run wrote its figures to `runs/signoff.csv`,
-committed at 350bf4f. The release run (`signoff run signoff/ulsg.toml
---release`, signoff 1.6d) on the same database at 350bf4f gave **SIGNOFF
-PASS** as a release (29 groups passed, the record among them, every
-figure within its bound of `runs/signoff.csv`; frozen, antenna, rebuilt,
-levels and faults not applicable). Nothing stands in `signoff/pending`.
-Release 1.0 is commit 350bf4f; it stays buildable from that commit.
-
-Every mode meets setup and hold at SS, TT and FF (worst setup +1.8 ps,
-fr2 at SS; worst hold +8.4 ps, shift at FF), and the core insertion is
-349.7 ps in fr2 and 344.6 ps in fr1 against 350 ps. The smallest margins
-are listed under Known weaknesses.
-
-Run 013's record in `runs/` gives the figures of all three builds.
+**Release 1.0** (commit 350bf4f) is signed off. `make signoff` on run 013's
+third build gave SIGNOFF PASS with every own check and the views check
+passed, and `signoff run signoff/ulsg.toml --release` on the same database
+gave SIGNOFF PASS as a release. That database was built from a clean clone
+of 1083fdf and signed off at 4b88c59, whose changes against 1083fdf ran no
+stage of the flow again. Release 1.0 stays buildable from its commit, and
+nothing stands in `signoff/pending`.
 
 ## Releases
 
@@ -88,17 +52,18 @@ a 10% derate, so those figures are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 9cb2264 and c63eb92 | met |
-| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 9cb2264 and c63eb92 | met |
-| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,091 | bench `fr1`, 9cb2264 and c63eb92 | met |
+| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 309ad19 | met |
+| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 309ad19 | met |
+| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,090 | bench `fr1`, 309ad19 | met |
+| FR1 sections of four PRBs or more, masked to the carrier's end | the FR1 symbol's rate, 1,100 core cycles for 1,092 PRBs | 128 PRBs in 125.8 core cycles, 896 in 893.4, 1,204 in 1,202.9, as with the same PRBs listed by numPrb | bench `section_rate`, 309ad19 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Coverage, lines and branches | 90% | 99.91% of lines, 99.58% of branches; main 99.26% and 99.41% | `signoff --only coverage`, 9cb2264; `make mutants` at 5f7fd51 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; main 28 of 30, 17 of 20 (93.3% and 85%) | `signoff --only mutants`, 9cb2264; `make mutants` at 5f7fd51 | met |
-| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,679 with 18,610 flip-flops (run 012: 111,537); main: 115,281 with 18,958 (51b3bfd: 129,207) | run 013 synthesis, f1152ac; `make synth` of c63eb92 (run 019) | within the allowance |
+| Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.59% | `signoff --only coverage`, 9cb2264; `make mutants` at 309ad19 | met |
+| Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` at 309ad19 | met |
+| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 113,093 with 18,696 | run 013 synthesis, f1152ac; run 020 synthesis, 4c1480e | within the allowance |
 | Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
 | Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
-| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.40% of the core, 15,694.0 um2 of cells; 51b3bfd: 103,497 um2, run 018) | sign-off, run 013 third build, `make signoff` at 4b88c59; outline of c63eb92 (run 019) | met for release 1.0; main's not yet signed off |
+| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.30% of the core, 15,604.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 020 floorplan, 4c1480e | met for release 1.0; main's not yet signed off |
 | Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met, 0.3 ps inside |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
@@ -120,29 +85,32 @@ a 10% derate, so those figures are estimates.
 
 ## Known weaknesses
 
-- The clock mux's request now also reads the other leg's first stage, and
-  its enable checks the request again as it rises, so the enable can sample
-  a changing signal. It has the low half of its clock to settle before the
+- The clock mux's request also reads the other leg's first stage, and its
+  enable checks the request again as it rises, so the enable can sample a
+  changing signal. It has the low half of its clock to settle before the
   clock gate's latch closes. The sign-off's crossing check takes these
   chains as scheme `other`, on their written reason alone. The clock-switch
-  run's `clk_sel` return sweep (632 returns on the RTL; seeds 1 to 3 on the
-  synthesized netlists of 5f20314, where it fails, and of 51b3bfd and of
-  abca2dd's RTL with main's clock mux, 52 returns a seed, where every phase
-  was 0.500 ns or more) checks every core clock and `cfg_clk_out` phase;
-  no routed netlist of main has run it.
-- A waiting descriptor that runs to the carrier's end under a mask, or one
-  sized for another PRB count, is sized again at the head one group a
-  cycle, up to 31 core cycles. No bench figure moved (c63eb92). Bench run
-  `repeated_tag`, chained behind `sections`, ends a 1-PRB symbol with the
-  same tag at ten gaps across that resize and accepts service from either
-  symbol. It fails on 5da21a8's RTL, which read the 40-PRB size from the
-  1-PRB symbol's buffer set, and passes on 06e7b80's.
+  run's `clk_sel` return sweep checks every core clock and `cfg_clk_out`
+  phase: 632 returns on the RTL, and 52 returns a seed (seeds 1 to 3) on
+  the synthesized netlists of 51b3bfd and abca2dd, whose clock mux is
+  main's, where every phase was 0.500 ns or more. No routed netlist of main
+  has run it.
+- A waiting descriptor enters the sizing stages only with a held entry free
+  for it, counting the entries already being sized, and is found empty or
+  out of range only in the last stage. Behind a full held queue an
+  out-of-range waiting descriptor therefore waits like any other, and is
+  counted late rather than bad if the next symbol ends first. The bench
+  does not reach that case.
+- Bench run `section_rate`, chained behind `fr1`, holds masked sections to
+  the FR1 symbol's rate in proportion (PRBs times 1,100/1,092 core cycles)
+  with no allowance for start-up, so the first shape's bound of 129 cycles
+  leaves 3.2. The bench builds `LANES = 2` only, so the half-PRB rate of
+  one lane is not timed.
 - Not tested: the fronthaul-side form of the FIFO reset order (a short
   `fh_rst_n` pulse while the core clock is stopped for a switch), which
   rests on the logic alone; `cp_tready` at power-up in the main bench,
   where Verilator starts every register at zero (the four-state run
-  `cplane` covers it); and the order of the range check against a full
-  held queue.
+  `cplane` covers it).
 - The bound of five `fh_clk` cycles for `cp_tready` to rise once both
   resets have ended is timed by bench run `ready_bound`, chained behind
   `latency`: `fh_rst_n` alone, `core_rst_n` alone and both with either
@@ -153,23 +121,15 @@ a 10% derate, so those figures are estimates.
   A core reset alone leaves `cp_tready` high up to the next `fh_clk` edge,
   which the specification's two cycles allow, so the port can take a beat
   in that time.
-- The sign-off's mutant run on 5f7fd51 left three mutants alive besides
-  the two that `tests/mutants/run.py` proves equivalent. Bench run
-  `before_first_symbol` now catches the third, `!boundary_valid` in the
-  compare stage's early test (control mutants 90% on 4bed5f7). The clock
-  mux's `!fr2_pending` term of `fr1_request` guards only a window of gate
-  delays that a zero-delay simulation cannot open, and no check of the
-  specification tells it apart. The compare of the resize's PRB count with
-  the held symbol's, when the resize writes the compare stage, matters only
-  when a symbol repeating the held tag with a third PRB count ends within
-  the resize, about two cycles after the descriptor's intake, which the
-  bench cannot time; both stay alive.
-- The mutant proofs (`make mutant-proofs`) hold on 5da21a8's scheduler.
-  Their invariant allows no group bit at or beyond the listed count in the
-  third intake stage or in a waiting entry, save an entry that runs to the
-  carrier's end under a mask, which keeps its whole mask until it is sized
-  again. The same invariant fails from reset on c63eb92's scheduler.
-  `make mutant-proofs` passed on 7983fab (06e7b80's RTL) in 6 min 51 s.
+- The sign-off's mutant run on 309ad19 left three mutants alive. Two are
+  proved equivalent by `tests/mutants/run.py` (see below). The third, the
+  clock mux's `!fr2_pending` term of `fr1_request`, guards only a window of
+  gate delays that a zero-delay simulation cannot open, and no check of
+  the specification tells it apart.
+- The mutant proofs (`make mutant-proofs`) passed on 4c1480e's scheduler
+  in 4 min 47 s, and its plant failed. Their invariant allows no group bit
+  at or beyond the listed count in the intake's second and third stages,
+  the last two sizing stages, the held queue and the expansion slots.
 - Run 019 (clean clone of c63eb92) closed global route with +0.16 ps of
   setup, +10.0 ps of hold and no overflow, but its core clock read 383.3
   ps of insertion and 82.3 ps of skew there (limits 350 and 80), against
