@@ -351,9 +351,12 @@ The flow builds the core tree itself ahead of the tree builder
 a second ``BUFx24`` at the centre of the core registers, and three levels
 of buffers (4 and 8 ``BUFx24``, then 16 ``BUFx16f`` each) split the
 registers into halves at their centres, down to 512 leaves of about 33
-registers. A leaf group whose registers span more than 45 um (half the
-perimeter of their box) is halved again, since the long groups in the macro
-channels broke the clock slew limit in run 011.
+registers. Each halving is taken across x or y, whichever leaves the two
+halves the smaller span, so that a register far out in a macro channel
+cannot turn a split across the band (run 020). A leaf group whose
+registers span more than 45 um (half the perimeter of their box) is halved
+again, since the long groups in the macro channels broke the clock slew
+limit in run 011.
 
 Every clock net between two buffers is routed on M6 and M7, which have
 about 12 ohm/um against 19 on M5 and over 30 on M2 to M4. The trunk, the

@@ -163,9 +163,8 @@ if { $channel_x == "" } {
 # Core tree
 # The tree builder gave the core eight levels and 516 ps of insertion, so the
 # core tree is built here. Each level splits every group of registers into
-# equal halves across its longer side until it has its fan-out. Its leaves,
-# about 560, take up to 34 registers each and stand at their registers'
-# centroid.
+# equal halves, across x or y, until it has its fan-out. Its leaves, about
+# 560, take up to 34 registers each and stand at their registers' centroid.
 set ulsg::leaf_span_um 45.0
 set core_tree_levels {
   4 BUFx24_ASAP7_75t_SL
@@ -173,6 +172,19 @@ set core_tree_levels {
   16 BUFx16f_ASAP7_75t_SL
 }
 
+# Span of a list of {pin x y} points: half the perimeter of their box
+proc ulsg::point_span { points } {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+# A group is halved along the axis whose halves span less. Halving across
+# the longer side of the group's box let one register at the far end of a
+# macro channel, 80 um off the band, turn the first split of the west half
+# from x to y in run 019, and its two level-1 nets then spanned the half's
+# whole width.
 proc ulsg::split { pins parts } {
   if { $parts <= 1 } {
     return [list $pins]
@@ -182,16 +194,21 @@ proc ulsg::split { pins parts } {
     set box [[$iterm getInst] getBBox]
     lappend points [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set axis [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat \
-    [ulsg::split [lrange $sorted 0 [expr { $half - 1 }]] [expr { $parts / 2 }]] \
-    [ulsg::split [lrange $sorted $half end] [expr { $parts / 2 }]]]
+  set half [expr { [llength $points] / 2 }]
+  set best_span ""
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $points]
+    set low [lrange $sorted 0 [expr { $half - 1 }]]
+    set high [lrange $sorted $half end]
+    set span [expr { max([ulsg::point_span $low], [ulsg::point_span $high]) }]
+    if { $best_span == "" || $span < $best_span } {
+      set best_span $span
+      set halves [list $low $high]
+    }
+  }
+  return [concat {*}[lmap group $halves {
+    ulsg::split [lmap point $group { lindex $point 0 }] [expr { $parts / 2 }]
+  }]]
 }
 
 proc ulsg::group_span { pins } {
