@@ -229,3 +229,13 @@ violations.
      - 0
      -
      - die 99,878 (335.07 x 298.08 um); cells 15,694.0 with scan twins
+   * - 020
+     - 2026-12-25
+     - trials on run 019's placement of c63eb92 with main's flow; e351486 (split axis by the halves' span)
+     - global route and its repair
+     - +0.02 after the tree, -42.77 at global route before its repair and +0.14 after it
+     - 0 at global route after its repair
+     - +10.01 (FF, every mode) at global route, 376 buffers after the tree, 269 and 43 at global route
+     - 0 after 4 extra iterations
+     -
+     - as run 019
