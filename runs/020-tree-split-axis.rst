@@ -38,7 +38,7 @@ Run 018's placement (51b3bfd), whose registers all lay above y = 89 um,
 split its west half across x into two quarters. Run 017's database is no
 longer kept, so its split was not read.
 
-Fix (e351486)
+Fix (8079cc4)
 -------------
 
 Each group is now halved across the axis whose halves span less (the
@@ -60,7 +60,7 @@ far register ends in a leaf of its own group with three band registers.
      - 383.3, 82.3
      - 678
      - +1.62
-   * - Trial 1, e351486
+   * - Trial 1, 8079cc4
      - 315.0, 38.4
      - 351.6, 55.0
      - 376

@@ -231,7 +231,7 @@ violations.
      - die 99,878 (335.07 x 298.08 um); cells 15,694.0 with scan twins
    * - 020
      - 2026-12-25
-     - trials on run 019's placement of c63eb92 with main's flow; e351486 (split axis by the halves' span)
+     - trials on run 019's placement of c63eb92 with main's flow; 8079cc4 (split axis by the halves' span)
      - global route and its repair
      - +0.02 after the tree, -42.77 at global route before its repair and +0.14 after it
      - 0 at global route after its repair
