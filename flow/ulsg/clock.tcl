@@ -31,6 +31,40 @@ foreach inst $delay_buffers {
 }
 puts "Removed [llength $delay_buffers] delay buffers."
 
+# Spread builder leaves
+# The builder groups cfg_clk and fh_clk registers under a leaf by their place
+# in its tree, not only by distance. In run 021 two cfg_clk leaves spanned 88
+# and 91 um, and one of them reached 69.5 ps of clock slew at TT, where the
+# builder's own clusters span up to 52 um at 26 ps. A leaf whose registers
+# span more than one and a half core leaves is halved, and the half farther
+# from it moves to a second buffer at that half's centre, on the same input.
+set spread_leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    set pins [ulsg::clock_pins [[$inst findITerm Y] getNet]]
+    if { [llength $pins] > 1 && [ulsg::group_span $pins] > 1.5 * $ulsg::leaf_span_um } {
+      lappend spread_leaves [list $inst $pins]
+    }
+  }
+}
+foreach leaf $spread_leaves {
+  lassign $leaf inst pins
+  lassign [$inst getLocation] leaf_x leaf_y
+  set far ""
+  foreach half [ulsg::split $pins 2] {
+    lassign [ulsg::centre $half] x y
+    set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+    if { $far == "" || $distance > $far_distance } {
+      set far $half
+      set far_distance $distance
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  set net [ulsg::clock_buffer_clear [$inst getName]_far [[$inst getMaster] getName] {*}[ulsg::centre $far] $input]
+  ulsg::move_pins $far $net
+}
+puts "Halved [llength $spread_leaves] spread builder leaves."
+
 # Macro trunk
 # The macros' clock pins lie 84 um beyond the band, further from the mux than
 # any register, so their trunk starts on the mux output beside the first core
