@@ -349,9 +349,19 @@ module ulsg_scheduler (
   logic [23:0] wait_second_tag;
 
   // Sizing stages, each field read only from its own stage on
+  // The stages are one array, written and read whole, because Icarus cannot
+  // select a member of an array element, and the mutant proofs' register cut
+  // leaves a struct register that is not an array element in place.
   /* verilator lint_off UNUSEDSIGNAL */
   sizing_t     sizing [4];
-  sizing_t     sizing_next [4];
+  sizing_t     sizing_taken;
+  sizing_t     sizing_listed;
+  sizing_t     sizing_grouped;
+  sizing_t     sizing_weighed;
+  sizing_t     taken_next;
+  sizing_t     listed_next;
+  sizing_t     grouped_next;
+  sizing_t     weighed_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  held_reserved;
   logic        sizing_room;
@@ -548,12 +558,13 @@ module ulsg_scheduler (
   logic        sizing_drop;
   logic        sizing_to_held;
 
-  assign sized_section  = section_of(sizing[3].data, sizing[3].listed, sizing[3].groups,
-                                     sizing[3].weight, sizing[3].overhang);
-  assign sizing_busy    = sizing[0].valid || sizing[1].valid || sizing[2].valid || sizing[3].valid;
-  assign sizing_bad     = sizing[3].valid && sizing[3].range_bad;
-  assign sizing_drop    = sizing[3].valid && (sizing[3].range_bad || sized_section.excluded);
-  assign sizing_to_held = sizing[3].valid && !sizing_drop;
+  assign sized_section  = section_of(sizing_weighed.data, sizing_weighed.listed, sizing_weighed.groups,
+                                     sizing_weighed.weight, sizing_weighed.overhang);
+  assign sizing_busy    = sizing_taken.valid || sizing_listed.valid || sizing_grouped.valid
+                          || sizing_weighed.valid;
+  assign sizing_bad     = sizing_weighed.valid && sizing_weighed.range_bad;
+  assign sizing_drop    = sizing_weighed.valid && (sizing_weighed.range_bad || sized_section.excluded);
+  assign sizing_to_held = sizing_weighed.valid && !sizing_drop;
   assign sizing_room    = held_reserved != 4'(HELD_DEPTH);
 
   // Waiting descriptors for the held symbol go first, and one late drop and
@@ -747,47 +758,42 @@ module ulsg_scheduler (
   // enters. An entry that enters before a hand-over keeps that symbol's
   // count and set, as the held queue's entries do.
   always_comb begin
-    sizing_next[0]       = '0;
-    sizing_next[0].valid = wait_take || third_to_sizing;
-    sizing_next[0].set   = held_set;
-    sizing_next[0].prbs  = held_prbs;
-    sizing_next[0].data  = wait_take ? wait_head.data : third_data;
-    sizing_next[0].mask  = wait_take ? wait_head.mask : third_mask;
+    taken_next       = '0;
+    taken_next.valid = !reset && (wait_take || third_to_sizing);
+    taken_next.set   = held_set;
+    taken_next.prbs  = held_prbs;
+    taken_next.data  = wait_take ? wait_head.data : third_data;
+    taken_next.mask  = wait_take ? wait_head.mask : third_mask;
 
-    sizing_next[1] = sizing[0];
-    {sizing_next[1].range_bad, sizing_next[1].listed} = listed_range(sizing[0].data[47:38], sizing[0].data[55:48],
-                                                                     sizing[0].data[56], sizing[0].prbs);
+    listed_next       = sizing_taken;
+    listed_next.valid = !reset && sizing_taken.valid;
+    {listed_next.range_bad, listed_next.listed} = listed_range(sizing_taken.data[47:38],
+                                                               sizing_taken.data[55:48],
+                                                               sizing_taken.data[56], sizing_taken.prbs);
 
-    sizing_next[2] = sizing[1];
-    {sizing_next[2].capped, sizing_next[2].touched, sizing_next[2].groups} =
-        group_span(sizing[1].listed, sizing[1].data[59:57], sizing[1].mask);
+    grouped_next       = sizing_listed;
+    grouped_next.valid = !reset && sizing_listed.valid;
+    {grouped_next.capped, grouped_next.touched, grouped_next.groups} =
+        group_span(sizing_listed.listed, sizing_listed.data[59:57], sizing_listed.mask);
 
-    sizing_next[3] = sizing[2];
-    {sizing_next[3].weight, sizing_next[3].overhang} =
-        group_weight(sizing[2].listed, sizing[2].data[59:57], sizing[2].groups, sizing[2].touched,
-                     sizing[2].capped);
+    weighed_next       = sizing_grouped;
+    weighed_next.valid = !reset && sizing_grouped.valid;
+    {weighed_next.weight, weighed_next.overhang} =
+        group_weight(sizing_grouped.listed, sizing_grouped.data[59:57], sizing_grouped.groups,
+                     sizing_grouped.touched, sizing_grouped.capped);
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      sizing[k].set       <= sizing_next[k].set;
-      sizing[k].prbs      <= sizing_next[k].prbs;
-      sizing[k].data      <= sizing_next[k].data;
-      sizing[k].mask      <= sizing_next[k].mask;
-      sizing[k].listed    <= sizing_next[k].listed;
-      sizing[k].range_bad <= sizing_next[k].range_bad;
-      sizing[k].groups    <= sizing_next[k].groups;
-      sizing[k].touched   <= sizing_next[k].touched;
-      sizing[k].capped    <= sizing_next[k].capped;
-      sizing[k].weight    <= sizing_next[k].weight;
-      sizing[k].overhang  <= sizing_next[k].overhang;
-      if (reset) begin
-        sizing[k].valid <= 1'b0;
-      end else begin
-        sizing[k].valid <= sizing_next[k].valid;
-      end
-    end
+    sizing[0] <= taken_next;
+    sizing[1] <= listed_next;
+    sizing[2] <= grouped_next;
+    sizing[3] <= weighed_next;
   end
+
+  assign sizing_taken   = sizing[0];
+  assign sizing_listed  = sizing[1];
+  assign sizing_grouped = sizing[2];
+  assign sizing_weighed = sizing[3];
 
   // Held entries taken or promised to the sizing stages
   always_ff @(posedge clk) begin
@@ -811,7 +817,7 @@ module ulsg_scheduler (
   assign held_full = held_count == 4'(HELD_DEPTH);
   assign held_entry       = sizing_to_held ? sized_section : third_section;
   assign held_entry_bytes = sizing_to_held ? 13'd4 + 13'(sized_section.prb_count) * 13'd28 : third_bytes;
-  assign held_entry_set   = sizing_to_held ? sizing[3].set : held_set;
+  assign held_entry_set   = sizing_to_held ? sizing_weighed.set : held_set;
   assign held_entry_same  = {held_entry.stream, held_entry.tag} == last_key;
   assign held_slot = held_count - 4'(issue_head);
 
@@ -1030,10 +1036,11 @@ module ulsg_scheduler (
       if (current.valid && current.set == 1'(k)) begin
         set_busy[k] = 1'b1;
       end
-      for (int s = 0; s < 4; s++) begin
-        if (sizing[s].valid && sizing[s].set == 1'(k)) begin
-          set_busy[k] = 1'b1;
-        end
+      if ((sizing_taken.valid && sizing_taken.set == 1'(k))
+          || (sizing_listed.valid && sizing_listed.set == 1'(k))
+          || (sizing_grouped.valid && sizing_grouped.set == 1'(k))
+          || (sizing_weighed.valid && sizing_weighed.set == 1'(k))) begin
+        set_busy[k] = 1'b1;
       end
       for (int e = 0; e < HELD_DEPTH; e++) begin
         if (4'(e) < held_count && held_sets[e] == 1'(k)) begin

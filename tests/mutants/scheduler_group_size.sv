@@ -89,16 +89,16 @@ module scheduler_group_size_invariant (
   );
 
   scheduler_group_mask sizing_mask (
-    .code   (original.sizing[2].data[59:57]),
-    .listed (original.sizing[2].listed),
-    .groups (original.sizing[2].groups),
+    .code   (original.sizing_grouped.data[59:57]),
+    .listed (original.sizing_grouped.listed),
+    .groups (original.sizing_grouped.groups),
     .ok     (sizing_ok)
   );
 
   scheduler_group_mask sized_mask (
-    .code   (original.sizing[3].data[59:57]),
-    .listed (original.sizing[3].listed),
-    .groups (original.sizing[3].groups),
+    .code   (original.sizing_weighed.data[59:57]),
+    .listed (original.sizing_weighed.listed),
+    .groups (original.sizing_weighed.groups),
     .ok     (sized_ok)
   );
 
