@@ -375,7 +375,12 @@ clusters of at most 24 registers in 45 um, and none on the PLL port nets.
 ``cfg_clk`` is divided straight at the mux output, ahead of the core tree,
 and ``cfg_clk`` and ``fh_clk`` each have their own trunk of two
 ``BUFx16f`` ahead of a small tree, so the insertion of ``cfg_clk`` is the
-mux, the divider and that tree.
+mux, the divider and that tree. The builder groups registers under a leaf
+by their place in its tree, not only by distance, so after the tree a
+builder leaf whose registers span more than 67.5 um (one and a half core
+leaves) is halved, and the far half gets a second buffer on the same input.
+Two ``cfg_clk`` leaves of 88 and 91 um, one at 69.5 ps of clock slew at
+TT, were halved so in run 021.
 
 The macro clock pins sit at the macros' outer corners, 84 um beyond the
 band. After the tree (``clock.tcl``) they get a trunk of their own from the

@@ -130,12 +130,12 @@ a 10% derate, so those figures are estimates.
   in 4 min 47 s, and its plant failed. Their invariant allows no group bit
   at or beyond the listed count in the intake's second and third stages,
   the last two sizing stages, the held queue and the expansion slots.
-- Run 019 (clean clone of c63eb92) closed global route with +0.16 ps of
-  setup, +10.0 ps of hold and no overflow, but its core clock read 383.3
-  ps of insertion and 82.3 ps of skew there (limits 350 and 80), against
-  350.3 and 51.9 ps in run 017 with release 1.0's RTL. The latest sinks
-  are in the scheduler's waiting queue. The tree has not been reworked
-  for main's RTL.
+- Main's layout is run 021, a clean clone of 4c89e5c (the RTL of
+  4c1480e) built by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`. At
+  global route it read 346.1 ps of core insertion and 47.7 ps of skew in
+  fr2 (limits 350 and 80), 57.2 ps of clock slew at TT (limit 60), setup
+  +0.48 ps and hold +10.01 ps after the repair, and no overflow. Its
+  detailed route, ECO and sign-off are recorded in the run's record.
 - CI (`.ci/run`) passed all nine steps on a clean clone of cb81047 with
   an empty HOME and `CI_CORES=6` in 1,975 s, beside run 019's global
   route and a mutant-proof run, over the 20-minute aim; the floorplan
@@ -144,23 +144,13 @@ a 10% derate, so those figures are estimates.
   aim. The flow lane set the time (synthesis and placement 1,179 s, the
   early sign-off 301 s); the function lane took 404 s and the mutant
   proofs 426 s beside it. The floorplan check read 56.79%.
-- Release 1.1 is not made. Its core tree (43ea89d, run 015) puts every
-  tree buffer at the centre of the box of what it drives, halves level-2
-  buffers that have more leaves than their fan-out, and keeps trunk and
-  tree buffers clear of the M6 and M7 straps; d04a175 aims each SRAM's
-  buffer pair 7 ps ahead of the earliest core register. Run 017 built a
-  clean clone of 7faf660 to the finished database: the clock-tree check
-  passed on it with 327.8 ps of core insertion in fr2 and 322.3 ps in fr1
-  (release 1.0: 349.7 ps), 40.5 ps of skew, and every SRAM clocked 4.0 to
-  13.1 ps ahead of its lane registers (bank 10 the nearest), from the
-  flow's extraction. Its `make signoff` gave SIGNOFF FAIL on setup alone
-  (-3.5 ps in fr2 at SS after the ECO's route, 2 of 40,902 endpoints);
-  every other group passed, with 46.4 ps of clock slew at TT, hold +6.9
-  ps, IR drop 2.80%, and DRC, LVS and routing clean, and every own check
-  and the views check passed. The Vt swaps of 3408632 took that database
-  to +6.41 ps by hand in the flow, but no build of 3408632 or later has
-  been signed off. Release 1.0's figures stand until a clean-clone `make
-  signoff` of one commit replaces them.
+- The core tree is the project's own (block plan, section Clock tree and insertion budget),
+  built by `flow/ulsg/clock_prepare.tcl`, and each SRAM's buffer pair is
+  aimed 7 ps ahead of the earliest core register by `flow/ulsg/clock.tcl`.
+  Run 017's clean clone of 7faf660 (release 1.0's RTL) is the last build
+  that ran `make signoff` to its end: SIGNOFF FAIL on setup alone (-3.5 ps
+  in fr2 at SS after the ECO's route), which the Vt-swap stage of 3408632
+  mends by hand on that database (+6.41 ps).
 - Every incremental global route saves the guides of the nets it routes
   again beside the ones they had, so nets that repairs route again and
   again double their guides: on run 016 the ECO's router read 79.3 million
