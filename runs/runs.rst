@@ -239,3 +239,13 @@ violations.
      - 0 after 4 extra iterations
      -
      - as run 019
+   * - 021
+     - 2026-12-25
+     - clean clone of 4c1480e to placement, then of 4c89e5c (split axis, builder leaf halving) from the tree on
+     - detailed route (in progress)
+     - +1.76 after the tree, -65.32 at global route before its repair and +0.48 after it
+     - 0 at global route after its repair
+     - +10.01 (FF, every mode) at global route, 467 buffers after the tree, 236 and 31 at global route
+     - 0
+     -
+     - die 99,878 (335.07 x 298.08 um); cells 15,604.1 with scan twins
