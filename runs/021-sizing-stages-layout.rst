@@ -119,4 +119,32 @@ Detailed route
 --------------
 
 The detailed route started at 05:47 with 14 threads, with nothing else
-running beside it.
+running beside it. Its first pass and first optimization iteration read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46148.
+   [INFO DRT-0267] cpu time = 12:30:29, elapsed time = 00:58:37, memory = 38401.11 (MB), peak = 43615.76 (MB)
+   [INFO DRT-0199]   Number of violations = 6862.
+   [INFO DRT-0267] cpu time = 13:24:49, elapsed time = 01:01:37, memory = 39892.42 (MB), peak = 46174.20 (MB)
+
+The peak of 46.2 GB left under 3 GB of the machine's 47 GB, with no swap
+file. Release 1.0's build of run 016 ended its first pass in 19 min 34 s
+with 44,577 violations, and run 017's whole detailed route took 1 h 17 min
+at 44.5 GB, so this route is about three times slower than release 1.0's
+for a like count of first-pass violations. Its cause was not read.
+
+The run was stopped at 08:05 in the second optimization iteration, because
+the ECO's edits and its route of the whole block (about as long as this
+route) and the sign-off steps could not end within the session. Nothing
+after global route was measured: no routed timing, routed clock tree,
+ECO, sign-off or own check of this run exists.
+
+What was not done
+-----------------
+
+The sign-off of main's RTL is open. Run 021's database carries the RTL of
+4c1480e. e548833 declares the sizing stages differently so that Icarus
+elaborates the RTL (the four-state run failed to compile 4c1480e's), with
+the same logic, so a sign-off of main needs a clean clone of e548833 or
+later, not this database.

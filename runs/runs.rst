@@ -242,10 +242,10 @@ violations.
    * - 021
      - 2026-12-25
      - clean clone of 4c1480e to placement, then of 4c89e5c (split axis, builder leaf halving) from the tree on
-     - detailed route (in progress)
+     - detailed route, first optimization iteration (6,862 violations after 2 h at up to 46.2 GB); stopped in the second
      - +1.76 after the tree, -65.32 at global route before its repair and +0.48 after it
      - 0 at global route after its repair
      - +10.01 (FF, every mode) at global route, 467 buffers after the tree, 236 and 31 at global route
      - 0
-     -
+     - 46,148 after the first pass, 6,862 after the first iteration
      - die 99,878 (335.07 x 298.08 um); cells 15,604.1 with scan twins

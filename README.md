@@ -40,7 +40,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none yet; main's RTL has changed since (51b3bfd, abca2dd, 5da21a8, 06e7b80), and run 019 built a clean clone of c63eb92 to its detailed route's first pass (stopped there); before that, run 017's `make signoff` of a clean clone of 7faf660 gave SIGNOFF FAIL (26 groups passed; slack failed on setup alone); 3408632 adds the Vt swaps that mend it; a kept clean clone of 374fe32 stands built through the ECO's edits (run 017), its ECO route and sign-off not run | open | 327.8 and 322.3 ps (run 017, clock-tree check on the finished database) | 46.4 ps (run 017, sign-off) | run 017, sign-off: setup -3.5 ps (fr2, SS), hold +6.9 ps (FF, every mode); +6.41 ps setup after the Vt swaps, by hand in the flow | 4 h 44 min (run 017, 7faf660, without the Vt swaps' 4 minutes) |
+| 1.1 | not yet made | none; run 021 (clean clone of 4c89e5c) stopped in its detailed route | open | 346.1 ps in fr2 at global route (run 021) | 57.2 ps at global route (run 021) | run 021 at global route: +0.48 ps (fr2, SS), +10.01 ps (FF, every mode) | not measured |
 
 ## Targets
 
@@ -130,12 +130,19 @@ a 10% derate, so those figures are estimates.
   in 4 min 47 s, and its plant failed. Their invariant allows no group bit
   at or beyond the listed count in the intake's second and third stages,
   the last two sizing stages, the held queue and the expansion slots.
-- Main's layout is run 021, a clean clone of 4c89e5c (the RTL of
-  4c1480e) built by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`. At
-  global route it read 346.1 ps of core insertion and 47.7 ps of skew in
-  fr2 (limits 350 and 80), 57.2 ps of clock slew at TT (limit 60), setup
-  +0.48 ps and hold +10.01 ps after the repair, and no overflow. Its
-  detailed route, ECO and sign-off are recorded in the run's record.
+- Main has no routed database. Run 021 laid out a clean clone of 4c89e5c
+  (the RTL of 4c1480e) with `make signoff NUM_CORES=12
+  SIGNOFF_ARGS=--record`. At global route it read 346.1 ps of core
+  insertion and 47.7 ps of skew in fr2 (limits 350 and 80), 57.2 ps of
+  clock slew at TT (limit 60), setup +0.48 ps and hold +10.01 ps after the
+  repair, and no overflow. Its detailed route took about three times
+  release 1.0's time (first pass 58 min 37 s, 46,148 violations; first
+  iteration 1 h 1 min 37 s, 6,862) and peaked at 46.2 GB of the machine's
+  47 GB, and it was stopped in its second iteration, so no routed timing,
+  ECO or sign-off of main exists. Its database also carries 4c1480e's RTL
+  text, which Icarus could not elaborate (e548833 declares the sizing
+  stages differently, with the same logic), so a sign-off of main needs a
+  new clean clone of e548833 or later.
 - CI (`.ci/run`) passed all nine steps on a clean clone of cb81047 with
   an empty HOME and `CI_CORES=6` in 1,975 s, beside run 019's global
   route and a mutant-proof run, over the 20-minute aim; the floorplan
