@@ -58,11 +58,11 @@ a 10% derate, so those figures are estimates.
 | FR1 sections of four PRBs or more, masked to the carrier's end | the FR1 symbol's rate, 1,100 core cycles for 1,092 PRBs | 128 PRBs in 125.8 core cycles, 896 in 893.4, 1,204 in 1,202.9, as with the same PRBs listed by numPrb | bench `section_rate`, 309ad19 | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.59% | `signoff --only coverage`, 9cb2264; `make mutants` at 309ad19 | met |
-| Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` at 309ad19 | met |
+| Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.58% | `signoff --only coverage`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
+| Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 113,093 with 18,696 | run 013 synthesis, f1152ac; run 020 synthesis, 4c1480e | within the allowance |
 | Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
-| Utilization at the floorplan | 56% | 56.5% with the scan flops | CI floorplan check, 66879bc | met |
+| Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.66% | CI floorplan check, 66879bc; CI on a clean clone of 9b3aad8 | met |
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.30% of the core, 15,604.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 020 floorplan, 4c1480e | met for release 1.0; main's not yet signed off |
 | Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met, 0.3 ps inside |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
@@ -121,13 +121,13 @@ a 10% derate, so those figures are estimates.
   A core reset alone leaves `cp_tready` high up to the next `fh_clk` edge,
   which the specification's two cycles allow, so the port can take a beat
   in that time.
-- The sign-off's mutant run on 309ad19 left three mutants alive. Two are
+- The sign-off's mutant run on 9b3aad8 (CI) left three mutants alive. Two are
   proved equivalent by `tests/mutants/run.py` (see below). The third, the
   clock mux's `!fr2_pending` term of `fr1_request`, guards only a window of
   gate delays that a zero-delay simulation cannot open, and no check of
   the specification tells it apart.
-- The mutant proofs (`make mutant-proofs`) passed on 4c1480e's scheduler
-  in 4 min 47 s, and its plant failed. Their invariant allows no group bit
+- The mutant proofs (`make mutant-proofs`) passed on e548833's scheduler,
+  and in CI on 9b3aad8 in 262 s; the plant failed on 4c1480e's. Their invariant allows no group bit
   at or beyond the listed count in the intake's second and third stages,
   the last two sizing stages, the held queue and the expansion slots.
 - Main has no routed database. Run 021 laid out a clean clone of 4c89e5c
@@ -143,14 +143,11 @@ a 10% derate, so those figures are estimates.
   text, which Icarus could not elaborate (e548833 declares the sizing
   stages differently, with the same logic), so a sign-off of main needs a
   new clean clone of e548833 or later.
-- CI (`.ci/run`) passed all nine steps on a clean clone of cb81047 with
-  an empty HOME and `CI_CORES=6` in 1,975 s, beside run 019's global
-  route and a mutant-proof run, over the 20-minute aim; the floorplan
-  check read 56.78%. On a clean clone of 7fc63cd, with nothing beside it
-  on 15 cores, it passed all nine in 1,494 s, still over the 20-minute
-  aim. The flow lane set the time (synthesis and placement 1,179 s, the
-  early sign-off 301 s); the function lane took 404 s and the mutant
-  proofs 426 s beside it. The floorplan check read 56.79%.
+- CI (`.ci/run`) passed all nine steps on a clean clone of 9b3aad8 with
+  an empty HOME on 15 cores, with nothing beside it, in 1,434 s, over the
+  20-minute aim. The flow lane sets the time; the floorplan check read
+  56.66%. On 4c89e5c it had failed at `reset-x`, where Icarus could not
+  elaborate the sizing stages, which e548833 mends.
 - The core tree is the project's own (block plan, section Clock tree and insertion budget),
   built by `flow/ulsg/clock_prepare.tcl`, and each SRAM's buffer pair is
   aimed 7 ps ahead of the earliest core register by `flow/ulsg/clock.tcl`.
