@@ -48,7 +48,9 @@ Each figure names the run or check behind it and the commit it ran on.
 Runs are recorded in `runs/`, open items stand in `signoff/pending`, and RTL
 figures come from the bench through `signoff run --only` on the commit
 named. Timing near the SRAMs rests on the macro's typical-only Liberty with
-a 10% derate, so those figures are estimates.
+a 10% derate, so those figures are estimates. A row without a figure for main
+gives release 1.0's alone. Main has no routed database, so every layout,
+routed timing, netlist and sign-off row is open for main.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -60,20 +62,20 @@ a 10% derate, so those figures are estimates.
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.58% | `signoff --only coverage`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
 | Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
-| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 113,093 with 18,696 | run 013 synthesis, f1152ac; run 020 synthesis, 4c1480e | within the allowance |
-| Clock slew at TT | 60 ps | 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met, 1.7 ps inside |
+| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 113,093 with 18,696 | run 013 synthesis, f1152ac; run 021 synthesis, 4c1480e | within the allowance |
+| Clock slew at TT | 60 ps | release 1.0: 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps); main: 57.2 ps at global route, not routed | sign-off, run 013 third build, `make signoff` at 4b88c59; `make clock-slew-fr2` at global route, run 021, 4c89e5c | met, 1.7 ps inside; main open |
 | Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.66% | CI floorplan check, 66879bc; CI on a clean clone of 9b3aad8 | met |
-| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.30% of the core, 15,604.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 020 floorplan, 4c1480e | met for release 1.0; main's not yet signed off |
-| Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met, 0.3 ps inside |
+| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.30% of the core, 15,604.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 021 floorplan, 4c1480e | met for release 1.0; main's not yet signed off |
+| Core insertion, fr2 and fr1 | 350 ps | release 1.0: 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps; main: 346.1 ps in fr2 at global route, not routed | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59; `make clock-tree` at global route, run 021, 4c89e5c | met, 0.3 ps inside; main open |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
+| Skew per domain | 80 ps | release 1.0: core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps); main: core 47.7, cfg_clk 18.4, fh_clk 18.4 ps at global route, not routed | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59; `make clock-tree` at global route, run 021, 4c89e5c | met; main open |
 | Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | `make clock-tree`, run 013 third build, 1083fdf | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -54.7 ps at SS (TNS -3,350) before its repair; after it +0.03 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013 third build, 1083fdf | met |
 | Global route overflow | none | none | run 013, 45ff0a0 | met |
 | Timing after the ECO, flow extraction | 0 ps | routed: setup +1.76 ps at SS (fr2); hold +8.90 ps at FF in fr2 and fr1, +8.39 ps in shift; no slew, capacitance or fanout miss | run 013 third build, ECO reports of the routed database, 1083fdf | met |
 | SLVT share | 35% of cells | 4.19% of 116,544 cells | `make slvt`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup +1.8 ps (fr2 at SS), hold +8.4 ps (shift at FF) and +8.9 ps (fr2 and fr1 at FF); 66 of 66 items | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2 at SS), hold +8.4 ps (shift at FF) and +8.9 ps (fr2 and fr1 at FF); 66 of 66 items; main: not routed; +0.48 ps setup (fr2, SS) and +10.01 ps hold (FF) at global route | sign-off, run 013 third build, `make signoff` at 4b88c59; run 021, 4c89e5c | met; main open |
 | Static IR drop per rail, bump to cell | 3% (the grid is aimed at 2%) | VDD 2.77%, VSS 2.38% (run 012: 2.86% and 2.30%); within the limit, over the 2% aim; an estimate, with each SRAM at 3 mW | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | DRC, LVS, antennas, routing | clean | DRC, LVS and routing pass (DRC on 204 of 1,020 windows, stock-block rules aside; routing 0 violations, 0 opens in 120,424 nets); the kit has no antenna rules | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over a limit in any mode or corner (worst slew 254.5 of 320 ps, load 15.31 of 23.04 fF) | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
@@ -81,7 +83,7 @@ a 10% derate, so those figures are estimates.
 | Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Views read as an integrator would | every pin timed, no negative slack | 946 pins in LEF, models and netlist; interface setup and hold met in fr2 and fr1 at SS and FF (least: U-plane hold +20.9 ps at FF); plain SDC in a plain timer gives the sign-off's slack | `make views-check`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed; as a release, 29 with the record | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f | met |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, 28 groups passed; as a release, 29 with the record; main: not run (run 021 stopped in its detailed route) | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f; run 021, 4c89e5c | met; main open |
 
 ## Known weaknesses
 
