@@ -346,8 +346,11 @@ have become late are dropped, until the first waiting descriptor for a newer
 symbol, which keeps the rest waiting. A matched descriptor therefore passes
 every waiting one. Early descriptors should be sent in symbol order, because
 one for a later symbol keeps those behind it waiting. A waiting descriptor
-for the held symbol that cannot be matched because the held queue is full,
-counting the descriptors still being sized, stays waiting, and is dropped as late if the next symbol ends first.
+for the held symbol whose PRB range is bad for that symbol is dropped and
+counted in ``CNT_BAD`` as soon as it is at the head of the waiting queue,
+whether or not the held queue is full. One in range that cannot be matched
+because the held queue is full, counting the descriptors still being sized,
+stays waiting, and is dropped as late if the next symbol ends first.
 Waiting descriptors for a newly held symbol are matched ahead of any that
 arrive after the symbol became held.
 
