@@ -319,6 +319,7 @@ module ulsg_scheduler (
   logic        third_range_bad;
   logic [8:0]  third_prbs;
   logic        third_prbs_match;
+  logic        third_held_bad;
   logic [27:0] third_groups;
   logic [8:0]  third_weight;
   logic [4:0]  third_overhang;
@@ -342,7 +343,7 @@ module ulsg_scheduler (
   logic [5:0]  wait_count;
   logic [23:0] wait_head_tag;
   waiting_t    wait_head;
-  // Only the tag of the entry behind the head is read
+  // Only the tag and range fields of the entry behind the head are read
   /* verilator lint_off UNUSEDSIGNAL */
   waiting_t    wait_second;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -531,6 +532,7 @@ module ulsg_scheduler (
 
   // Waiting head
   logic [1:0]  wait_compare;
+  logic        wait_range_bad;
   logic        wait_active;
   logic        wait_tag_match;
   logic        wait_late;
@@ -545,13 +547,15 @@ module ulsg_scheduler (
   assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
   assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
   assign wait_late      = wait_active && !wait_tag_match;
-  assign wait_take      = wait_tag_match && sizing_room;
+  assign wait_take      = wait_tag_match && (sizing_room || wait_range_bad);
   assign wait_pop       = wait_late || wait_take;
 
   // Sizing stages' output
   // A descriptor enters the sizing stages only with a held entry free for
   // it, so the last stage never waits and a waiting descriptor stays in the
-  // waiting queue while the held queue is full.
+  // waiting queue while the held queue is full. One already known to be out
+  // of range for the held symbol needs no entry and goes in at once, to be
+  // counted bad at the last stage.
   section_t    sized_section;
   logic        sizing_busy;
   logic        sizing_bad;
@@ -570,7 +574,7 @@ module ulsg_scheduler (
   // Waiting descriptors for the held symbol go first, and one late drop and
   // one bad drop are counted a cycle, so the compare stage waits behind the
   // waiting head and the sizing stages.
-  assign third_to_sizing = third_valid && third_resize && !wait_active && sizing_room;
+  assign third_to_sizing = third_valid && third_resize && !wait_active && (sizing_room || third_held_bad);
   assign third_go = third_valid && (!third_resize || third_to_sizing)
                     && !(third_match && (wait_active || sizing_busy || (!third_section.excluded && held_full)))
                     && !(third_late && wait_late)
@@ -741,6 +745,27 @@ module ulsg_scheduler (
     end
   end
 
+  // Range against the held symbol's count, a cycle ahead, for the compare
+  // stage and the waiting head
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic out_of_range(input logic [59:0] data, input logic [8:0] prbs);
+    logic [9:0] checked;
+    checked = listed_range(data[47:38], data[55:48], data[56], prbs);
+    return checked[9];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    third_held_bad <= out_of_range(third_ready ? second_data : third_data, held_prbs_next);
+    if (wait_pop && wait_count > 6'd1) begin
+      wait_range_bad <= out_of_range(wait_second.data, held_prbs_next);
+    end else if ((wait_pop || wait_count == 6'd0) && third_to_wait) begin
+      wait_range_bad <= out_of_range(third_data, held_prbs_next);
+    end else begin
+      wait_range_bad <= out_of_range(wait_head.data, held_prbs_next);
+    end
+  end
+
   always_ff @(posedge clk) begin
     third_compare <= third_ready ? second_next_compare : third_next_compare;
     if (wait_pop && wait_count > 6'd1) begin
@@ -796,12 +821,19 @@ module ulsg_scheduler (
   assign sizing_weighed = sizing[3];
 
   // Held entries taken or promised to the sizing stages
+  // An out-of-range descriptor is given no entry, so only an empty section
+  // hands one back at the last stage.
+  logic reserve;
+  logic release_empty;
+
+  assign reserve       = (wait_take && !wait_range_bad) || (third_to_sizing && !third_held_bad) || third_to_held;
+  assign release_empty = sizing_drop && !sizing_weighed.range_bad;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held_reserved <= '0;
     end else begin
-      held_reserved <= held_reserved + 4'(wait_take || third_to_sizing || third_to_held)
-                       - 4'(issue_head) - 4'(sizing_drop);
+      held_reserved <= held_reserved + 4'(reserve) - 4'(issue_head) - 4'(release_empty);
     end
   end
 
