@@ -51,9 +51,11 @@ PLACE_INPUTS = flow/ulsg/scan_stitch.tcl flow/ulsg/port_buffers.tcl --config flo
 CTS_INPUTS = flow/ulsg/clock_rc.tcl flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/scan_order.tcl \
   flow/ulsg/repair.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl --config flow/config.mk "Clock tree" Routing
 ROUTE_INPUTS = --config flow/config.mk Routing Finishing
-GRT_REPAIR_INPUTS = flow/ulsg/repair.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl
+GRT_REPAIR_INPUTS = flow/ulsg/repair.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl \
+  --value "setup margin $(GRT_SETUP_MARGIN)" --value "hold margin $(GRT_HOLD_MARGIN)"
 ECO_INPUTS = flow/ulsg/eco.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl scripts/merge_spef.py \
-  --value "setup margin $(ECO_SETUP_MARGIN)" --value "swap margin $(ECO_SWAP_MARGIN)"
+  --value "setup margin $(ECO_SETUP_MARGIN)" --value "hold margin $(ECO_HOLD_MARGIN)" \
+  --value "swap margin $(ECO_SWAP_MARGIN)"
 FINAL_INPUTS = --config flow/config.mk Finishing -
 
 $(STAMPS)/synth.sha: FORCE
@@ -106,9 +108,9 @@ $(STAMPS)/place.done: $(STAMPS)/global-place.done
 TREE_SDC = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/flow.sdc >
 
 # Timing repair, one check at one corner a session: name, corner, check,
-# parasitics, constraints, input, output
+# parasitics, constraints, input, output, and other settings
 REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ulsg/repair.tcl RUN_LOG_NAME_STEM=$(1) \
-  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_PARASITICS=$(4) REPAIR_SDC=$(5) REPAIR_INPUT=$(6) REPAIR_OUTPUT=$(7) && \
+  CORNERS=$(2) REPAIR_CHECK=$(3) REPAIR_PARASITICS=$(4) REPAIR_SDC=$(5) REPAIR_INPUT=$(6) REPAIR_OUTPUT=$(7) $(8) && \
   grep -q '^repair done$$' $(LOGS)/$(1).log && test -s $(RESULTS)/$(7)
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
@@ -145,17 +147,32 @@ $(STAMPS)/global-route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	touch $@
 
 # Repair on global-route parasitics writes the database that detailed
-# routing reads. Hold is repaired in each sign-off mode in turn, and setup
-# once more at the end.
+# routing reads. Slew and capacitance are repaired at both corners, hold in
+# each sign-off mode in turn, and setup before and after hold.
+#
+# The margins here are wider than after the tree, so that the routed
+# database needs no edit that moves a cell. Any such edit costs a route of
+# the whole block (see flow/ulsg/eco.tcl), about three hours on a machine of
+# 15 cores at 2.0 GHz. On release 1.0's build (run 017) routing took setup
+# at SS about 10 ps below its global-route figure and hold at FF up to
+# 15 ps below, and run 021 ended its repair here with a slew of 419.4 ps
+# against a limit of 320 on one pin.
+GRT_SETUP_MARGIN ?= 15
+GRT_HOLD_MARGIN ?= 25
+GRT_SETUP = SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN)
+GRT_HOLD = HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN)
+
 $(STAMPS)/grt-repair.done: $(STAMPS)/global-route.done $(STAMPS)/grt-repair.sha
 	$(call MODE_SDC,fr2)
 	$(call MODE_SDC,fr1)
 	$(call MODE_SDC,shift)
-	$(call REPAIR,5_1_1_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_0_grt.odb,5_1_1_setup.odb)
-	$(call REPAIR,5_1_2_hold_fr2,fast,hold,global_routing,5_1_fr2.sdc,5_1_1_setup.odb,5_1_2_hold_fr2.odb)
-	$(call REPAIR,5_1_3_hold_fr1,fast,hold,global_routing,5_1_fr1.sdc,5_1_2_hold_fr2.odb,5_1_3_hold_fr1.odb)
-	$(call REPAIR,5_1_4_hold_shift,fast,hold,global_routing,5_1_shift.sdc,5_1_3_hold_fr1.odb,5_1_4_hold_shift.odb)
-	$(call REPAIR,5_1_5_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_4_hold_shift.odb,5_1_grt.odb)
+	$(call REPAIR,5_1_0_design,slow,design,global_routing,5_1_grt.sdc,5_1_0_grt.odb,5_1_0_design.odb,)
+	$(call REPAIR,5_1_0_design_fast,fast,design,global_routing,5_1_grt.sdc,5_1_0_design.odb,5_1_0_design_fast.odb,)
+	$(call REPAIR,5_1_1_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_0_design_fast.odb,5_1_1_setup.odb,$(GRT_SETUP))
+	$(call REPAIR,5_1_2_hold_fr2,fast,hold,global_routing,5_1_fr2.sdc,5_1_1_setup.odb,5_1_2_hold_fr2.odb,$(GRT_HOLD))
+	$(call REPAIR,5_1_3_hold_fr1,fast,hold,global_routing,5_1_fr1.sdc,5_1_2_hold_fr2.odb,5_1_3_hold_fr1.odb,$(GRT_HOLD))
+	$(call REPAIR,5_1_4_hold_shift,fast,hold,global_routing,5_1_shift.sdc,5_1_3_hold_fr1.odb,5_1_4_hold_shift.odb,$(GRT_HOLD))
+	$(call REPAIR,5_1_5_setup,slow,setup,global_routing,5_1_grt.sdc,5_1_4_hold_shift.odb,5_1_grt.odb,$(GRT_SETUP))
 	$(call CLOCK_REPORT,5_1_grt,global_route)
 	touch $@
 
@@ -205,22 +222,26 @@ $(STAMPS)/eco-design-fast.done: $(STAMPS)/eco-design.done
 	$(call ECO_EDIT,5_4_eco_design_fast,fast,design,5_4_eco_design.odb,5_1_fr2.sdc)
 	touch $@
 
+# Hold edits repair to ECO_HOLD_MARGIN ps (see the setup edit below).
+ECO_HOLD_MARGIN ?= 0
+
 $(STAMPS)/eco-hold-fr2.done: $(STAMPS)/eco-design-fast.done
-	$(call ECO_EDIT,5_4_eco_hold_fr2,fast,hold,5_4_eco_design_fast.odb,5_1_fr2.sdc)
+	$(call ECO_EDIT,5_4_eco_hold_fr2,fast,hold,5_4_eco_design_fast.odb,5_1_fr2.sdc,HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	touch $@
 
 $(STAMPS)/eco-hold-fr1.done: $(STAMPS)/eco-hold-fr2.done
-	$(call ECO_EDIT,5_4_eco_hold_fr1,fast,hold,5_4_eco_hold_fr2.odb,5_1_fr1.sdc)
+	$(call ECO_EDIT,5_4_eco_hold_fr1,fast,hold,5_4_eco_hold_fr2.odb,5_1_fr1.sdc,HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	touch $@
 
 $(STAMPS)/eco-hold-shift.done: $(STAMPS)/eco-hold-fr1.done
-	$(call ECO_EDIT,5_4_eco_hold_shift,fast,hold,5_4_eco_hold_fr1.odb,5_1_shift.sdc)
+	$(call ECO_EDIT,5_4_eco_hold_shift,fast,hold,5_4_eco_hold_fr1.odb,5_1_shift.sdc,HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	touch $@
 
-# The setup edit repairs to ECO_SETUP_MARGIN ps of slack, since the route
-# after it routes the whole block again and moves every net's parasitics
-# (the tool's own notes saw slack stay within 7 ps of the old route's).
-ECO_SETUP_MARGIN ?= 10
+# The edits on the routed database repair only what misses, because any
+# edit brings a route of the whole block, and the repair at global route
+# keeps the margins. A miss that the route leaves after the edits is taken
+# up by the Vt swaps below.
+ECO_SETUP_MARGIN ?= 0
 
 $(STAMPS)/eco-setup.done: $(STAMPS)/eco-hold-shift.done
 	$(call ECO_EDIT,5_4_eco_setup,slow,setup,5_4_eco_hold_shift.odb,,SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))

@@ -62,8 +62,8 @@ set stem [file rootname [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUT
 # block's first route does, which has not stopped with DRT-1231 on any
 # build. It costs the first route's time and memory (1 h 3 min and 44.3 GB
 # at 14 threads in run 016), and it moves every net's parasitics after the
-# edits chose their changes on the old ones: the setup edit therefore
-# keeps a margin (ECO_SETUP_MARGIN in the Makefile).
+# edits chose their changes on the old ones, so the Vt swaps after it take
+# up what the route moves.
 if { [env_var_equals ECO_ROUTE_ONLY 1] } {
   read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
   set cleared 0

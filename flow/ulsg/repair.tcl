@@ -1,4 +1,4 @@
-# Timing repair, one check at one corner a session
+# Slew and timing repair, one check at one corner a session
 
 # With both corners loaded, cfg_clk takes the slow corner's latency up to its
 # divider at the fast corner too, and hold repair then chases misses of 100 ps
@@ -24,6 +24,9 @@ estimate_parasitics -$parasitics
 ulsg::report_slack "Before the $pass"
 
 switch $::env(REPAIR_CHECK) {
+  design {
+    repair_design_helper
+  }
   setup {
     repair_timing_helper -setup
   }
@@ -31,7 +34,7 @@ switch $::env(REPAIR_CHECK) {
     repair_timing_helper -hold
   }
   default {
-    utl::error FLW 931 "REPAIR_CHECK is setup or hold, not $::env(REPAIR_CHECK)."
+    utl::error FLW 931 "REPAIR_CHECK is design, setup or hold, not $::env(REPAIR_CHECK)."
   }
 }
 
