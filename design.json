@@ -77,7 +77,7 @@
       "+test=workload,before_first_symbol",
       "+test=fr1,section_rate",
       "+test=sections,repeated_tag,full_queue_repeat",
-      "+test=exclusions,bad_during_sizing",
+      "+test=exclusions,bad_during_sizing,bad_behind_full",
       "+test=early_late,resize_behind_head",
       "+test=backpressure",
       "+test=resets_core,core_reset_pulse",

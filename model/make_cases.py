@@ -1250,13 +1250,58 @@ def bad_during_sizing():
     case.finish()
 
 
+def bad_behind_full():
+    """An early descriptor out of range of its symbol reaches the head of the waiting queue as
+    that symbol becomes held, behind ten whole-carrier sections that fill what can wait on a
+    stalled U-plane port. It must be counted bad at once, and not late when the next symbol
+    ends. Its last listed PRB is 269, then its startPrb is 264 with numPrb 0."""
+    case = Case("bad_behind_full")
+    tags = tag_series(make_tag(177, 8, 3, 12), 5)
+    case.flush(tags[0])
+    case.symbol(tags[0])
+    case.end()
+
+    for trial, (start_prb, num_prb) in enumerate(((260, 10), (264, 0))):
+        tag, following = tags[2 * trial + 1:2 * trial + 3]
+        case.write(0x010, 0x1F)
+        case.write(0x014, 1)
+        case.uplane(UPLANE_LOW)
+        fields = [(index & 3, 0, 0, 0, 0) for index in range(10)]
+        fields.append((2, start_prb, num_prb, 0, 0))
+        case.burst(tag, fields)
+        case.symbol(tag)
+        case.end()
+
+        # Read 500 ns after the last FFT beat, with the held queue still full
+        case.wait(440)
+        case.read(0x034, 1)
+        case.read(0x02C, 0)
+        case.read(0x010, 0x04, 0x1F)
+        case.counters()
+
+        # The next symbol ends with the port still stalled
+        case.symbol(following)
+        case.end()
+        case.read(0x034, 1)
+        case.read(0x02C, 0)
+        case.read(0x010, 0x04, 0x1F)
+        case.counters()
+
+        case.uplane(UPLANE_HIGH)
+        case.drain()
+        case.read(0x024, 10)
+        case.read(0x028, 10 * 264)
+        case.counters()
+    case.finish()
+
+
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for generate in (workload, fr1, sections, exclusions, early_late, backpressure,
                      resets_core, resets_fh, clocks, registers, latency, handover,
                      cplane_fh_reset, core_reset_pulse, ready_bound, before_first_symbol,
                      resize_behind_head, repeated_tag, section_rate, full_queue_repeat,
-                     bad_during_sizing):
+                     bad_during_sizing, bad_behind_full):
         generate()
 
 

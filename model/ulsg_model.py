@@ -221,10 +221,10 @@ class Scheduler:
         while self.waiting:
             descriptor = self.waiting[0]
             if descriptor.tag == self.held.tag:
-                if self.held_queue_full():
-                    break
-                elif descriptor.out_of_range(self.held.num_prb):
+                if descriptor.out_of_range(self.held.num_prb):
                     self.event("bad")
+                elif self.held_queue_full():
+                    break
                 else:
                     self.match(descriptor)
             elif newer(descriptor.tag, self.held.tag):
