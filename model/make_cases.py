@@ -1251,15 +1251,29 @@ def bad_during_sizing():
 
 
 def bad_behind_full():
-    """An early descriptor out of range of its symbol reaches the head of the waiting queue as
-    that symbol becomes held, behind ten whole-carrier sections that fill what can wait on a
-    stalled U-plane port. It must be counted bad at once, and not late when the next symbol
-    ends. Its last listed PRB is 269, then its startPrb is 264 with numPrb 0."""
+    """A descriptor out of range of the held symbol comes up for matching while ten
+    whole-carrier sections fill what can wait on a stalled U-plane port. It must be counted bad
+    at once, and not late when the next symbol ends. It waits for its symbol with its last
+    listed PRB at 269, then with startPrb 264 and numPrb 0. Last, one in range of a 121-PRB
+    held symbol waits in the compare stage until its tag is held again with 120 PRBs."""
     case = Case("bad_behind_full")
-    tags = tag_series(make_tag(177, 8, 3, 12), 5)
+    tags = tag_series(make_tag(177, 8, 3, 12), 6)
     case.flush(tags[0])
     case.symbol(tags[0])
     case.end()
+
+    def counted_bad():
+        case.read(0x034, 1)
+        case.read(0x02C, 0)
+        case.read(0x010, 0x04, 0x1F)
+        case.counters()
+
+    def sections_left(prbs):
+        case.uplane(UPLANE_HIGH)
+        case.drain()
+        case.read(0x024, 10)
+        case.read(0x028, 10 * prbs)
+        case.counters()
 
     for trial, (start_prb, num_prb) in enumerate(((260, 10), (264, 0))):
         tag, following = tags[2 * trial + 1:2 * trial + 3]
@@ -1274,24 +1288,32 @@ def bad_behind_full():
 
         # Read 500 ns after the last FFT beat, with the held queue still full
         case.wait(440)
-        case.read(0x034, 1)
-        case.read(0x02C, 0)
-        case.read(0x010, 0x04, 0x1F)
-        case.counters()
+        counted_bad()
 
         # The next symbol ends with the port still stalled
         case.symbol(following)
         case.end()
-        case.read(0x034, 1)
-        case.read(0x02C, 0)
-        case.read(0x010, 0x04, 0x1F)
-        case.counters()
+        counted_bad()
+        sections_left(264)
 
-        case.uplane(UPLANE_HIGH)
-        case.drain()
-        case.read(0x024, 10)
-        case.read(0x028, 10 * 264)
-        case.counters()
+    # The repeated symbol goes to the free set, and the next one would wait
+    # for the stalled sections, so the port is released before it.
+    tag = tags[5]
+    case.write(0x008, 121)
+    case.symbol(tag)
+    case.end()
+    case.write(0x010, 0x1F)
+    case.write(0x014, 1)
+    case.uplane(UPLANE_LOW)
+    for index in range(10):
+        case.descriptor(index & 3, tag, 0, 0)
+    case.descriptor(2, tag, 111, 10)
+    case.write(0x008, 120)
+    case.symbol(tag)
+    case.end()
+    case.wait(440)
+    counted_bad()
+    sections_left(121)
     case.finish()
 
 

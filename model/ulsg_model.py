@@ -214,6 +214,7 @@ class Scheduler:
         self.held = symbol
         self.event("symbols")
         self.match_waiting()
+        self.take_descriptors()
 
     def match_waiting(self):
         if self.held is None:
@@ -245,7 +246,9 @@ class Scheduler:
 
         A descriptor is range-checked with the PRB count of the symbol it would be served from.
         An early one is checked only once its symbol is held, and one that goes late at intake
-        with the held symbol's count, or with CARRIER's while nothing is held.
+        with the held symbol's count, or with CARRIER's while nothing is held. One waiting on a
+        full held queue is checked again when a symbol becomes held, so it is counted bad at once
+        if that symbol repeats its tag with too few PRBs.
         """
         while self.blocked:
             descriptor = parse_descriptor(self.blocked[0])
