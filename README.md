@@ -97,12 +97,12 @@ routed timing, netlist and sign-off row is open for main.
   the synthesized netlists of 51b3bfd and abca2dd, whose clock mux is
   main's, where every phase was 0.500 ns or more. No routed netlist of main
   has run it.
-- A waiting descriptor enters the sizing stages only with a held entry free
-  for it, counting the entries already being sized, and is found empty or
-  out of range only in the last stage. Behind a full held queue an
-  out-of-range waiting descriptor therefore waits like any other, and is
-  counted late rather than bad if the next symbol ends first. The bench
-  does not reach that case.
+- Bench run `bad_behind_full`, chained behind `exclusions`, does not read
+  the held queue's fill when it checks `CNT_BAD`; the queue is full by the
+  input's construction (ten whole-carrier sections on a stalled port). Its
+  compare-stage part tells the RTL of 7b60f20 apart only by when the
+  descriptor is counted, since that RTL counts it bad once the port is
+  released.
 - Bench run `section_rate`, chained behind `fr1`, holds masked sections to
   the FR1 symbol's rate in proportion (PRBs times 1,100/1,092 core cycles)
   with no allowance for start-up, so the first shape's bound of 129 cycles
@@ -290,7 +290,7 @@ database, and prints a count of passed and failed steps.
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs setup at SS and hold at FF in each mode on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp; `eco-edits` reports every mode at both corners on the unrouted changes (not part of `make signoff`), and `eco` then routes the whole block again from its guides (`ECO_ROUTE_CORES`, the detailed route's 14 threads), the setup edit having repaired to `ECO_SETUP_MARGIN` (10 ps), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners again; `bash tests/eco_swap/run.sh` checks the swaps' own check on the routed database |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree), with M2 and M3 at reduced global-routing capacity (`flow/ulsg/layers.tcl`); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp and repairing misses only (`ECO_HOLD_MARGIN` and `ECO_SETUP_MARGIN`, 0 ps); `eco-edits` reports every mode at both corners on the unrouted changes (not part of `make signoff`), and `eco` then routes the whole block again from its guides if any edit changed a net (`ECO_ROUTE_CORES`, the detailed route's 14 threads), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners again; `bash tests/eco_swap/run.sh` checks the swaps' own check on the routed database |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only, since the sign-off measures it). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 013's third build, where the check passed) |
