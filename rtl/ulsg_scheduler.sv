@@ -101,6 +101,7 @@ module ulsg_scheduler (
     logic        capped;
     logic [8:0]  weight;
     logic [4:0]  overhang;
+    logic        reserved;
   } sizing_t;
 
   typedef struct packed {
@@ -320,6 +321,8 @@ module ulsg_scheduler (
   logic [8:0]  third_prbs;
   logic        third_prbs_match;
   logic        third_held_bad;
+  logic        third_moved;
+  logic        third_known_bad;
   logic [27:0] third_groups;
   logic [8:0]  third_weight;
   logic [4:0]  third_overhang;
@@ -343,7 +346,7 @@ module ulsg_scheduler (
   logic [5:0]  wait_count;
   logic [23:0] wait_head_tag;
   waiting_t    wait_head;
-  // Only the tag and range fields of the entry behind the head are read
+  // Only the tag of the entry behind the head is read
   /* verilator lint_off UNUSEDSIGNAL */
   waiting_t    wait_second;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -533,6 +536,8 @@ module ulsg_scheduler (
   // Waiting head
   logic [1:0]  wait_compare;
   logic        wait_range_bad;
+  logic        wait_head_moved;
+  logic        wait_known_bad;
   logic        wait_active;
   logic        wait_tag_match;
   logic        wait_late;
@@ -547,7 +552,8 @@ module ulsg_scheduler (
   assign wait_active    = wait_count != 6'd0 && boundary_valid && !wait_compare[1];
   assign wait_tag_match = wait_active && symbol_present && wait_compare[0];
   assign wait_late      = wait_active && !wait_tag_match;
-  assign wait_take      = wait_tag_match && (sizing_room || wait_range_bad);
+  assign wait_known_bad = wait_range_bad && !wait_head_moved;
+  assign wait_take      = wait_tag_match && (sizing_room || wait_known_bad);
   assign wait_pop       = wait_late || wait_take;
 
   // Sizing stages' output
@@ -555,7 +561,8 @@ module ulsg_scheduler (
   // it, so the last stage never waits and a waiting descriptor stays in the
   // waiting queue while the held queue is full. One already known to be out
   // of range for the held symbol needs no entry and goes in at once, to be
-  // counted bad at the last stage.
+  // counted bad at the last stage. The range is known a cycle after the
+  // descriptor reaches the waiting head or the compare stage.
   section_t    sized_section;
   logic        sizing_busy;
   logic        sizing_bad;
@@ -574,7 +581,8 @@ module ulsg_scheduler (
   // Waiting descriptors for the held symbol go first, and one late drop and
   // one bad drop are counted a cycle, so the compare stage waits behind the
   // waiting head and the sizing stages.
-  assign third_to_sizing = third_valid && third_resize && !wait_active && (sizing_room || third_held_bad);
+  assign third_known_bad = third_held_bad && !third_moved;
+  assign third_to_sizing = third_valid && third_resize && !wait_active && (sizing_room || third_known_bad);
   assign third_go = third_valid && (!third_resize || third_to_sizing)
                     && !(third_match && (wait_active || sizing_busy || (!third_section.excluded && held_full)))
                     && !(third_late && wait_late)
@@ -745,8 +753,8 @@ module ulsg_scheduler (
     end
   end
 
-  // Range against the held symbol's count, a cycle ahead, for the compare
-  // stage and the waiting head
+  // Range against the held symbol's count, for the compare stage and the
+  // waiting head as they stand
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic out_of_range(input logic [59:0] data, input logic [8:0] prbs);
     logic [9:0] checked;
@@ -756,14 +764,10 @@ module ulsg_scheduler (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    third_held_bad <= out_of_range(third_ready ? second_data : third_data, held_prbs_next);
-    if (wait_pop && wait_count > 6'd1) begin
-      wait_range_bad <= out_of_range(wait_second.data, held_prbs_next);
-    end else if ((wait_pop || wait_count == 6'd0) && third_to_wait) begin
-      wait_range_bad <= out_of_range(third_data, held_prbs_next);
-    end else begin
-      wait_range_bad <= out_of_range(wait_head.data, held_prbs_next);
-    end
+    third_held_bad  <= out_of_range(third_data, held_prbs_next);
+    third_moved     <= third_ready;
+    wait_range_bad  <= out_of_range(wait_head.data, held_prbs_next);
+    wait_head_moved <= wait_pop || (wait_count == 6'd0 && third_to_wait);
   end
 
   always_ff @(posedge clk) begin
@@ -783,12 +787,13 @@ module ulsg_scheduler (
   // enters. An entry that enters before a hand-over keeps that symbol's
   // count and set, as the held queue's entries do.
   always_comb begin
-    taken_next       = '0;
-    taken_next.valid = !reset && (wait_take || third_to_sizing);
-    taken_next.set   = held_set;
-    taken_next.prbs  = held_prbs;
-    taken_next.data  = wait_take ? wait_head.data : third_data;
-    taken_next.mask  = wait_take ? wait_head.mask : third_mask;
+    taken_next          = '0;
+    taken_next.valid    = !reset && (wait_take || third_to_sizing);
+    taken_next.reserved = wait_take ? !wait_known_bad : !third_known_bad;
+    taken_next.set      = held_set;
+    taken_next.prbs     = held_prbs;
+    taken_next.data     = wait_take ? wait_head.data : third_data;
+    taken_next.mask     = wait_take ? wait_head.mask : third_mask;
 
     listed_next       = sizing_taken;
     listed_next.valid = !reset && sizing_taken.valid;
@@ -821,19 +826,17 @@ module ulsg_scheduler (
   assign sizing_weighed = sizing[3];
 
   // Held entries taken or promised to the sizing stages
-  // An out-of-range descriptor is given no entry, so only an empty section
-  // hands one back at the last stage.
   logic reserve;
-  logic release_empty;
+  logic release_dropped;
 
-  assign reserve       = (wait_take && !wait_range_bad) || (third_to_sizing && !third_held_bad) || third_to_held;
-  assign release_empty = sizing_drop && !sizing_weighed.range_bad;
+  assign reserve         = (wait_take && !wait_known_bad) || (third_to_sizing && !third_known_bad) || third_to_held;
+  assign release_dropped = sizing_drop && sizing_weighed.reserved;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held_reserved <= '0;
     end else begin
-      held_reserved <= held_reserved + 4'(reserve) - 4'(issue_head) - 4'(release_empty);
+      held_reserved <= held_reserved + 4'(reserve) - 4'(issue_head) - 4'(release_dropped);
     end
   end
 
