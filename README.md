@@ -17,8 +17,9 @@ main's RTL has the clock mux that re-checks the other leg before it enables
 its own, `cp_tready` gated by the parser's reset, the crossing FIFO's resets
 released in order through `core_fifo_clear`, and descriptors sized and
 range-checked with the PRB count of the symbol they are served from, waiting
-ones in four sizing stages as they are matched. The interface specification
-describes that behaviour.
+ones in four sizing stages as they are matched, where one out of range for
+the held symbol is counted bad without waiting for room in the held queue.
+The interface specification describes that behaviour.
 
 **Main is not signed off.** Its layout and sign-off stand in the Releases
 table and under Known weaknesses.
