@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl) scripts/outli
 PLACE_INPUTS = flow/ulsg/scan_stitch.tcl flow/ulsg/port_buffers.tcl --config flow/config.mk Placement "Clock tree"
 CTS_INPUTS = flow/ulsg/clock_rc.tcl flow/ulsg/clock_prepare.tcl flow/ulsg/clock.tcl flow/ulsg/scan_order.tcl \
   flow/ulsg/repair.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl --config flow/config.mk "Clock tree" Routing
-ROUTE_INPUTS = flow/ulsg/layers.tcl --config flow/config.mk Routing Finishing
+ROUTE_INPUTS = --config flow/config.mk Routing Finishing
 GRT_REPAIR_INPUTS = flow/ulsg/repair.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl \
   --value "setup margin $(GRT_SETUP_MARGIN)" --value "hold margin $(GRT_HOLD_MARGIN)"
 ECO_INPUTS = flow/ulsg/eco.tcl flow/ulsg/report.tcl flow/ulsg/guides.tcl scripts/merge_spef.py \

@@ -91,8 +91,6 @@ export SKIP_REPORT_METRICS = 1
 # grid alone uses M8 and M9. The kit's LEF has no antenna rules, so antenna
 # repair would only run the checker for nothing.
 export SKIP_ANTENNA_REPAIR = 1
-# Global routing takes M2 and M3 at reduced capacity (see layers.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(ULSG_FLOW)/layers.tcl
 
 # The stock repair at global route stays off. Timing is repaired after the
 # tree and again at global route by sessions of our own, one corner each,
