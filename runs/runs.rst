@@ -249,3 +249,13 @@ violations.
      - 0
      - 46,148 after the first pass, 6,862 after the first iteration
      - die 99,878 (335.07 x 298.08 um); cells 15,604.1 with scan twins
+   * - 022
+     - 2026-12-25
+     - clean clone of 434b178 to the tree; global route also at 0e807ab and 7c9e05d on copies of it
+     - global route, not converged (GRT-0116 at the platform's layer capacities, 30 edges of overflow)
+     - +2.34 after the tree
+     - 0 after the tree
+     - +10.01 (FF) after the tree, 665 buffers
+     - 30 after 30 extra iterations
+     -
+     - die 99,878 (335.07 x 298.08 um); cells 15,551.1 with scan twins

@@ -41,7 +41,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none; run 021 (clean clone of 4c89e5c) stopped in its detailed route | open | 346.1 ps in fr2 at global route (run 021) | 57.2 ps at global route (run 021) | run 021 at global route: +0.48 ps (fr2, SS), +10.01 ps (FF, every mode) | not measured |
+| 1.1 | not yet made | none; run 022 (clean clone of 434b178) stopped at global route, which did not converge on its placement | open | run 022 after the tree: 315.7 ps in fr2 (placement estimate) | not read | run 022 after the tree: +2.34 ps (fr2, SS), +10.01 ps (FF) | not measured |
 
 ## Targets
 
@@ -55,25 +55,25 @@ routed timing, netlist and sign-off row is open for main.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, 309ad19 | met |
-| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, 309ad19 | met |
-| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,090 | bench `fr1`, 309ad19 | met |
-| FR1 sections of four PRBs or more, masked to the carrier's end | the FR1 symbol's rate, 1,100 core cycles for 1,092 PRBs | 128 PRBs in 125.8 core cycles, 896 in 893.4, 1,204 in 1,202.9, as with the same PRBs listed by numPrb | bench `section_rate`, 309ad19 | met |
+| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, CI on 51ff8cc | met |
+| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, CI on 51ff8cc | met |
+| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,090 | bench `fr1`, CI on 51ff8cc | met |
+| FR1 sections of four PRBs or more, masked to the carrier's end | the FR1 symbol's rate, 1,100 core cycles for 1,092 PRBs | 128 PRBs in 125.8 core cycles, 896 in 893.4, 1,204 in 1,202.9, as with the same PRBs listed by numPrb | bench `section_rate`, 309ad19; passed again in CI on 51ff8cc | met |
 | First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Clock switch, core clock phases and REs | 0.5 ns, none lost or repeated | 324 of 324 PRBs, 0.500 ns each way, on the routed netlist from random starts (seeds 1, 2 and 3); 3,850 PRBs on the RTL at 9cb2264 | `make clock-switch-seeds`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.58% | `signoff --only coverage`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
-| Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` in CI on a clean clone of 9b3aad8 | met |
-| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 113,093 with 18,696 | run 013 synthesis, f1152ac; run 021 synthesis, 4c1480e | within the allowance |
+| Coverage, lines and branches | 90% | release 1.0: 99.91% of lines, 99.58% of branches; main: 99.92% and 99.59% | `signoff --only coverage`, 9cb2264; `make mutants` on a clean clone of 94ee2ed (434b178's tree) | met |
+| Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` on a clean clone of 94ee2ed, and in CI on 51ff8cc | met |
+| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 112,946 with 18,704 | run 013 synthesis, f1152ac; run 022 synthesis, 434b178 | within the allowance |
 | Clock slew at TT | 60 ps | release 1.0: 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps); main: 57.2 ps at global route, not routed | sign-off, run 013 third build, `make signoff` at 4b88c59; `make clock-slew-fr2` at global route, run 021, 4c89e5c | met, 1.7 ps inside; main open |
-| Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.66% | CI floorplan check, 66879bc; CI on a clean clone of 9b3aad8 | met |
-| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.30% of the core, 15,604.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 021 floorplan, 4c1480e | met for release 1.0; main's not yet signed off |
+| Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.63% | CI floorplan check, 66879bc; CI on a clean clone of 51ff8cc | met |
+| Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.25% of the core, 15,551.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 022 floorplan, 434b178 | met for release 1.0; main's not yet signed off |
 | Core insertion, fr2 and fr1 | 350 ps | release 1.0: 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps; main: 346.1 ps in fr2 at global route, not routed | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59; `make clock-tree` at global route, run 021, 4c89e5c | met, 0.3 ps inside; main open |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Skew per domain | 80 ps | release 1.0: core 56.5, cfg_clk 9.7, fh_clk 22.1 ps (run 012: core 112.2 ps); main: core 47.7, cfg_clk 18.4, fh_clk 18.4 ps at global route, not routed | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59; `make clock-tree` at global route, run 021, 4c89e5c | met; main open |
 | Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | `make clock-tree`, run 013 third build, 1083fdf | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -54.7 ps at SS (TNS -3,350) before its repair; after it +0.03 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013 third build, 1083fdf | met |
-| Global route overflow | none | none | run 013, 45ff0a0 | met |
+| Global route overflow | none | release 1.0: none; main: 30 edges after 30 extra iterations on run 022's placement (2,051,972 um of global wire) | run 013, 45ff0a0; run 022, 7c9e05d | met for release 1.0; main open |
 | Timing after the ECO, flow extraction | 0 ps | routed: setup +1.76 ps at SS (fr2); hold +8.90 ps at FF in fr2 and fr1, +8.39 ps in shift; no slew, capacitance or fanout miss | run 013 third build, ECO reports of the routed database, 1083fdf | met |
 | SLVT share | 35% of cells | 4.19% of 116,544 cells | `make slvt`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2 at SS), hold +8.4 ps (shift at FF) and +8.9 ps (fr2 and fr1 at FF); 66 of 66 items; main: not routed; +0.48 ps setup (fr2, SS) and +10.01 ps hold (FF) at global route | sign-off, run 013 third build, `make signoff` at 4b88c59; run 021, 4c89e5c | met; main open |
@@ -84,7 +84,7 @@ routed timing, netlist and sign-off row is open for main.
 | Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Views read as an integrator would | every pin timed, no negative slack | 946 pins in LEF, models and netlist; interface setup and hold met in fr2 and fr1 at SS and FF (least: U-plane hold +20.9 ps at FF); plain SDC in a plain timer gives the sign-off's slack | `make views-check`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, 28 groups passed; as a release, 29 with the record; main: not run (run 021 stopped in its detailed route) | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f; run 021, 4c89e5c | met; main open |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, 28 groups passed; as a release, 29 with the record; main: not run (run 022 stopped at global route) | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f; run 022, 434b178 | met; main open |
 
 ## Known weaknesses
 
@@ -133,24 +133,26 @@ routed timing, netlist and sign-off row is open for main.
   and in CI on 9b3aad8 in 262 s; the plant failed on 4c1480e's. Their invariant allows no group bit
   at or beyond the listed count in the intake's second and third stages,
   the last two sizing stages, the held queue and the expansion slots.
-- Main has no routed database. Run 021 laid out a clean clone of 4c89e5c
-  (the RTL of 4c1480e) with `make signoff NUM_CORES=12
-  SIGNOFF_ARGS=--record`. At global route it read 346.1 ps of core
-  insertion and 47.7 ps of skew in fr2 (limits 350 and 80), 57.2 ps of
-  clock slew at TT (limit 60), setup +0.48 ps and hold +10.01 ps after the
-  repair, and no overflow. Its detailed route took about three times
-  release 1.0's time (first pass 58 min 37 s, 46,148 violations; first
-  iteration 1 h 1 min 37 s, 6,862) and peaked at 46.2 GB of the machine's
-  47 GB, and it was stopped in its second iteration, so no routed timing,
-  ECO or sign-off of main exists. Its database also carries 4c1480e's RTL
-  text, which Icarus could not elaborate (e548833 declares the sizing
-  stages differently, with the same logic), so a sign-off of main needs a
-  new clean clone of e548833 or later.
-- CI (`.ci/run`) passed all nine steps on a clean clone of 9b3aad8 with
-  an empty HOME on 15 cores, with nothing beside it, in 1,434 s, over the
-  20-minute aim. The flow lane sets the time; the floorplan check read
-  56.66%. On 4c89e5c it had failed at `reset-x`, where Icarus could not
-  elaborate the sizing stages, which e548833 mends.
+- Main has no routed database. Run 022 (clean clone of 434b178, `make
+  signoff NUM_CORES=12 SIGNOFF_ARGS=--record`) stopped at global route:
+  its placement came out with 16.6% more wire than run 021's (1,580,571
+  against 1,355,814 um after detailed placement), because the global
+  placer's last spreading after its second timing-driven pass grew the
+  wire from 1.337 to 1.554 m, and global routing then left overflow in the
+  band between the macro rows at the platform's layer capacities (30 edges
+  after 30 extra iterations) and did not converge with M2 and M3 thinned.
+  No change that makes the placer's result repeatable has been found yet.
+  Run 021 (clean clone of 4c89e5c, the RTL before the range mend) is the
+  last build of main's flow that reached detailed routing: its first pass
+  took 58 min 37 s at 14 threads (46,148 violations, 70% on M2), about
+  three times run 016's, and peaked at 46.2 GB of the machine's 47 GB.
+  Thinning M2 and M3 at global route cut that pass's violations by 28% at
+  30% of the pass on run 021's placement. The repair at global route with
+  the wider margins and the miss-only ECO edits (4ae6fde) have not run.
+- CI (`.ci/run`) passed all nine steps on a clean clone of 51ff8cc with
+  an empty HOME in 1,812 s, with `CI_CORES=6` beside run 022's global
+  route on the same 15 cores, over the 20-minute aim. The floorplan check
+  read 56.63%.
 - The core tree is the project's own (block plan, section Clock tree and insertion budget),
   built by `flow/ulsg/clock_prepare.tcl`, and each SRAM's buffer pair is
   aimed 7 ps ahead of the earliest core register by `flow/ulsg/clock.tcl`.
@@ -291,7 +293,7 @@ database, and prints a count of passed and failed steps.
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree), with M2 and M3 at reduced global-routing capacity (`flow/ulsg/layers.tcl`); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp and repairing misses only (`ECO_HOLD_MARGIN` and `ECO_SETUP_MARGIN`, 0 ps); `eco-edits` reports every mode at both corners on the unrouted changes (not part of `make signoff`), and `eco` then routes the whole block again from its guides if any edit changed a net (`ECO_ROUTE_CORES`, the detailed route's 14 threads), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners again; `bash tests/eco_swap/run.sh` checks the swaps' own check on the routed database |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`, as after the tree); the detailed routes take `ROUTE_CORES` threads (14), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, each with its own constraints, then for setup at SS, each edit under its own stamp and repairing misses only (`ECO_HOLD_MARGIN` and `ECO_SETUP_MARGIN`, 0 ps); `eco-edits` reports every mode at both corners on the unrouted changes (not part of `make signoff`), and `eco` then routes the whole block again from its guides if any edit changed a net (`ECO_ROUTE_CORES`, the detailed route's 14 threads), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners again; `bash tests/eco_swap/run.sh` checks the swaps' own check on the routed database |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only, since the sign-off measures it). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would (run on run 013's third build, where the check passed) |
