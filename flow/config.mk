@@ -57,6 +57,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Timing-driven placement is off. Its worst slack read -1.152 ns in every
+# run from 019 to 022, a path that placement cannot move, and in run 022 its
+# second pass raised the target density to 0.582 and the spreading after it
+# grew the wire by 16%, which global routing could not route. The tree's
+# and global route's repairs take up setup.
+export GPL_TIMING_DRIVEN = 0
 # In ps. Hold inside the block reads a few ps worse in the SoC's flat timing.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
