@@ -181,6 +181,15 @@ run 021, and a thin south-west corner of the band:
 .. image:: pictures/run022-placement.png
    :alt: run 022 after placement (3_place.odb, make layout-image)
 
+The timing-driven passes saw a worst slack of -1.152 ns in every run from
+019 to 022, a path that placement cannot move. As a trial, run 022's global
+placement ran again from its pin placement with ``GPL_TIMING_DRIVEN=0``
+(12 threads, 13:23 to 13:34): it ended at iteration 1,084 with 1,365,057 um
+of wire (run 022: 1,553,545 um at iteration 811), with 1.55% of routability
+inflation and a final weighted congestion of 1.146 (run 022: 1.128).
+8d48f98 turns the timing-driven passes off, and run 023 builds a clean
+clone of it.
+
 The layer trial above used run 021's placement, which routed; on run 022's
 placement thinning M2 and M3 made convergence worse, not better. 37ccec4
 takes the capacities back to the platform's until a placement routes.

@@ -141,7 +141,9 @@ routed timing, netlist and sign-off row is open for main.
   wire from 1.337 to 1.554 m, and global routing then left overflow in the
   band between the macro rows at the platform's layer capacities (30 edges
   after 30 extra iterations) and did not converge with M2 and M3 thinned.
-  No change that makes the placer's result repeatable has been found yet.
+  Global placement without its timing-driven passes gave 1,365,057 um on
+  run 022's pin placement (a trial), and 8d48f98 turns them off. Run 023,
+  a clean clone of 8d48f98, is the build of that change.
   Run 021 (clean clone of 4c89e5c, the RTL before the range mend) is the
   last build of main's flow that reached detailed routing: its first pass
   took 58 min 37 s at 14 threads (46,148 violations, 70% on M2), about
