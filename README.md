@@ -65,7 +65,7 @@ routed timing, netlist and sign-off row is open for main.
 | Mutants caught | 26 of 30, 14 of 20 | release 1.0: 29 of 30, 19 of 20; main: 28 of 30, 19 of 20 (93.3% and 95%) | `signoff --only mutants`, 9cb2264; `make mutants` on a clean clone of 94ee2ed, and in CI on 51ff8cc | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | release 1.0: 112,679 with 18,610 flip-flops; main: 112,946 with 18,704 | run 013 synthesis, f1152ac; run 022 synthesis, 434b178 | within the allowance |
 | Clock slew at TT | 60 ps | release 1.0: 58.3 ps, none of 18,610 clock pins over (run 013 before the ECO: 53.4 ps; run 012: 61.6 ps); main: 57.2 ps at global route, not routed | sign-off, run 013 third build, `make signoff` at 4b88c59; `make clock-slew-fr2` at global route, run 021, 4c89e5c | met, 1.7 ps inside; main open |
-| Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.63% | CI floorplan check, 66879bc; CI on a clean clone of 51ff8cc | met |
+| Utilization at the floorplan | 56% | release 1.0: 56.5% with the scan flops; main: 56.63% | CI floorplan check, 66879bc; CI on a clean clone of 7450ba0 | met |
 | Outline | 100,000 um2 at most, aspect 0.77 to 1.3 | 335.07 x 298.08 um, 99,878 um2, aspect 1.124; main the same from `scripts/outline.py` (56.25% of the core, 15,551.1 um2 of cells) | sign-off, run 013 third build, `make signoff` at 4b88c59; run 022 floorplan, 434b178 | met for release 1.0; main's not yet signed off |
 | Core insertion, fr2 and fr1 | 350 ps | release 1.0: 349.7 and 344.6 ps on the finished database (350.1 ps in fr2 before the ECO); earlier trunk rules: double width 349.9 ps (forbidden by the deck), three times the width 354.0 ps; main: 346.1 ps in fr2 at global route, not routed | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59; `make clock-tree` at global route, run 021, 4c89e5c | met, 0.3 ps inside; main open |
 | cfg_clk insertion | 420 ps | 343.8 and 338.7 ps (run 012: 365.0 and 355.6 ps) | `make clock-tree`, run 013 third build, `make signoff` at 4b88c59 | met |
@@ -151,10 +151,10 @@ routed timing, netlist and sign-off row is open for main.
   Thinning M2 and M3 at global route cut that pass's violations by 28% at
   30% of the pass on run 021's placement. The repair at global route with
   the wider margins and the miss-only ECO edits (4ae6fde) have not run.
-- CI (`.ci/run`) passed all nine steps on a clean clone of 51ff8cc with
-  an empty HOME in 1,812 s, with `CI_CORES=6` beside run 022's global
-  route on the same 15 cores, over the 20-minute aim. The floorplan check
-  read 56.63%.
+- CI (`.ci/run`) passed all nine steps on a clean clone of 7450ba0 with
+  an empty HOME in 2,166 s, with `CI_CORES=6` beside run 023's placement
+  and tree on the same 15 cores, over the 20-minute aim (51ff8cc: 1,812 s
+  beside run 022's global route). The floorplan check read 56.63%.
 - The core tree is the project's own (block plan, section Clock tree and insertion budget),
   built by `flow/ulsg/clock_prepare.tcl`, and each SRAM's buffer pair is
   aimed 7 ps ahead of the earliest core register by `flow/ulsg/clock.tcl`.
