@@ -39,3 +39,34 @@ Tree
    * - Hold after its repair (FF)
      - +10.01 ps, 665 buffers
      - +10.00 ps, 731 buffers
+
+Global route
+------------
+
+Global routing converged at the platform's layer capacities after 11 extra
+iterations (21 gcells over capacity after 5, 2 after 10), in 25 min 1 s of
+routing, with 1,911,736 um of global wire (run 021: 1,767,054 um after 6;
+run 022: 2,051,972 um and GRT-0116 after 30) and 27.24% of the resources
+used:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1556610        570514           36.65%             0 /  0 /  0
+   M3             2088787        832327           39.85%             0 /  0 /  0
+   M4             1611950        507854           31.51%             0 /  0 /  0
+   M5             1961817        391851           19.97%             0 /  0 /  0
+   M6             1620609        482293           29.76%             0 /  0 /  0
+   M7             1736319         96061            5.53%             0 /  0 /  0
+
+State at the end of the session
+-------------------------------
+
+The repair at global route (slew and capacitance at both corners, setup to
+15 ps and hold to 25 ps) started at 14:51, with the detailed route, the ECO
+and the sign-off behind it in the same ``make signoff``. None of them had
+ended when these figures were written, and a session's runs end with it, so
+the databases in the clone up to the last one written are what a later
+``make signoff`` in the same clone goes on from. No routed timing, routed
+clock tree, detailed-route time or memory, ECO, sign-off or own check of
+this run is recorded here.

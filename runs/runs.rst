@@ -259,3 +259,13 @@ violations.
      - 30 after 30 extra iterations
      -
      - die 99,878 (335.07 x 298.08 um); cells 15,551.1 with scan twins
+   * - 023
+     - 2026-12-25
+     - clean clone of 8d48f98 (global placement without its timing-driven passes)
+     - global route (no overflow after 11 extra iterations); its repair and the route not ended in the session
+     - -240.40 after the tree, 0.00 after its repairs
+     - 0 after the tree's repairs
+     - +10.00 (FF) after the tree, 731 buffers
+     - 0 after 11 extra iterations
+     -
+     - as run 022; 5,720 buffers from the placement's repair_design

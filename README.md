@@ -41,7 +41,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none; run 022 (clean clone of 434b178) stopped at global route, which did not converge on its placement | open | run 022 after the tree: 315.7 ps in fr2 (placement estimate) | not read | run 022 after the tree: +2.34 ps (fr2, SS), +10.01 ps (FF) | not measured |
+| 1.1 | not yet made | none; run 023 (clean clone of 8d48f98) reached global route with no overflow, and its repair, route and sign-off had not ended when the session closed | open | run 023 after the tree: 313.8 ps in fr2 (placement estimate) | not read | run 023 after the tree's repairs: 0.00 ps (fr2, SS), +10.00 ps (FF) | not measured |
 
 ## Targets
 
@@ -73,7 +73,7 @@ routed timing, netlist and sign-off row is open for main.
 | Macros clocked no later than their lane registers | 0 ps | every macro at 293.4 to 302.2 ps, lane registers from 310.8 ps | `make clock-tree`, run 013 third build, 1083fdf | met |
 | fr2 setup and hold after the tree | 0 ps | +0.4 ps at SS, +10.0 ps at FF, 564 hold buffers (run 012: 2,362) | run 013, 8f85529 | met |
 | fr2 setup and hold at global route | 0 ps | -54.7 ps at SS (TNS -3,350) before its repair; after it +0.03 ps at SS, and +10.0 ps at FF in fr2, fr1 and shift | run 013 third build, 1083fdf | met |
-| Global route overflow | none | release 1.0: none; main: 30 edges after 30 extra iterations on run 022's placement (2,051,972 um of global wire) | run 013, 45ff0a0; run 022, 7c9e05d | met for release 1.0; main open |
+| Global route overflow | none | release 1.0: none; main: none after 11 extra iterations (1,911,736 um of global wire; run 022's placement, with the timing-driven passes, 30 edges after 30) | run 013, 45ff0a0; run 023, 8d48f98 | met |
 | Timing after the ECO, flow extraction | 0 ps | routed: setup +1.76 ps at SS (fr2); hold +8.90 ps at FF in fr2 and fr1, +8.39 ps in shift; no slew, capacitance or fanout miss | run 013 third build, ECO reports of the routed database, 1083fdf | met |
 | SLVT share | 35% of cells | 4.19% of 116,544 cells | `make slvt`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2 at SS), hold +8.4 ps (shift at FF) and +8.9 ps (fr2 and fr1 at FF); 66 of 66 items; main: not routed; +0.48 ps setup (fr2, SS) and +10.01 ps hold (FF) at global route | sign-off, run 013 third build, `make signoff` at 4b88c59; run 021, 4c89e5c | met; main open |
@@ -143,7 +143,10 @@ routed timing, netlist and sign-off row is open for main.
   after 30 extra iterations) and did not converge with M2 and M3 thinned.
   Global placement without its timing-driven passes gave 1,365,057 um on
   run 022's pin placement (a trial), and 8d48f98 turns them off. Run 023,
-  a clean clone of 8d48f98, is the build of that change.
+  a clean clone of 8d48f98, then routed globally with no overflow
+  (1,911,736 um of global wire), after its tree's repairs had taken setup
+  at SS from -240.40 to 0.00 ps; its repair at global route, detailed
+  route, ECO and sign-off had not ended when the session closed.
   Run 021 (clean clone of 4c89e5c, the RTL before the range mend) is the
   last build of main's flow that reached detailed routing: its first pass
   took 58 min 37 s at 14 threads (46,148 violations, 70% on M2), about
