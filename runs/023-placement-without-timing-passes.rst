@@ -59,6 +59,13 @@ used:
    M6             1620609        482293           29.76%             0 /  0 /  0
    M7             1736319         96061            5.53%             0 /  0 /  0
 
+.. image:: pictures/run023-global-route.png
+   :alt: run 023 at global route, before its repair (5_1_0_grt.odb, make layout-image)
+
+The band's cells again lean north-west, with the FFT pins on the west edge
+where run 022 had them, but the band is filled further south and east than
+in run 022.
+
 State at the end of the session
 -------------------------------
 
