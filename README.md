@@ -41,7 +41,7 @@ of a clean clone of that commit, with `SIGNOFF_ARGS=--record`, and from
 | Release | Commit | `make signoff` behind it | Verdict | Core insertion, fr2 and fr1 | Clock slew at TT | Worst setup, hold | Rebuild, clean clone to the views check |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf; sign-off at 4b88c59, 8 threads) | SIGNOFF PASS; release run at 350bf4f SIGNOFF PASS | 349.7 and 344.6 ps | 58.3 ps | +1.8 ps (fr2, SS), +8.4 ps (shift, FF) | about 7 h 54 min |
-| 1.1 | not yet made | none; run 023 (clean clone of 8d48f98) reached global route with no overflow, and its repair, route and sign-off had not ended when the session closed | open | run 023 after the tree: 313.8 ps in fr2 (placement estimate) | not read | run 023 after the tree's repairs: 0.00 ps (fr2, SS), +10.00 ps (FF) | not measured |
+| 1.1 | not yet made | none; run 023 (clean clone of 8d48f98) reached global route with no overflow; its repair at global route began at 14:51 and had not ended, nor its route or sign-off, when this table was written | open | run 023 after the tree: 313.8 ps in fr2 (placement estimate) | not read | run 023 after the tree's repairs: 0.00 ps (fr2, SS), +10.00 ps (FF) | not measured |
 
 ## Targets
 
@@ -84,7 +84,7 @@ routed timing, netlist and sign-off row is open for main.
 | Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, run 013 third build, `make signoff` at 4b88c59 | met |
 | Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, run 013 third build, `make signoff` at 4b88c59 | met |
 | Views read as an integrator would | every pin timed, no negative slack | 946 pins in LEF, models and netlist; interface setup and hold met in fr2 and fr1 at SS and FF (least: U-plane hold +20.9 ps at FF); plain SDC in a plain timer gives the sign-off's slack | `make views-check`, run 013 third build, `make signoff` at 4b88c59 | met |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, 28 groups passed; as a release, 29 with the record; main: not run (run 022 stopped at global route) | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f; run 022, 434b178 | met; main open |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, 28 groups passed; as a release, 29 with the record; main: not run (run 022 stopped at global route; run 023 had not reached its route when this table was written) | `make signoff` at 4b88c59 on run 013's third build; `signoff run --release` at 350bf4f; runs 022 (434b178) and 023 (8d48f98) | met; main open |
 
 ## Known weaknesses
 
@@ -145,15 +145,17 @@ routed timing, netlist and sign-off row is open for main.
   run 022's pin placement (a trial), and 8d48f98 turns them off. Run 023,
   a clean clone of 8d48f98, then routed globally with no overflow
   (1,911,736 um of global wire), after its tree's repairs had taken setup
-  at SS from -240.40 to 0.00 ps; its repair at global route, detailed
-  route, ECO and sign-off had not ended when the session closed.
+  at SS from -240.40 to 0.00 ps; its repair at global route began at
+  14:51, and neither it nor the detailed route, ECO or sign-off had ended
+  when this was written.
   Run 021 (clean clone of 4c89e5c, the RTL before the range mend) is the
   last build of main's flow that reached detailed routing: its first pass
   took 58 min 37 s at 14 threads (46,148 violations, 70% on M2), about
   three times run 016's, and peaked at 46.2 GB of the machine's 47 GB.
   Thinning M2 and M3 at global route cut that pass's violations by 28% at
   30% of the pass on run 021's placement. The repair at global route with
-  the wider margins and the miss-only ECO edits (4ae6fde) have not run.
+  the wider margins (4ae6fde) first ran in run 023 and had not ended when
+  this was written; the miss-only ECO edits have not run.
 - CI (`.ci/run`) passed all nine steps on a clean clone of 7450ba0 with
   an empty HOME in 2,166 s, with `CI_CORES=6` beside run 023's placement
   and tree on the same 15 cores, over the 20-minute aim (51ff8cc: 1,812 s
