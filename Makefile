@@ -176,9 +176,10 @@ $(STAMPS)/grt-repair.done: $(STAMPS)/global-route.done $(STAMPS)/grt-repair.sha
 	$(call CLOCK_REPORT,5_1_grt,global_route)
 	touch $@
 
-# The detailed routes, the flow's longest steps, take more threads than the
-# other stages.
-ROUTE_CORES ?= 14
+# The detailed routes, the flow's longest steps, take their own thread count.
+# Their memory grows about 3 GB a thread: at 14 threads the first route
+# reached 49 GB in its first optimization pass, over a 47 GB machine.
+ROUTE_CORES ?= 10
 
 $(STAMPS)/route.done: $(STAMPS)/grt-repair.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
