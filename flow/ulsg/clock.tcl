@@ -36,8 +36,38 @@ puts "Removed [llength $delay_buffers] delay buffers."
 # in its tree, not only by distance. In run 021 two cfg_clk leaves spanned 88
 # and 91 um, and one of them reached 69.5 ps of clock slew at TT, where the
 # builder's own clusters span up to 52 um at 26 ps. A leaf whose registers
-# span more than one and a half core leaves is halved, and the half farther
-# from it moves to a second buffer at that half's centre, on the same input.
+# span more than one and a half core leaves is cut at the widest gap between
+# its registers, across x or y, and its parts again until none spans more.
+# The part nearest the leaf stays on it, and every other part gets a buffer
+# of the leaf's cell at its centroid, on the same input. Halves of equal
+# count cannot part one outlying register from its neighbours: in run 024 a
+# cfg_clk register beside the AXI4-Lite pins shared its half with three
+# registers 93 um north of it, and read 80.3 ps routed.
+proc ulsg::gap_groups { pins limit } {
+  if { [llength $pins] < 2 || [ulsg::group_span $pins] <= $limit } {
+    return [list $pins]
+  }
+  set points {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  set widest -1
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $points]
+    for { set i 1 } { $i < [llength $sorted] } { incr i } {
+      set gap [expr { [lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set parts [list [lrange $sorted 0 $i-1] [lrange $sorted $i end]]
+      }
+    }
+  }
+  return [concat {*}[lmap part $parts {
+    ulsg::gap_groups [lmap point $part { lindex $point 0 }] $limit
+  }]]
+}
+
 set spread_leaves {}
 foreach inst [$block getInsts] {
   if { [string match clkbuf_* [$inst getName]] } {
@@ -47,23 +77,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set part_buffers 0
 foreach leaf $spread_leaves {
   lassign $leaf inst pins
   lassign [$inst getLocation] leaf_x leaf_y
-  set far ""
-  foreach half [ulsg::split $pins 2] {
-    lassign [ulsg::centre $half] x y
+  set parts [ulsg::gap_groups $pins [expr { 1.5 * $ulsg::leaf_span_um }]]
+  set nearest -1
+  set index 0
+  foreach part $parts {
+    lassign [ulsg::centre $part] x y
     set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
-    if { $far == "" || $distance > $far_distance } {
-      set far $half
-      set far_distance $distance
+    if { $nearest < 0 || $distance < $nearest_distance } {
+      set nearest $index
+      set nearest_distance $distance
     }
+    incr index
   }
   set input [[$inst findITerm A] getNet]
-  set net [ulsg::clock_buffer_clear [$inst getName]_far [[$inst getMaster] getName] {*}[ulsg::centre $far] $input]
-  ulsg::move_pins $far $net
+  set suffix _far
+  set index 0
+  foreach part $parts {
+    if { $index != $nearest } {
+      set net [ulsg::clock_buffer_clear [$inst getName]$suffix [[$inst getMaster] getName] {*}[ulsg::centre $part] $input]
+      ulsg::move_pins $part $net
+      set suffix _far_[incr part_buffers]
+    }
+    incr index
+  }
 }
-puts "Halved [llength $spread_leaves] spread builder leaves."
+puts "Parted [llength $spread_leaves] spread builder leaves."
 
 # Macro trunk
 # The macros' clock pins lie 84 um beyond the band, further from the mux than
