@@ -269,3 +269,13 @@ violations.
      - 0 after 11 extra iterations
      -
      - as run 022; 5,720 buffers from the placement's repair_design
+   * - 024
+     - 2026-12-25
+     - clean clone of 1fb8ea6; the route at e087cd4's 10 threads
+     - the ECO's route of the whole block (see the record); a first route at 14 threads killed out of memory
+     - +13.86 after the repair at global route; -26.32 routed, before the ECO
+     - -1,141.8 routed, before the ECO
+     - +10.66 (FF, fr2) at global route, 18,035 buffers; +9.85 (FF) routed
+     - 0 after 11 extra iterations
+     - 0 after 8 iterations
+     - as run 022, with 18,035 hold buffers more
