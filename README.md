@@ -33,7 +33,8 @@ on a finished database of main.
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf, sign-off at 4b88c59) | SIGNOFF PASS, and as a release |
 | main | 3f064be and later | none; run 024 (1fb8ea6 and e087cd4) in its ECO route | open |
 
-Against release 1.0, main's RTL has six mends:
+Main's RTL mends four defects of release 1.0 (1 to 4) and two that its
+own sizing stages brought in on the way (5 and 6):
 
 1. The core clock mux turns a leg on only if its request still holds and
    the other leg's first synchroniser stage is clear, so a quick `clk_sel`
@@ -56,8 +57,9 @@ The interface specification describes that behaviour.
 RTL figures are main's, from the bench through `signoff run --only` on the
 commit named. Layout figures are release 1.0's unless the row names run
 024 (main's RTL; a clean clone of 1fb8ea6 whose route took e087cd4's
-thread count, before 3f064be's tree stage; see `runs/`). Timing near the SRAMs rests on the macro's typical-only Liberty
-with a 10% derate, so those figures are estimates.
+thread count, before 3f064be's tree stage; see `runs/`). Timing near the
+SRAMs rests on the macro's typical-only Liberty with a 10% derate, so
+those figures are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
