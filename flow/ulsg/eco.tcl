@@ -13,6 +13,40 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ULSG_FLOW)/report.tcl
 source $::env(ULSG_FLOW)/guides.tcl
 
+# Vt swaps onto the routed database
+# A timing session's resizer takes the wires off every net of a cell that it
+# swaps (run 024: 135 nets of 35 cells, found open by the sign-off's LVS). The
+# swaps that the swap phase chose are therefore made again here, in a session
+# that reads only the routed database, where a swap keeps every wire.
+if { [env_var_equals ECO_SWAP_APPLY 1] } {
+  read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  set list [open $::env(RESULTS_DIR)/$::env(ECO_SWAP_LIST)]
+  set swaps [read $list]
+  close $list
+  foreach {name master} $swaps {
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if { $inst == "NULL" || $cell == "NULL" } {
+      utl::error FLW 936 "Vt swap of $name to $master: no such cell or master."
+    }
+    $inst swapMaster $cell
+  }
+  set open 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr open
+    }
+  }
+  if { $open > 0 } {
+    utl::error FLW 937 "$open nets have no wires after the Vt swaps."
+  }
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  puts "eco swaps applied: [expr { [llength $swaps] / 2 }] cells, no net without wires"
+  exit
+}
+
 # Extraction
 # Extraction reorders the wires that it reads and leaves broken nets, which
 # stop the detailed route (DRT-0206). A database is therefore extracted in a
@@ -346,7 +380,22 @@ if { $phase == "swap" } {
   set swapped [ulsg::check_vt_only $before]
   puts "ECO: $swapped cells swapped to another Vt"
   ulsg::report_timing "After the Vt swaps"
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  set swaps {}
+  foreach inst [[ulsg::block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      lappend swaps $name [[$inst getMaster] getName]
+    }
+  }
+  set list [open $::env(RESULTS_DIR)/${stem}_swaps.txt w]
+  puts $list $swaps
+  close $list
+  set log $::env(LOG_DIR)/${stem}_apply.log
+  set failed [ulsg::session $log ECO_SWAP_APPLY=1 ECO_SWAP_LIST=${stem}_swaps.txt]
+  ulsg::show $log
+  if { $failed } {
+    utl::error FLW 938 "The Vt swaps could not be made on the routed database (see $log)."
+  }
   puts "eco swap done"
   exit
 }
