@@ -139,10 +139,9 @@ from = ["core_rst_n", "cfg_rst_n", "fh_rst_n"]
 to = [
   "core_reset_sync.*", "cfg_reset_sync.*", "fh_reset_sync.*",
   "core_fifo_clear_sync.*", "core_fifo_reset_sync.*", "fh_fifo_reset_sync.*",
-  "clock_mux.fr2_sync.*", "clock_mux.fr1_sync.*",
 ]
 stages = 2
-reason = "Each pin clears its two-stage reset synchroniser asynchronously and is released after two edges of that domain. Power-on clears the clock mux enable synchronisers in the same way."
+reason = "Each pin clears its two-stage reset synchroniser asynchronously and is released after two edges of that domain."
 
 [[crossing]]
 scheme = "reset"
@@ -156,24 +155,32 @@ reason = "Either reset empties both sides of the crossing FIFOs, whose pointers 
 # checks the request again as it rises, so these chains are not plain
 # synchronisers. The clock-switch bench asserts that the two enables are
 # never high together and that no core clock phase is shorter than 500 ps.
+# The flat netlist names each first stage after the output that it drives,
+# clock_mux.frN_sync.pending.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["clock_mux.fr2_sync.*", "clock_mux.fr1_sync.*"]
+reason = "Power-on, with both pins low, clears each leg's first stage and enable asynchronously, so both legs start off. The release is asynchronous to the legs' clocks; a first stage that takes a high request at that edge is read by its enable a falling edge later, which rises only if the request still holds, as after a change of clk_sel."
+
 [[crossing]]
 scheme = "other"
 from = ["clk_sel"]
-to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
+to = ["clock_mux.fr2_sync.pending", "clock_mux.fr1_sync.pending", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
 reason = "The select enters each leg's request, which a two-stage chain takes on that leg's falling edge. The request is held low while the other leg is on or has a request in its first stage, and the enable rises only if the request still holds, so the legs never overlap."
 
 [[crossing]]
 scheme = "other"
-from = ["clock_mux.fr1_sync.enable", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.first_stage"]
-to = ["clock_mux.fr2_sync.first_stage", "clock_mux.fr1_sync.first_stage", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
+from = ["clock_mux.fr1_sync.enable", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.pending", "clock_mux.fr2_sync.pending"]
+to = ["clock_mux.fr2_sync.pending", "clock_mux.fr1_sync.pending", "clock_mux.fr2_sync.enable", "clock_mux.fr1_sync.enable"]
 reason = "Each leg's enable and first stage hold the other leg's request low, so a leg turns on only after the other is off and has no request in flight. An enable that samples a changing request has the low half of its clock to settle before the clock gate's latch closes."
 
 # Crossing FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["descriptor_fifo.write_gray", "descriptor_fifo.read_gray", "egress_fifo.write_gray", "egress_fifo.read_gray", "egress_fifo.read_binary[3]"]
+from = ["descriptor_fifo.write_gray", "descriptor_fifo.read_gray", "egress_fifo.write_gray", "egress_fifo.read_gray"]
 stages = 2
-reason = "The Gray-coded pointers of the C-plane and egress FIFOs, each taken by a two-stage synchroniser on the other side. A Gray code's top bit equals the binary count's top bit, so synthesis keeps one register for both, and the egress read pointer's top bit reaches its synchroniser from egress_fifo.read_binary[3]."
+reason = "The Gray-coded pointers of the C-plane and egress FIFOs, each taken by a two-stage synchroniser on the other side."
 
 # Abort events
 [[crossing]]
