@@ -282,10 +282,159 @@ iteration at 04:41, when the ECO's route reached its first optimization
 iteration with 2.5 GB of the machine's memory left, so the change has no
 global-route or routed figure yet.
 
-Not yet measured
-----------------
+The ECO's route and finishing
+-----------------------------
 
-The ECO's route of the whole block started at 04:05 at 10 threads, and
-its first pass ended with 54,127 violations. Its end, the Vt swaps, the
-finishing, the sign-off, the own checks and the gate-level clock-switch
-run on the routed netlist had not ended when this record was written.
+The ECO's route of the whole block ran from 04:05 to 05:50 at 10 threads
+and ended clean after its eighth optimization iteration (54,127, 11,127,
+8,818, 508, 49, 9, 7, 7 and 0 violations), in 1 h 38 min 49 s of routing
+with a peak of 43.6 GB by the router's count; the tree trial below ran
+beside its first 36 minutes. It left 1,675,935 um of wire and 1,630,517 vias.
+
+Setup in fr2 at SS on the extracted route read -9.95 ps (TNS -58.76 ps),
+and the Vt swaps took it to +5.01 ps with 35 cells. The ECO's reports on
+the swapped database, every mode at both corners with the flow's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - fr2
+     - +5.69
+     - +40.89
+     - +211.73
+     - +11.56
+   * - fr1
+     - +395.66
+     - +40.89
+     - +786.93
+     - +11.55
+   * - shift
+     - +804.55
+     - +34.08
+     - +889.24
+     - +11.55
+
+Sign-off
+--------
+
+``make signoff`` went on to the finished database (``6_report`` from
+06:02) and to the sign-off run and the own checks from about 06:10. The
+sign-off's groups, as they ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  bench        18 of 18 items passed, 84 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  equiv        6 of 6 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 134 s
+   PASS  gatesim      24 of 24 items passed, 792 s
+   FAIL  lvs          6 of 7 items passed, 861 s
+   PASS  power        6 of 6 items passed, 919 s
+   FAIL  crossings    10 of 16 items passed, 928 s
+   PASS  macros       7 of 7 items passed, 1017 s
+   PASS  rtl          7 of 7 items passed, 1040 s
+   FAIL  parasitics   0 of 3 items passed, 1134 s
+   PASS  electrical   19 of 19 items passed, 1135 s
+   PASS  slack        66 of 66 items passed, 1141 s
+   PASS  corners      14 of 14 items passed, 1141 s
+   PASS  mutants      2 of 2 items passed, 1594 s
+   PASS  drc          3 of 3 items passed, 1939 s
+   PASS  exceptions   3 of 3 items passed, 2052 s
+   FAIL  clocks       24 of 27 items passed, 2053 s
+   PASS  constrained  26 of 26 items passed, 2053 s
+   PASS  sdc          32 of 32 items passed, 2054 s
+   PASS  ir           2 of 2 items passed, 2096 s
+
+The ``routing`` group (tiles of its own route check) and the groups behind
+it had not ended at 06:55, when this record was written; the verdict is
+SIGNOFF FAIL whatever they give, by the groups above.
+
+The failing items:
+
+- ``lvs`` and ``parasitics``: 135 of 143,009 nets open, and the same 135
+  nets without parasitics at SS, TT and FF. In ``5_5_eco_route.odb`` every
+  net has wires; in ``5_route.odb``, written by the Vt swaps, these 135
+  nets have none (an own count of nets with two or more pins and no wire:
+  0 and 135). They are the nets of the 35 swapped cells: the timing
+  session's resizer takes the wires off every net of a cell that it
+  swaps, while a plain ``swapMaster`` in a session that reads only the
+  database keeps them (20 trial swaps on ``5_5_eco_route.odb``, 0 nets
+  left without wires). e6d3945 makes the swaps that the timing session
+  chooses again in such a session and fails with FLW 937 if any net is
+  left without wires. Run on ``5_5_eco_route.odb`` in the trial clone, it
+  made the same 35 swaps and left no net without wires; on run 024's
+  ``5_route.odb`` with no swaps to make it failed with ``135 nets have no
+  wires after the Vt swaps``. The timing that the sign-off read (``slack``
+  66 of 66) left these 135 nets without parasitics.
+- ``crossings``, 10 of 16: the clock mux's entries name each leg's
+  ``first_stage`` register, which the flat netlist calls
+  ``clock_mux.fr1_sync.pending`` and ``clock_mux.fr2_sync.pending`` (the
+  output that it drives), so the select and enable chains are unlisted
+  in fr2 and fr1; the reset entry takes the mux's chains as plain reset
+  synchronisers, whose first stage here feeds the other leg; and the
+  Gray pointer entry names ``egress_fifo.read_binary[3]``, from which no
+  crossing starts in this netlist. None of these entries had been read
+  against a netlist of main's clock mux before.
+- ``clocks``, 24 of 27: clock slew at TT 80.334 ps against 60 ps at
+  ``regs.s_axil_rdata[14]$_SDFFE_PN0P_/CLK`` in fr2, fr1 and shift, 1 of
+  18,704 pins over, as the own report had read before the ECO (see the
+  routed clock tree and the tree trial above).
+
+e1328f7 renames the mux's entries to the netlist's ``pending`` registers,
+gives the mux's power-on reset an ``other`` entry of its own with its
+reason, and drops ``egress_fifo.read_binary[3]``. ``signoff run
+signoff/ulsg.toml --only crossings`` with that configuration on this
+run's finished database gave ``PASS crossings 17 of 17 items passed``.
+``signoff/pending`` lists the ``lvs``, ``parasitics`` and ``clocks`` items
+that this run missed.
+
+The own checks of the same ``make signoff`` on ``6_final.odb`` and its
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree, fr2
+     - pass: core 336.6 ps (earliest 280.3, skew 56.3); ``cfg_clk`` 383.5
+       (skew 30.2); ``fh_clk`` 326.5 (skew 16.6)
+   * - Clock tree, fr1
+     - pass: core 330.8 ps (earliest 274.6, skew 56.3); ``cfg_clk`` 377.7
+       (skew 30.2); ``fh_clk`` 326.5 (skew 16.6)
+   * - SLVT
+     - pass, 8.45% of 139,126 cells (limit 35%)
+   * - Reset-x
+     - pass
+   * - Latency
+     - pass, best 16 and worst 17 of 18 cycles
+   * - Clock switch, seeds 1, 2 and 3, routed netlist
+     - pass: 324 of 324 PRBs each, 21 switches (10 fr2 to fr1, 11 fr1 to
+       fr2), 52 quick ``clk_sel`` returns, shortest core clock phase
+       0.500 ns high and low, no high phase of neither PLL,
+       ``cfg_clk_out`` 1.000 ns
+   * - Scan shift
+     - pass, 8 chains, 2,997 shift cycles
+   * - First stages, floorplan
+     - pass
+
+The views and their check run after the sign-off run in ``make signoff``
+and had not ended when this record was written. The layout:
+
+.. image:: pictures/run024-routed.png
+   :alt: run 024 routed, after the ECO's fill (6_1_fill.odb, make layout-image)
+
+From the clone (23:47) to the finished database (06:10) took 6 h 23 min,
+of which 37 min went to the route killed out of memory and 1 h 45 min
+each to the first route and to the ECO's route of the whole block.

@@ -272,10 +272,10 @@ violations.
    * - 024
      - 2026-12-25
      - clean clone of 1fb8ea6; the route at e087cd4's 10 threads
-     - the ECO's route of the whole block (see the record); a first route at 14 threads killed out of memory
-     - +13.86 after the repair at global route; -26.32 routed, before the ECO
+     - sign-off: SIGNOFF FAIL (lvs and parasitics: 135 nets without wires after the Vt swaps; crossings; clock slew 80.3 at TT); a first route at 14 threads killed out of memory
+     - -26.32 routed before the ECO; +5.69 after the ECO's route and Vt swaps (flow extraction)
      - -1,141.8 routed, before the ECO
-     - +10.66 (FF, fr2) at global route, 18,035 buffers; +9.85 (FF) routed
+     - +11.55 (FF) after the ECO; 18,035 hold buffers at global route
      - 0 after 11 extra iterations
      - 0 after 8 iterations
      - as run 022, with 18,035 hold buffers more

@@ -17,21 +17,27 @@ every own check and the views check, and `signoff run signoff/ulsg.toml
 --release` gave SIGNOFF PASS on the same database. It has none of the six
 mends below.
 
-**Main is not signed off.** Its last layout, run 024 (a clean clone of
-1fb8ea6, with the detailed route at e087cd4's ten threads, before the tree
-stage's change of 3f064be), is routed clean, and
-its ECO's route of the whole block was running when this was committed;
-the sign-off and the gate-level clock-switch run on its netlist had not
-run. On the routed database before the ECO, the flow's own clock report
-reads 80.3 ps of clock slew at TT at one `cfg_clk` register, against the
-60 ps limit (see Known weaknesses).
-`signoff/pending` is empty, since no limit has been judged by the sign-off
-on a finished database of main.
+**Main is not signed off.** Its last layout, run 024, is a clean clone of
+1fb8ea6 (main's RTL with all six mends) with the detailed route at
+e087cd4's ten threads. Its `make signoff` fails (SIGNOFF FAIL) on `lvs`
+and `parasitics` (135 nets left without wires by the ECO's Vt swaps),
+`crossings` (entries that named RTL registers) and `clocks` (80.3 ps of
+clock slew at TT at one `cfg_clk` pin). Its `routing` group, the views and
+their check had not ended when this was committed; every other group
+passed. The gate-level clock-switch run on its routed netlist passed, with
+`clk_sel` switched both ways between bursts of traffic and returned
+quickly both ways. Main's flow has since changed in three places that
+address run 024's misses, none of them yet through a layout of its own:
+the tree stage cuts spread leaves at their widest gap (3f064be), the Vt
+swaps are made in a session that keeps every wire (e6d3945), and the
+sign-off configuration names the clock mux's crossings as the netlist
+does (e1328f7). `signoff/pending` lists run 024's `lvs`, `parasitics` and
+`clocks` items.
 
 | Release | Commit | `make signoff` behind it | Verdict |
 |---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf, sign-off at 4b88c59) | SIGNOFF PASS, and as a release |
-| main | 3f064be and later | none; run 024 (1fb8ea6 and e087cd4) in its ECO route | open |
+| main | e1328f7 and later | none; run 024 (1fb8ea6 with e087cd4's route threads): SIGNOFF FAIL | open |
 
 Main's RTL mends four defects of release 1.0 (1 to 4) and two that its
 own sizing stages brought in on the way (5 and 6):
@@ -71,24 +77,24 @@ those figures are estimates.
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants` on 94ee2ed, and CI on 51ff8cc | met |
 | Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,946 with 18,704 flip-flops | run 024 synthesis | within the allowance |
 | Outline and utilization | 100,000 um2 at most, aspect 0.77 to 1.3; 56% at the floorplan | 335.07 x 298.08 um (99,878 um2, aspect 1.124), 56.25% of the core | run 024 floorplan | met at the floorplan |
-| First PRB into the egress FIFO | 18 core cycles | 17 | `make latency`, release 1.0 | met for release 1.0; main open |
-| Clock switch on the routed netlist | phases of 0.5 ns at least, no RE lost or repeated | 324 of 324 PRBs, 0.500 ns each way (seeds 1 to 3), without quick returns | `make clock-switch-seeds`, release 1.0 | met for release 1.0; main open |
-| Core insertion, fr2 and fr1 | 350 ps | 349.7 and 344.6 ps; run 024: 335.2 ps in fr2, routed before the ECO | `make clock-tree`, release 1.0; `make clock-tree-fr2` on run 024's `5_3_fillcell.odb` | met for release 1.0; main met before the ECO, fr1 not read |
-| cfg_clk insertion | 420 ps | 343.8 and 338.7 ps; run 024: 381.9 ps in fr2 | as above | met for release 1.0; main met before the ECO |
-| Skew per domain | 80 ps | core 56.5, cfg_clk 9.7, fh_clk 22.1 ps; run 024: 55.2, 30.2 and 17.1 ps in fr2 | as above | met for release 1.0; main met before the ECO |
-| Macros clocked no later than their lane registers | 0 ps | macros at 293.4 to 302.2 ps, lane registers from 310.8 ps; run 024: 280.1 to 288.2 ps, from 317.0 ps | as above | met for release 1.0; main met before the ECO |
-| Clock slew at TT | 60 ps | 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, the next clock net 48.9 ps | sign-off, release 1.0; `make clock-slew-fr2` on run 024's `5_3_fillcell.odb` | met for release 1.0; main missed before the ECO |
+| First PRB into the egress FIFO | 18 core cycles | release 1.0: 17; run 024: 17 (best 16) | `make latency` | met |
+| Clock switch on the routed netlist | phases of 0.5 ns at least, no RE lost or repeated | release 1.0: 324 of 324 PRBs, 0.500 ns each way, without quick returns; run 024: 324 of 324 PRBs from each of seeds 1 to 3, 21 switches and 52 quick `clk_sel` returns each, every core clock phase 0.500 ns or more, no phase of neither PLL | `make clock-switch-seeds` | met |
+| Core insertion, fr2 and fr1 | 350 ps | release 1.0: 349.7 and 344.6 ps; run 024: 336.6 and 330.8 ps | `make clock-tree` on the finished database | met |
+| cfg_clk insertion | 420 ps | release 1.0: 343.8 and 338.7 ps; run 024: 383.5 and 377.7 ps | as above | met |
+| Skew per domain | 80 ps | release 1.0: core 56.5, cfg_clk 9.7, fh_clk 22.1 ps; run 024: 56.3, 30.2 and 16.6 ps | as above | met |
+| Macros clocked no later than their lane registers | 0 ps | release 1.0: macros at 293.4 to 302.2 ps, lane registers from 310.8 ps; run 024: 280.3 to 288.6 ps, from 320.0 ps | as above | met |
+| Clock slew at TT | 60 ps | release 1.0: 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, 1 of 18,704 clock pins over | sign-off | missed by run 024 (pending) |
 | Global route overflow, detailed route | none, clean | none after 11 extra iterations (1,911,736 um); detailed route 0 violations after 8 iterations | run 024 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024 routed before the ECO, flow extraction: setup -26.32 ps at SS, hold +9.85 ps at FF in fr2, fr1 and shift | sign-off, release 1.0; run 024's ECO edits | met for release 1.0; main open |
-| SLVT share | 35% of cells | 4.19% of 116,544 cells | `make slvt`, release 1.0 | met for release 1.0; main open |
-| Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | VDD 2.77%, VSS 2.38%, an estimate with each SRAM at 3 mW | sign-off, release 1.0 | met for release 1.0; main open |
-| DRC, LVS, antennas, routing | clean | pass; the kit has no antenna rules | sign-off, release 1.0 | met for release 1.0; main open |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over | sign-off, release 1.0 | met for release 1.0; main open |
-| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 | sign-off, release 1.0 | met for release 1.0; main open |
-| Clock-domain crossings | every crossing listed | 16 of 16 | sign-off, release 1.0 | met for release 1.0; main open |
-| Scan shift through all chains | every bit through | 8 chains, 2,982 shift cycles | `make scan-shift`, release 1.0 | met for release 1.0; main open |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: 66 of 66 items met, with 135 nets unannotated | sign-off | met for release 1.0; not judged for run 024 |
+| SLVT share | 35% of cells | release 1.0: 4.19% of 116,544 cells; run 024: 8.45% of 139,126 | `make slvt` | met |
+| Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | release 1.0: VDD 2.77%, VSS 2.38%; run 024 passed (2 of 2); estimates, with each SRAM at 3 mW | sign-off | met |
+| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS 135 of 143,009 nets open | sign-off | met for release 1.0; LVS missed by run 024 (pending) |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over (release 1.0; run 024, 19 of 19 items) | sign-off | met |
+| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (release 1.0; run 024, 46 of 61,846 compare points on 20,000 random cycles) | sign-off | met |
+| Clock-domain crossings | every crossing listed | release 1.0: 16 of 16; run 024: 10 of 16, and 17 of 17 with e1328f7's configuration on the same database (`signoff run --only crossings`) | sign-off | met with main's configuration |
+| Scan shift through all chains | every bit through | release 1.0: 8 chains, 2,982 shift cycles; run 024: 8 chains, 2,997 | `make scan-shift` | met |
 | Views read as an integrator would | every pin timed, no negative slack | 946 pins; interface setup and hold met in fr2 and fr1 at SS and FF | `make views-check`, release 1.0 | met for release 1.0; main open |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` and `signoff run --release`, release 1.0 | met for release 1.0; main open |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL | `make signoff` | met for release 1.0; main open |
 | `make signoff`, clean clone to the views check | about six hours | release 1.0: about 7 h 54 min at 8 threads | run 013 | not met |
 
 ## Known weaknesses
@@ -137,6 +143,10 @@ Layout:
   widest gap (3f064be), which gives that register a buffer of its own on
   run 024's placement (worst clock net 30.8 ps after the tree, placement
   estimate); no global or detailed route of main's tree stage exists.
+- The Vt swaps' own session (e6d3945) and the crossing entries of
+  e1328f7 have run on run 024's databases only (the same 35 swaps with
+  no net left without wires; crossings 17 of 17), not in a layout that
+  went through `make signoff`.
 - The repair at global route, with its 25 ps hold margin at FF, puts in
   18,035 hold buffers (run 024), where most flop-to-flop paths in fr2 hold
   by less than 25 ps.
