@@ -260,7 +260,9 @@ none spans more than one and a half core leaves; the part nearest the leaf
 stays on it and each other part gets a buffer at its centroid. The tree
 stage was run again with it from run 024's placement, in a clone of
 1fb8ea6 with the changed script and run 024's databases up to placement,
-at 4 threads beside the ECO's route, from 04:19:
+at 4 threads beside the ECO's route, from 04:19 (a first attempt at 04:10
+stopped with FLW-0953, because the copy had left out the placement's scan
+chain report):
 
 .. code-block:: text
 
