@@ -358,13 +358,17 @@ sign-off's groups, as they ended:
    PASS  sdc          32 of 32 items passed, 2054 s
    PASS  ir           2 of 2 items passed, 2096 s
 
-The ``routing`` group (tiles of its own route check) and the groups behind
-it had not ended at 06:55, when this record was written; the verdict is
-SIGNOFF FAIL whatever they give, by the groups above.
+   FAIL  routing      5 of 6 items passed, 3002 s
+   SIGNOFF FAIL ulsg (not signed off): 23 passed; failed: crossings, routing, lvs, parasitics, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its 18 figures to the clone's ``runs/signoff.csv``: setup
++5.686 ps, hold +11.551 ps, 125.1 mW, 18,508.7 um2 of cells, 1.673 m of
+wire, 112,932 synthesized cells (a SIGNOFF FAIL, so the file is not
+committed).
 
 The failing items:
 
-- ``lvs`` and ``parasitics``: 135 of 143,009 nets open, and the same 135
+- ``lvs``, ``routing`` and ``parasitics``: 135 of 143,009 nets open, and the same 135
   nets without parasitics at SS, TT and FF. In ``5_5_eco_route.odb`` every
   net has wires; in ``5_route.odb``, written by the Vt swaps, these 135
   nets have none (an own count of nets with two or more pins and no wire:
@@ -431,8 +435,14 @@ netlist:
    * - First stages, floorplan
      - pass
 
-The views and their check run after the sign-off run in ``make signoff``
-and had not ended when this record was written. The layout:
+The views were written, and their check (``make views-check``, the last
+step) failed: all 946 signal pins are in the LEF, the model and the
+netlist, and the interfaces read setup and hold of FFT +442.2 and +101.6
+ps, C-plane +1,720.1 and +192.3, U-plane +1,644.2 and +56.4, registers
++1,324.7 and +164.6 in fr2 at SS, but ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` have no setup or hold path in the model, which the
+check fails. Why those two outputs have no path was not traced.
+The layout:
 
 .. image:: pictures/run024-routed.png
    :alt: run 024 routed, after the ECO's fill (6_1_fill.odb, make layout-image)

@@ -19,20 +19,20 @@ mends below.
 
 **Main is not signed off.** Its last layout, run 024, is a clean clone of
 1fb8ea6 (main's RTL with all six mends) with the detailed route at
-e087cd4's ten threads. Its `make signoff` fails (SIGNOFF FAIL) on `lvs`
-and `parasitics` (135 nets left without wires by the ECO's Vt swaps),
-`crossings` (entries that named RTL registers) and `clocks` (80.3 ps of
-clock slew at TT at one `cfg_clk` pin). Its `routing` group, the views and
-their check had not ended when this was committed; every other group
-passed. The gate-level clock-switch run on its routed netlist passed, with
-`clk_sel` switched both ways between bursts of traffic and returned
+e087cd4's ten threads. Its `make signoff` fails (SIGNOFF FAIL, 23 groups
+passed) on `lvs`, `routing` and `parasitics` (135 nets left without wires
+by the ECO's Vt swaps), `crossings` (entries that named RTL registers)
+and `clocks` (80.3 ps of clock slew at TT at one `cfg_clk` pin), and its
+views check fails on `s_axil_bresp[0]` and `s_axil_rresp[0]`, which have
+no setup or hold path in the fr2 model at SS (not traced further). The
+gate-level clock-switch run on its routed netlist passed, with `clk_sel` switched both ways between bursts of traffic and returned
 quickly both ways. Main's flow has since changed in three places that
 address run 024's misses, none of them yet through a layout of its own:
 the tree stage cuts spread leaves at their widest gap (3f064be), the Vt
 swaps are made in a session that keeps every wire (e6d3945), and the
 sign-off configuration names the clock mux's crossings as the netlist
-does (e1328f7). `signoff/pending` lists run 024's `lvs`, `parasitics` and
-`clocks` items.
+does (e1328f7). `signoff/pending` lists run 024's `lvs`, `routing`,
+`parasitics` and `clocks` items.
 
 | Release | Commit | `make signoff` behind it | Verdict |
 |---|---|---|---|
@@ -85,16 +85,16 @@ those figures are estimates.
 | Macros clocked no later than their lane registers | 0 ps | release 1.0: macros at 293.4 to 302.2 ps, lane registers from 310.8 ps; run 024: 280.3 to 288.6 ps, from 320.0 ps | as above | met |
 | Clock slew at TT | 60 ps | release 1.0: 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, 1 of 18,704 clock pins over | sign-off | missed by run 024 (pending) |
 | Global route overflow, detailed route | none, clean | none after 11 extra iterations (1,911,736 um); detailed route 0 violations after 8 iterations | run 024 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: 66 of 66 items met, with 135 nets unannotated | sign-off | met for release 1.0; not judged for run 024 |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: setup +5.7 ps, hold +11.6 ps, 66 of 66 items, with 135 nets unannotated | sign-off | met for release 1.0; not judged for run 024 |
 | SLVT share | 35% of cells | release 1.0: 4.19% of 116,544 cells; run 024: 8.45% of 139,126 | `make slvt` | met |
 | Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | release 1.0: VDD 2.77%, VSS 2.38%; run 024 passed (2 of 2); estimates, with each SRAM at 3 mW | sign-off | met |
-| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS 135 of 143,009 nets open | sign-off | met for release 1.0; LVS missed by run 024 (pending) |
+| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS and routing 135 of 143,009 nets open | sign-off | met for release 1.0; LVS and routing missed by run 024 (pending) |
 | Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over (release 1.0; run 024, 19 of 19 items) | sign-off | met |
 | Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (release 1.0; run 024, 46 of 61,846 compare points on 20,000 random cycles) | sign-off | met |
 | Clock-domain crossings | every crossing listed | release 1.0: 16 of 16; run 024: 10 of 16, and 17 of 17 with e1328f7's configuration on the same database (`signoff run --only crossings`) | sign-off | met with main's configuration |
 | Scan shift through all chains | every bit through | release 1.0: 8 chains, 2,982 shift cycles; run 024: 8 chains, 2,997 | `make scan-shift` | met |
-| Views read as an integrator would | every pin timed, no negative slack | 946 pins; interface setup and hold met in fr2 and fr1 at SS and FF | `make views-check`, release 1.0 | met for release 1.0; main open |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL | `make signoff` | met for release 1.0; main open |
+| Views read as an integrator would | every pin timed, no negative slack | release 1.0: 946 pins, interface setup and hold met in fr2 and fr1 at SS and FF; run 024: fails, `s_axil_bresp[0]` and `s_axil_rresp[0]` have no path in the fr2 model at SS | `make views-check` | met for release 1.0; missed by run 024 |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL, 23 groups passed, 5 failed | `make signoff` | met for release 1.0; main open |
 | `make signoff`, clean clone to the views check | about six hours | release 1.0: about 7 h 54 min at 8 threads | run 013 | not met |
 
 ## Known weaknesses
