@@ -13,6 +13,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ULSG_FLOW)/report.tcl
 source $::env(ULSG_FLOW)/guides.tcl
 
+# Signal nets of two or more pins without wires
+proc ulsg::unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Vt swaps onto the routed database
 # A timing session's resizer takes the wires off every net of a cell that it
 # swaps (run 024: 135 nets of 35 cells, found open by the sign-off's LVS). The
@@ -32,13 +44,7 @@ if { [env_var_equals ECO_SWAP_APPLY 1] } {
     }
     $inst swapMaster $cell
   }
-  set open 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
-         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      incr open
-    }
-  }
+  set open [ulsg::unrouted_nets]
   if { $open > 0 } {
     utl::error FLW 937 "$open nets have no wires after the Vt swaps."
   }
@@ -137,17 +143,6 @@ proc ulsg::extract { database spef } {
     ulsg::show $log
     utl::error FLW 925 "Extraction of $database failed (see $log)."
   }
-}
-
-proc ulsg::unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
-         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      incr count
-    }
-  }
-  return $count
 }
 
 # Timing
