@@ -186,8 +186,12 @@ Flow and sign-off:
 - Shift has ECO edits of its own: shift's port budgets added to the flow
   SDC read worse than the shift mode itself.
 - In `flow/ulsg/eco.tcl` the `swap_check` phase repeats the first lines
-  of `ulsg::load_timing`, and `ulsg::check_vt_only` walks every instance a
-  second time to see whether cells were removed.
+  of `ulsg::load_timing`, `ulsg::check_vt_only` walks every instance a
+  second time to see whether cells were removed, and the swap phase walks
+  them a third time to list the swaps, which `ulsg::check_vt_only` could
+  return. In `flow/ulsg/clock.tcl`, `ulsg::gap_groups` builds its list of
+  register centres as `ulsg::split` does, where one shared procedure
+  would serve both.
 - Hold buffer chains at the leaf changes of the scan chains end on scan
   inputs: leaves are ordered by wire length, not by clock arrival.
 - A sign-off of a database finished by hand must set `SIGNOFF_DATABASE=`
