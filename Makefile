@@ -238,14 +238,21 @@ $(STAMPS)/eco-hold-shift.done: $(STAMPS)/eco-hold-fr1.done
 	$(call ECO_EDIT,5_4_eco_hold_shift,fast,hold,5_4_eco_hold_fr1.odb,5_1_shift.sdc,HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	touch $@
 
-# The edits on the routed database repair only what misses, because any
-# edit brings a route of the whole block, and the repair at global route
-# keeps the margins. A miss that the route leaves after the edits is taken
-# up by the Vt swaps below.
-ECO_SETUP_MARGIN ?= 0
+# The design and hold edits on the routed database repair only what misses,
+# because any edit brings a route of the whole block, and the repair at
+# global route keeps the margins. The setup edit repairs to
+# ECO_SETUP_MARGIN ps when that route follows (an earlier edit changed a
+# net, or setup misses), and makes no change otherwise. The route of the
+# whole block took setup in fr2 at SS 14.0 ps (run 017) and 9.9 ps (run
+# 024) below the setup edit's estimate; 20 ps covers the larger of the two
+# and the Vt swaps' 5 ps margin below. What the route still leaves under
+# that margin is taken up by the Vt swaps.
+ECO_SETUP_MARGIN ?= 20
+ECO_EARLIER_EDITS = $(filter-out 5_4_eco_setup,$(ECO_EDITS))
 
 $(STAMPS)/eco-setup.done: $(STAMPS)/eco-hold-shift.done
-	$(call ECO_EDIT,5_4_eco_setup,slow,setup,5_4_eco_hold_shift.odb,,SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
+	$(call ECO_EDIT,5_4_eco_setup,slow,setup,5_4_eco_hold_shift.odb,,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_EARLIER_CHANGES='$(addsuffix _changes.txt,$(ECO_EARLIER_EDITS))')
 	touch $@
 
 # The reports on the edited database, before its route, estimate the

@@ -25,6 +25,22 @@ proc ulsg::unrouted_nets {} {
   return $count
 }
 
+# Changed nets of the edits whose change files are named in NAMES
+proc ulsg::changed_count { names } {
+  set count 0
+  foreach name $names {
+    set changes [open $::env(RESULTS_DIR)/$name]
+    set edit_count [string trim [read $changes]]
+    close $changes
+    if { ![string is integer -strict $edit_count] } {
+      utl::error FLW 926 "$name holds no count of changed nets."
+    }
+    puts "ECO: $name: $edit_count changed nets"
+    incr count $edit_count
+  }
+  return $count
+}
+
 # Vt swaps onto the routed database
 # A timing session's resizer takes the wires off every net of a cell that it
 # swaps (run 024: 135 nets of 35 cells, found open by the sign-off's LVS). The
@@ -220,6 +236,10 @@ proc ulsg::placement_state {} {
 # An edit writes its database with fillers removed and the changed nets
 # without wires, and the count of changed nets beside it.
 if { $phase == "edit" } {
+  if { $::env(ECO_CHECK) == "setup"
+       && ![string is double -strict [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : {} }]] } {
+    utl::error FLW 939 "ECO_SETUP_MARGIN is not a number of ps."
+  }
   ulsg::extract $::env(ECO_INPUT) ${stem}_before.spef
   ulsg::load_timing $::env(ECO_INPUT) ${stem}_before.spef
   ulsg::report_timing "Before the $::env(ECO_CHECK) edit"
@@ -244,6 +264,18 @@ if { $phase == "edit" } {
       repair_design_helper
     }
     setup {
+      # Setup is repaired to ECO_SETUP_MARGIN ps when the block is routed
+      # again after the edits, which happens when an earlier edit changed a
+      # net (ECO_EARLIER_CHANGES) or setup misses; a routed database that
+      # meets setup and has no changed net keeps its route.
+      set earlier [ulsg::changed_count $::env(ECO_EARLIER_CHANGES)]
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if { $earlier > 0 || $worst < 0 } {
+        set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+      } else {
+        set ::env(SETUP_SLACK_MARGIN) 0
+      }
+      puts "ECO: $earlier nets changed by the earlier edits, worst setup [format %.2f $worst] ps; setup margin $::env(SETUP_SLACK_MARGIN) ps"
       repair_timing_helper -setup
     }
     hold {
@@ -447,18 +479,7 @@ if { $phase == "swap_check" } {
 # One detailed route of the whole block for all the edits (see the routing
 # session above), or none if the edits changed nothing.
 if { $phase == "route" } {
-  set count 0
-  foreach name $::env(ECO_CHANGES) {
-    set changes [open $::env(RESULTS_DIR)/$name]
-    set edit_count [string trim [read $changes]]
-    close $changes
-    if { ![string is integer -strict $edit_count] } {
-      utl::error FLW 926 "$name holds no count of changed nets."
-    }
-    puts "ECO: $name: $edit_count changed nets"
-    incr count $edit_count
-  }
-  if { $count == 0 } {
+  if { [ulsg::changed_count $::env(ECO_CHANGES)] == 0 } {
     read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
     ulsg::write_output
   } else {

@@ -229,7 +229,7 @@ of 82a04d0 with an empty HOME and `CI_CORES=8` it passed all nine steps in
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3, with `clk_sel` switched both ways between bursts of traffic and returned quickly both ways) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`); the detailed routes take `ROUTE_CORES` threads (10), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, then for setup at SS, repairing misses only (`ECO_HOLD_MARGIN` and `ECO_SETUP_MARGIN`, 0 ps), routes the whole block again from its guides if an edit changed a net (`ECO_ROUTE_CORES`), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners; `make eco-edits` reports the unrouted edits; `bash tests/eco_swap/run.sh` (8c01058) checks the swaps' own check on a routed database, by hand, outside `make signoff` and CI |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`); the detailed routes take `ROUTE_CORES` threads (10), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, then for setup at SS; the design and hold edits repair misses only (`ECO_HOLD_MARGIN`, 0 ps), and the setup edit repairs to `ECO_SETUP_MARGIN` (20 ps) when an earlier edit changed a net or setup misses, and makes no change otherwise; it routes the whole block again from its guides if an edit changed a net (`ECO_ROUTE_CORES`), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners; `make eco-edits` reports the unrouted edits; `bash tests/eco_swap/run.sh` (8c01058) checks the swaps' own check on a routed database, by hand, outside `make signoff` and CI |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would |
