@@ -279,3 +279,13 @@ violations.
      - 0 after 11 extra iterations
      - 0 after 8 iterations
      - as run 022, with 18,035 hold buffers more
+   * - 025
+     - 2026-12-27
+     - clean clone of e3cd45d at the Makefile's defaults to the detailed route; 1e7511e's ECO after it
+     - the ECO's route, not ended in the session; no sign-off
+     - +4.62 at global route; -36.19 routed before the ECO
+     - -1,406.5 routed, before the ECO
+     - +12.40 (FF) before the ECO; 18,012 hold buffers at global route
+     - 0 after 10 extra iterations
+     - 0 after 8 iterations
+     - as run 022, with 18,012 hold buffers more

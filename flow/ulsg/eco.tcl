@@ -276,7 +276,18 @@ if { $phase == "edit" } {
         set ::env(SETUP_SLACK_MARGIN) 0
       }
       puts "ECO: $earlier nets changed by the earlier edits, worst setup [format %.2f $worst] ps; setup margin $::env(SETUP_SLACK_MARGIN) ps"
-      repair_timing_helper -setup
+      # Buffering builds each net's tree from its global route, and stops
+      # with RSZ-0074 on a net whose route reaches only some of its pins
+      # (run 025, at this margin, on a net with no EST-0026 warning). The
+      # repair then goes on from where it stopped with Vt swaps, sizing and
+      # pin swaps alone, which build no tree.
+      if { [catch { repair_timing_helper -setup } message] } {
+        if { ![string match *RSZ-0074* $message] } {
+          error $message
+        }
+        puts "ECO: the setup repair stopped with RSZ-0074; it goes on with Vt swaps, sizing and pin swaps"
+        repair_timing_helper -setup -sequence vt_swap,sizeup,swap
+      }
     }
     hold {
       repair_timing_helper -hold

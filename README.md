@@ -17,27 +17,49 @@ every own check and the views check, and `signoff run signoff/ulsg.toml
 --release` gave SIGNOFF PASS on the same database. It has none of the six
 mends below.
 
-**Main is not signed off.** Its last layout, run 024, is a clean clone of
-1fb8ea6 (main's RTL with all six mends) with the detailed route at
-e087cd4's ten threads. Its `make signoff` fails (SIGNOFF FAIL, 23 groups
-passed) on `lvs`, `routing` and `parasitics` (135 nets left without wires
-by the ECO's Vt swaps), `crossings` (entries that named RTL registers)
-and `clocks` (80.3 ps of clock slew at TT at one `cfg_clk` pin), and its
-views check fails on `s_axil_bresp[0]` and `s_axil_rresp[0]`, which have
-no setup or hold path in the fr2 model at SS (not traced further). The
-gate-level clock-switch run on its routed netlist passed, with `clk_sel` switched both ways between bursts of traffic and returned
-quickly both ways. Main's flow has since changed in three places that
-address run 024's misses, none of them yet through a layout of its own:
-the tree stage cuts spread leaves at their widest gap (3f064be), the Vt
-swaps are made in a session that keeps every wire (e6d3945), and the
-sign-off configuration names the clock mux's crossings as the netlist
-does (e1328f7). `signoff/pending` lists run 024's `lvs`, `routing`,
-`parasitics` and `clocks` items.
+**Main is not signed off.** A clean checkout of e3cd45d, built by `make
+signoff` at the Makefile's defaults, failed outside `signoff/pending` on
+setup in fr2 at SS (-2.6 ps, `packer.head_valid[1]` to
+`packer.ring[31][12]`, 2 of 41,087 endpoints) and on the record: cell area
+18,503 um2, power 125.11 mW and 2,939 excepted endpoints, against release
+1.0's 16,097.9 um2, 122.23 mW and 2,883 in `runs/signoff.csv`. 1e7511e
+makes the ECO's setup edit repair to 20 ps whenever the block is routed
+again, since that route took setup 10 to 14 ps below the edit's estimate
+(runs 017 and 024). Run 025 (a clean clone of e3cd45d at the defaults up
+to the detailed route, main's ECO after it) went through the detailed
+route and the ECO's edits: setup -36.19 ps routed before the ECO, and
++20.05 ps on the setup edit's estimate once the edit went on without
+buffering where `repair_timing` stopped with RSZ-0074 (the commit after
+1e7511e); the ECO's route, the finish and the sign-off were not run. The
+record is renewed by the first `make signoff SIGNOFF_ARGS=--record` of
+main; until then the setup item and the three record items stand in
+`signoff/pending` with the figures above.
+
+Main's last layout to reach sign-off, run 024 (1fb8ea6 at
+`NUM_CORES=12`), failed on `lvs`, `routing` and `parasitics` (135 nets
+left without wires by the ECO's Vt swaps), `crossings` (entries that named
+RTL registers) and `clocks` (80.3 ps of clock slew at TT at one `cfg_clk`
+pin), and its views check failed on `s_axil_bresp[0]` and
+`s_axil_rresp[0]`, which have no setup or hold path in the fr2 model at SS
+(not traced further). The gate-level clock-switch run on its routed
+netlist passed, with `clk_sel` switched both ways between bursts of
+traffic and returned quickly both ways. Main's flow has since changed in
+four places that address those misses and the setup miss above, none of
+them yet through a sign-off of its own: the tree stage cuts spread leaves
+at their widest gap (3f064be; run 025 read 49.6 ps of clock slew at global
+route), the Vt swaps are made in a session that keeps every wire
+(e6d3945), the sign-off configuration names the clock mux's crossings as
+the netlist does (e1328f7), and the setup edit's margin (1e7511e).
+Run 024's `lvs`, `routing`, `parasitics` and `clocks` rows are out of
+`signoff/pending`, since nothing is known to fail under them on main's
+flow: a net left without wires by the Vt swaps now stops the flow (FLW
+937), and run 025's routed clock slew read 53.8 ps at TT (own report,
+before the ECO).
 
 | Release | Commit | `make signoff` behind it | Verdict |
 |---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf, sign-off at 4b88c59) | SIGNOFF PASS, and as a release |
-| main | e1328f7 and later | none; run 024 (1fb8ea6 with e087cd4's route threads): SIGNOFF FAIL | open |
+| main | 1e7511e | none; a clean checkout of e3cd45d: SIGNOFF FAIL (setup and record); run 024 (1fb8ea6 at `NUM_CORES=12`): SIGNOFF FAIL; run 025: to the ECO's edits, no sign-off | open |
 
 Main's RTL mends four defects of release 1.0 (1 to 4) and two that its
 own sizing stages brought in on the way (5 and 6):
@@ -62,8 +84,11 @@ The interface specification describes that behaviour.
 
 RTL figures are main's, from the bench through `signoff run --only` on the
 commit named. Layout figures are release 1.0's unless the row names run
-024 (main's RTL; a clean clone of 1fb8ea6 whose route took e087cd4's
-thread count, before 3f064be's tree stage; see `runs/`). Timing near the
+024 (main's RTL; a clean clone of 1fb8ea6 at `NUM_CORES=12` whose route
+took e087cd4's thread count, before 3f064be's tree stage), run 025 (a
+clean clone of e3cd45d at the defaults, to the detailed route) or the
+clean checkout of e3cd45d, whose figures are its sign-off's lines quoted
+in run 025's record; see `runs/`. Timing near the
 SRAMs rests on the macro's typical-only Liberty with a 10% derate, so
 those figures are estimates.
 
@@ -83,19 +108,19 @@ those figures are estimates.
 | cfg_clk insertion | 420 ps | release 1.0: 343.8 and 338.7 ps; run 024: 383.5 and 377.7 ps | as above | met |
 | Skew per domain | 80 ps | release 1.0: core 56.5, cfg_clk 9.7, fh_clk 22.1 ps; run 024: 56.3, 30.2 and 16.6 ps | as above | met |
 | Macros clocked no later than their lane registers | 0 ps | release 1.0: macros at 293.4 to 302.2 ps, lane registers from 310.8 ps; run 024: 280.3 to 288.6 ps, from 320.0 ps | as above | met |
-| Clock slew at TT | 60 ps | release 1.0: 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, 1 of 18,704 clock pins over | sign-off | missed by run 024 (pending) |
-| Global route overflow, detailed route | none, clean | none after 11 extra iterations (1,911,736 um); detailed route 0 violations after 8 iterations | run 024 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: setup +5.7 ps, hold +11.6 ps, 66 of 66 items, with 135 nets unannotated | sign-off | met for release 1.0; not judged for run 024 |
+| Clock slew at TT | 60 ps | release 1.0: 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, 1 of 18,704 clock pins over; run 025 (3f064be's tree): 53.8 ps, no pin over, by `make clock-slew-fr2` on the routed database before the ECO | sign-off; run 025's figure an own report | missed by run 024; main not signed off |
+| Global route overflow, detailed route | none, clean | run 024: none after 11 extra iterations (1,911,736 um), detailed route 0 violations after 8 iterations; run 025: none after 10 (1,919,372 um), 0 violations after 8 | runs 024 and 025 | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: setup +5.7 ps, hold +11.6 ps, 66 of 66 items, with 135 nets unannotated; a clean checkout of e3cd45d: setup -2.6 ps (fr2, SS), 2 of 41,087 endpoints; run 025: setup -36.19 ps routed before the ECO (flow extraction) | sign-off | met for release 1.0; missed by e3cd45d (pending); not judged for runs 024 and 025 |
 | SLVT share | 35% of cells | release 1.0: 4.19% of 116,544 cells; run 024: 8.45% of 139,126 | `make slvt` | met |
 | Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | release 1.0: VDD 2.77%, VSS 2.38%; run 024 passed (2 of 2); estimates, with each SRAM at 3 mW | sign-off | met |
-| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS and routing 135 of 143,009 nets open | sign-off | met for release 1.0; LVS and routing missed by run 024 (pending) |
+| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS and routing 135 of 143,009 nets open | sign-off | met for release 1.0; LVS and routing missed by run 024, whose open nets e6d3945 makes a flow error (FLW 937) |
 | Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over (release 1.0; run 024, 19 of 19 items) | sign-off | met |
 | Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (release 1.0; run 024, 46 of 61,846 compare points on 20,000 random cycles) | sign-off | met |
 | Clock-domain crossings | every crossing listed | release 1.0: 16 of 16; run 024: 10 of 16, and 17 of 17 with e1328f7's configuration on the same database (`signoff run --only crossings`) | sign-off | met with main's configuration |
 | Scan shift through all chains | every bit through | release 1.0: 8 chains, 2,982 shift cycles; run 024: 8 chains, 2,997 | `make scan-shift` | met |
 | Views read as an integrator would | every pin timed, no negative slack | release 1.0: 946 pins, interface setup and hold met in fr2 and fr1 at SS and FF; run 024: fails, `s_axil_bresp[0]` and `s_axil_rresp[0]` have no path in the fr2 model at SS | `make views-check` | met for release 1.0; missed by run 024 |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL, 23 groups passed, 5 failed | `make signoff` | met for release 1.0; main open |
-| `make signoff`, clean clone to the views check | about six hours | release 1.0: about 7 h 54 min at 8 threads | run 013 | not met |
+| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL, 23 groups passed, 5 failed; a clean checkout of e3cd45d: SIGNOFF FAIL on setup and the record; run 025: no sign-off in the session | `make signoff` | met for release 1.0; main open |
+| `make signoff`, clean clone to the views check | about six hours | release 1.0: about 7 h 54 min at 8 threads; run 025: 4 h 26 min to the end of the first detailed route at the defaults (route 2 h 20 min), and an estimated 4 h more for the ECO, its route, the finish and the sign-off | runs 013 and 025 | not met |
 
 ## Known weaknesses
 
@@ -135,27 +160,24 @@ RTL and bench:
 
 Layout:
 
-- On run 024's routed database one `cfg_clk` register,
-  `regs.s_axil_rdata[14]`, beside the AXI4-Lite pins on the south edge,
-  reads 80.3 ps of clock slew at TT: the tree stage of 1fb8ea6 halved its
-  spread builder leaf by count and left it on one buffer with three
-  registers 93 um north of it. Main's tree stage cuts such a leaf at its
-  widest gap (3f064be), which gives that register a buffer of its own on
-  run 024's placement (worst clock net 30.8 ps after the tree, placement
-  estimate); no global or detailed route of main's tree stage exists.
-- The Vt swaps' own session (e6d3945) and the crossing entries of
-  e1328f7 have run on run 024's databases only (the same 35 swaps with
-  no net left without wires; crossings 17 of 17), not in a layout that
-  went through `make signoff`.
+- Main's tree stage (3f064be) has been read on run 025's detailed route
+  only by the own report (53.8 ps of clock slew at TT, 1.2 ps inside the
+  tree's 55 ps aim), not by a sign-off.
+- The Vt swaps' own session (e6d3945), the crossing entries of e1328f7
+  and the setup edit's margin (1e7511e) have not been through a layout
+  that went through `make signoff`; the first two ran on run 024's
+  databases only (the same 35 swaps with no net left without wires;
+  crossings 17 of 17).
 - The repair at global route, with its 25 ps hold margin at FF, puts in
   18,035 hold buffers (run 024), where most flop-to-flop paths in fr2 hold
   by less than 25 ps.
 - Setup at SS fell by 40 ps from global route to the routed, extracted
-  database in run 024 (+13.86 to -26.32 ps), so the ECO's setup edit
-  changes nets, and every such change costs a route of the whole block.
+  database in run 024 (+13.86 to -26.32 ps) and by 40.8 ps in run 025
+  (+4.62 to -36.19 ps), so the ECO's setup edit changes nets, and every
+  such change costs a route of the whole block. The cause is not traced.
 - The detailed route needs about 47 GB at ten threads (1 h 45 min for
-  run 024's first route), and the ECO's route of the whole block as much
-  again, on a machine of 47 GB, so nothing else of size can run beside
+  run 024's first route, 2 h 20 min and 47.9 GB for run 025's), and the
+  ECO's route of the whole block as much again, on a machine of 47 GB, so nothing else of size can run beside
   either route.
 
 Flow and sign-off:
@@ -178,6 +200,11 @@ Flow and sign-off:
   miss after that route is mended by Vt swaps alone (`eco-swap`), which
   keep every wire; a miss that swaps cannot mend needs another edit and
   route.
+- The setup edit's buffering builds trees from global routes and stopped
+  with RSZ-0074 on a routed net whose route reaches one of its two pins
+  (run 025, `_000097_`); the edit then repairs with Vt swaps, sizing and
+  pin swaps alone, so a path that needs a new buffer after such a stop
+  is left to them and to the Vt swaps after the route.
 - The ECO's edits after the first read the earlier edits' nets from a
   SPEF estimate of their global routes merged into the extracted SPEF,
   with each net's pin capacitance spread over its pins. Nets whose guides
@@ -229,7 +256,7 @@ of 82a04d0 with an empty HOME and `CI_CORES=8` it passed all nine steps in
 | `make model` | The two Murphi models of the symbol hand-over (outside CI) |
 | `make reset-x`, `make latency`, `make clock-switch`, `make clock-switch-seeds` | The project's own checks (the clock-switch run on a netlist uses Icarus, on the RTL Verilator; the seeds target runs the routed netlist from seeds 1 to 3, with `clk_sel` switched both ways between bursts of traffic and returned quickly both ways) |
 | `make first-stages` | The fan-out proof behind the shift mode's hold exception, on the routed database |
-| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`); the detailed routes take `ROUTE_CORES` threads (10), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, then for setup at SS; the design and hold edits repair misses only (`ECO_HOLD_MARGIN`, 0 ps), and the setup edit repairs to `ECO_SETUP_MARGIN` (20 ps) when an earlier edit changed a net or setup misses, and makes no change otherwise; it routes the whole block again from its guides if an edit changed a net (`ECO_ROUTE_CORES`), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners; `make eco-edits` reports the unrouted edits; `bash tests/eco_swap/run.sh` (8c01058) checks the swaps' own check on a routed database, by hand, outside `make signoff` and CI |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make eco`, `make final` | The flow, stage by stage; a stage reruns only when its inputs' content changes. `grt-repair` repairs slew and capacitance at SS and FF, setup at SS to `GRT_SETUP_MARGIN` (15 ps) and hold at FF in each mode to `GRT_HOLD_MARGIN` (25 ps) on global-route parasitics (`flow/ulsg/repair.tcl`); the detailed routes take `ROUTE_CORES` threads (10), the other stages `NUM_CORES`; `eco` edits the routed database for slew and capacitance, for hold at FF in fr2, fr1 and shift, then for setup at SS; the design and hold edits repair misses only (`ECO_HOLD_MARGIN`, 0 ps), and the setup edit repairs to `ECO_SETUP_MARGIN` (20 ps) when an earlier edit changed a net or setup misses, and makes no change otherwise, going on with Vt swaps, sizing and pin swaps alone if buffering stops with RSZ-0074; it routes the whole block again from its guides if an edit changed a net (`ECO_ROUTE_CORES`), repairs setup in fr2 at SS with Vt swaps alone (`ECO_SWAP_MARGIN`, 5 ps), and reports every mode at both corners; `make eco-edits` reports the unrouted edits; `bash tests/eco_swap/run.sh` (8c01058) checks the swaps' own check on a routed database, by hand, outside `make signoff` and CI |
 | `make timing-report` | One mode at one corner on one stage (`TIMING_MODE`, `TIMING_CORNER`, `TIMING_STAGE`) |
 | `make clock-tree`, `make clock-slew-fr2` | Insertion, skew and macro arrivals per domain at SS (an own check of `make signoff`, on the finished database), and clock pin slew at TT (a report only). `CLOCK_TREE_ODB` names the database, `CLOCK_TREE_PARASITICS` takes `extracted`, `placement` or `global_route`, and `CLOCK_TREE_REPORT_ONLY=1` prints a missed limit without failing. The tree stage and the repair at global route end with both reports in fr2 |
 | `make views`, `make views-check` | GDS, LEF, netlist, SPEF, plain SDC and timing models from the routed database, one corner a session, and their read as an integrator would |
