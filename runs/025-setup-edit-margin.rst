@@ -211,7 +211,7 @@ above; the session's 27 EST-0026 warnings (26 nets with a pin that their
 route misses) do not name it. Run 024's setup edit, at 0 ps, had ended
 after 43 resizes and 2 buffers.
 
-The setup edit of the next commit goes on, when ``repair_timing`` stops
+The setup edit of 7c92491 goes on, when ``repair_timing`` stops
 with RSZ-0074, with a second ``repair_timing`` restricted to the moves
 ``vt_swap,sizeup,swap``, which build no buffer tree. That edit was run by
 hand in the clone (the make rule's own command, on the same

@@ -29,11 +29,11 @@ again, since that route took setup 10 to 14 ps below the edit's estimate
 to the detailed route, main's ECO after it) went through the detailed
 route and the ECO's edits: setup -36.19 ps routed before the ECO, and
 +20.05 ps on the setup edit's estimate once the edit went on without
-buffering where `repair_timing` stopped with RSZ-0074 (the commit after
-1e7511e); the ECO's route, the finish and the sign-off were not run. The
-record is renewed by the first `make signoff SIGNOFF_ARGS=--record` of
-main; until then the setup item and the three record items stand in
-`signoff/pending` with the figures above.
+buffering where `repair_timing` stopped with RSZ-0074 (7c92491); the ECO's
+route, the finish and the sign-off were not run. The record is renewed by
+the first `make signoff SIGNOFF_ARGS=--record` of main; until then the
+setup item and the three record items stand in `signoff/pending` with the
+figures above.
 
 Main's last layout to reach sign-off, run 024 (1fb8ea6 at
 `NUM_CORES=12`), failed on `lvs`, `routing` and `parasitics` (135 nets
@@ -59,7 +59,7 @@ before the ECO).
 | Release | Commit | `make signoff` behind it | Verdict |
 |---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf, sign-off at 4b88c59) | SIGNOFF PASS, and as a release |
-| main | 1e7511e | none; a clean checkout of e3cd45d: SIGNOFF FAIL (setup and record); run 024 (1fb8ea6 at `NUM_CORES=12`): SIGNOFF FAIL; run 025: to the ECO's edits, no sign-off | open |
+| main | 7c92491 | none; a clean checkout of e3cd45d: SIGNOFF FAIL (setup and record); run 024 (1fb8ea6 at `NUM_CORES=12`): SIGNOFF FAIL; run 025: to the ECO's edits, no sign-off | open |
 
 Main's RTL mends four defects of release 1.0 (1 to 4) and two that its
 own sizing stages brought in on the way (5 and 6):
@@ -169,16 +169,16 @@ Layout:
   databases only (the same 35 swaps with no net left without wires;
   crossings 17 of 17).
 - The repair at global route, with its 25 ps hold margin at FF, puts in
-  18,035 hold buffers (run 024), where most flop-to-flop paths in fr2 hold
-  by less than 25 ps.
+  18,035 hold buffers in run 024 and 18,012 in run 025, where most
+  flop-to-flop paths in fr2 hold by less than 25 ps.
 - Setup at SS fell by 40 ps from global route to the routed, extracted
   database in run 024 (+13.86 to -26.32 ps) and by 40.8 ps in run 025
   (+4.62 to -36.19 ps), so the ECO's setup edit changes nets, and every
   such change costs a route of the whole block. The cause is not traced.
 - The detailed route needs about 47 GB at ten threads (1 h 45 min for
   run 024's first route, 2 h 20 min and 47.9 GB for run 025's), and the
-  ECO's route of the whole block as much again, on a machine of 47 GB, so nothing else of size can run beside
-  either route.
+  ECO's route of the whole block as much again, on a machine of 47 GB,
+  so nothing else of size can run beside either route.
 
 Flow and sign-off:
 
