@@ -221,6 +221,38 @@ them by Vt, and pin swaps on 13), ending at +20.05 ps on the estimate
 with TNS 0 and hold at SS +21.72 ps. The edit changed 194 cells on 604
 nets and wrote ``5_4_eco_setup.odb``.
 
+The ECO's reports on the edited database before its route (the
+``ECO_REPORT`` of ``make eco-edits``, run by hand from the clone's
+Makefile at 4 threads, 15:00 to 15:05; the 604 changed nets are global-route
+estimates, the rest extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - fr2
+     - +14.78
+     - +36.19
+     - +246.29
+     - +14.54
+   * - fr1
+     - +380.15
+     - +36.14
+     - +779.97
+     - +14.54
+   * - shift
+     - +804.15
+     - +8.70
+     - +889.10
+     - +12.10
+
+With fr2's own constraints the edited database reads +14.78 ps at SS,
+where the flow SDC read +20.05 ps.
+
 Not run in the session
 ----------------------
 

@@ -28,12 +28,13 @@ again, since that route took setup 10 to 14 ps below the edit's estimate
 (runs 017 and 024). Run 025 (a clean clone of e3cd45d at the defaults up
 to the detailed route, main's ECO after it) went through the detailed
 route and the ECO's edits: setup -36.19 ps routed before the ECO, and
-+20.05 ps on the setup edit's estimate once the edit went on without
-buffering where `repair_timing` stopped with RSZ-0074 (7c92491); the ECO's
-route, the finish and the sign-off were not run. The record is renewed by
-the first `make signoff SIGNOFF_ARGS=--record` of main; until then the
-setup item and the three record items stand in `signoff/pending` with the
-figures above.
++20.05 ps on the setup edit's estimate (+14.78 ps with fr2's own
+constraints, hold at FF +12.10 ps or more in every mode) once the edit
+went on without buffering where `repair_timing` stopped with RSZ-0074
+(7c92491); the ECO's route, the finish and the sign-off were not run. The
+record is renewed by the first `make signoff SIGNOFF_ARGS=--record` of
+main; until then the setup item and the three record items stand in
+`signoff/pending` with the figures above.
 
 Main's last layout to reach sign-off, run 024 (1fb8ea6 at
 `NUM_CORES=12`), failed on `lvs`, `routing` and `parasitics` (135 nets
