@@ -246,8 +246,8 @@ latency check, the clock-switch run on the RTL, the flow through global
 placement with its constraint, macro and supply checks, the floorplan check,
 the first-stage fan-out proof and `signoff run --early` on the placed
 database, and prints a count of passed and failed steps. On a clean clone
-of 82a04d0 with an empty HOME and `CI_CORES=8` it passed all nine steps in
-813 s, beside run 024's sign-off.
+of 7c92491 with an empty HOME and `CI_CORES=12` it passed all nine steps in
+739 s, with nothing else running.
 
 | Command | What it does |
 |---|---|
