@@ -247,7 +247,7 @@ placement with its constraint, macro and supply checks, the floorplan check,
 the first-stage fan-out proof and `signoff run --early` on the placed
 database, and prints a count of passed and failed steps. On a clean clone
 of 7c92491 with an empty HOME and `CI_CORES=12` it passed all nine steps in
-739 s, with nothing else running.
+739 s, beside run 025's ECO reports.
 
 | Command | What it does |
 |---|---|
