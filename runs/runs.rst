@@ -281,8 +281,8 @@ violations.
      - as run 022, with 18,035 hold buffers more
    * - 025
      - 2026-12-27
-     - clean clone of e3cd45d at the Makefile's defaults to the detailed route; 1e7511e's ECO after it
-     - the ECO's route, not ended in the session; no sign-off
+     - clean clone of e3cd45d at the Makefile's defaults to the detailed route; 1e7511e's ECO after it, its setup edit again by hand with 7c92491's
+     - the ECO's edits (1e7511e's setup edit stopped with RSZ-0074; 7c92491's ended at +20.05 on its estimate); the ECO's route not started, no sign-off
      - +4.62 at global route; -36.19 routed before the ECO
      - -1,406.5 routed, before the ECO
      - +12.40 (FF) before the ECO; 18,012 hold buffers at global route
