@@ -180,7 +180,28 @@ set tied {}
 foreach {match net} [regexp -all -inline {TIE(?:LO|HI)x1_ASAP7_75t_\w+\s+\S+\s*\(\.[LH]\(([^()]+)\)\)} $netlist] {
   lappend tied [string trim $net]
 }
-unset netlist
+
+# The flow buffers every output port, so a constant output is a tie cell
+# followed by one or more buffers or inverters.
+set followers [dict create]
+foreach {match input output} [regexp -all -inline \
+    {\m(?:BUF|HB|INV)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\.A\(([^()]+)\),\s*\.Y\(([^()]+)\)\);} $netlist] {
+  dict lappend followers [string trim $input] [string trim $output]
+}
+set pending $tied
+while { [llength $pending] } {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if { [dict exists $followers $net] } {
+    foreach output [dict get $followers $net] {
+      if { $output ni $tied } {
+        lappend tied $output
+        lappend pending $output
+      }
+    }
+  }
+}
+unset netlist followers
 
 # SoC clocks
 # The block sees the two PLL clocks, the framer clock and the test clock at
