@@ -289,3 +289,13 @@ violations.
      - 0 after 10 extra iterations
      - 0 after 8 iterations
      - as run 022, with 18,012 hold buffers more
+   * - 026
+     - 2026-12-27
+     - run 025's clone to the detailed route; 543ec62's ECO, finish and sign-off, 38c42ce's views check
+     - SIGNOFF PASS (``make signoff SIGNOFF_ARGS=--record``), every own check and the views check
+     - -1.70 after the ECO's route, +6.06 after 3 Vt swaps; sign-off +6.1
+     - 0
+     - +9.2 (shift, SS)
+     - 0 after 10 extra iterations (run 025)
+     - 0 after 8 iterations (ECO's route)
+     - 18,503.9 of cells, 99,877.7 die

@@ -11,56 +11,20 @@ flow on OpenROAD and Yosys.
 
 ## State
 
-**Release 1.0** (commit 350bf4f) is the last finished and signed-off
-layout: `make signoff` on run 013's third build gave SIGNOFF PASS with
-every own check and the views check, and `signoff run signoff/ulsg.toml
---release` gave SIGNOFF PASS on the same database. It has none of the six
-mends below.
-
-**Main is not signed off.** A clean checkout of e3cd45d, built by `make
-signoff` at the Makefile's defaults, failed outside `signoff/pending` on
-setup in fr2 at SS (-2.6 ps, `packer.head_valid[1]` to
-`packer.ring[31][12]`, 2 of 41,087 endpoints) and on the record: cell area
-18,503 um2, power 125.11 mW and 2,939 excepted endpoints, against release
-1.0's 16,097.9 um2, 122.23 mW and 2,883 in `runs/signoff.csv`. 1e7511e
-makes the ECO's setup edit repair to 20 ps whenever the block is routed
-again, since that route took setup 10 to 14 ps below the edit's estimate
-(runs 017 and 024). Run 025 (a clean clone of e3cd45d at the defaults up
-to the detailed route, main's ECO after it) went through the detailed
-route and the ECO's edits: setup -36.19 ps routed before the ECO, and
-+20.05 ps on the setup edit's estimate (+14.78 ps with fr2's own
-constraints, hold at FF +12.10 ps or more in every mode) once the edit
-went on without buffering where `repair_timing` stopped with RSZ-0074
-(7c92491); the ECO's route, the finish and the sign-off were not run. The
-record is renewed by the first `make signoff SIGNOFF_ARGS=--record` of
-main; until then the setup item and the three record items stand in
-`signoff/pending` with the figures above.
-
-Main's last layout to reach sign-off, run 024 (1fb8ea6 at
-`NUM_CORES=12`), failed on `lvs`, `routing` and `parasitics` (135 nets
-left without wires by the ECO's Vt swaps), `crossings` (entries that named
-RTL registers) and `clocks` (80.3 ps of clock slew at TT at one `cfg_clk`
-pin), and its views check failed on `s_axil_bresp[0]` and
-`s_axil_rresp[0]`, which have no setup or hold path in the fr2 model at SS
-(not traced further). The gate-level clock-switch run on its routed
-netlist passed, with `clk_sel` switched both ways between bursts of
-traffic and returned quickly both ways. Main's flow has since changed in
-four places that address those misses and the setup miss above, none of
-them yet through a sign-off of its own: the tree stage cuts spread leaves
-at their widest gap (3f064be; run 025 read 49.6 ps of clock slew at global
-route), the Vt swaps are made in a session that keeps every wire
-(e6d3945), the sign-off configuration names the clock mux's crossings as
-the netlist does (e1328f7), and the setup edit's margin (1e7511e).
-Run 024's `lvs`, `routing`, `parasitics` and `clocks` rows are out of
-`signoff/pending`, since nothing is known to fail under them on main's
-flow: a net left without wires by the Vt swaps now stops the flow (FLW
-937), and run 025's routed clock slew read 53.8 ps at TT (own report,
-before the ECO).
+**Main is signed off.** `make signoff SIGNOFF_ARGS=--record` at 38c42ce
+gave SIGNOFF PASS (28 groups passed, 6 not applicable), with every own check
+and the views check passing, on run 026's finished database. Run 026 went
+on from run 025, a clean clone of e3cd45d built at the Makefile's defaults
+(`NUM_CORES` 8, `ROUTE_CORES` 10) to the detailed route: the stages up to
+that route have the same inputs by content stamp in e3cd45d and 38c42ce,
+so make began again at the ECO. `runs/signoff.csv` holds that run's
+figures, and `signoff/pending` is empty. No single run has built main from
+synthesis to sign-off.
 
 | Release | Commit | `make signoff` behind it | Verdict |
 |---|---|---|---|
 | 1.0 | 350bf4f | run 013's third build (clean clone of 1083fdf, sign-off at 4b88c59) | SIGNOFF PASS, and as a release |
-| main | 7c92491 | none; a clean checkout of e3cd45d: SIGNOFF FAIL (setup and record); run 024 (1fb8ea6 at `NUM_CORES=12`): SIGNOFF FAIL; run 025: to the ECO's edits, no sign-off | open |
+| main | 38c42ce | run 026 (run 025's clone of e3cd45d to the detailed route, 38c42ce from the ECO on) | SIGNOFF PASS |
 
 Main's RTL mends four defects of release 1.0 (1 to 4) and two that its
 own sizing stages brought in on the way (5 and 6):
@@ -83,45 +47,41 @@ The interface specification describes that behaviour.
 
 ## Targets
 
-RTL figures are main's, from the bench through `signoff run --only` on the
-commit named. Layout figures are release 1.0's unless the row names run
-024 (main's RTL; a clean clone of 1fb8ea6 at `NUM_CORES=12` whose route
-took e087cd4's thread count, before 3f064be's tree stage), run 025 (a
-clean clone of e3cd45d at the defaults, to the detailed route) or the
-clean checkout of e3cd45d, whose figures are its sign-off's lines quoted
-in run 025's record; see `runs/`. Timing near the
-SRAMs rests on the macro's typical-only Liberty with a 10% derate, so
-those figures are estimates.
+Layout figures are run 026's sign-off and own checks on its finished
+database unless the row names run 025 (the same layout before the ECO);
+see `runs/`. Timing near the SRAMs, power and IR drop rest on the macro's
+typical-only Liberty (with a 10% derate, and 3 mW a macro), so those
+figures are estimates.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, CI on 51ff8cc | met |
-| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, CI on 51ff8cc | met |
-| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,090 | bench `fr1`, CI on 51ff8cc | met |
+| FR2 symbol, first to last U-plane beat | 1,200 core cycles | 1,185 | bench `workload`, run 026 | met |
+| FR2 symbol in 16 sections | 1,200 core cycles | 1,193 | bench `sections`, run 026 | met |
+| FR1 symbol, 1,092 PRBs | about 1,092 core cycles | 1,090 | bench `fr1`, run 026 | met |
 | FR1 sections of four PRBs or more, masked to the carrier's end | 1,100 core cycles for 1,092 PRBs | 128 PRBs in 125.8 core cycles, 896 in 893.4, 1,204 in 1,202.9 | bench `section_rate`, CI on 51ff8cc | met |
-| Coverage, lines and branches | 90% | 99.92% and 99.59% | `make mutants` on a clean clone of 94ee2ed (434b178's tree) | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants` on 94ee2ed, and CI on 51ff8cc | met |
-| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,946 with 18,704 flip-flops | run 024 synthesis | within the allowance |
-| Outline and utilization | 100,000 um2 at most, aspect 0.77 to 1.3; 56% at the floorplan | 335.07 x 298.08 um (99,878 um2, aspect 1.124), 56.25% of the core | run 024 floorplan | met at the floorplan |
-| First PRB into the egress FIFO | 18 core cycles | release 1.0: 17; run 024: 17 (best 16) | `make latency` | met |
-| Clock switch on the routed netlist | phases of 0.5 ns at least, no RE lost or repeated | release 1.0: 324 of 324 PRBs, 0.500 ns each way, without quick returns; run 024: 324 of 324 PRBs from each of seeds 1 to 3, 21 switches and 52 quick `clk_sel` returns each, every core clock phase 0.500 ns or more, no phase of neither PLL | `make clock-switch-seeds` | met |
-| Core insertion, fr2 and fr1 | 350 ps | release 1.0: 349.7 and 344.6 ps; run 024: 336.6 and 330.8 ps | `make clock-tree` on the finished database | met |
-| cfg_clk insertion | 420 ps | release 1.0: 343.8 and 338.7 ps; run 024: 383.5 and 377.7 ps | as above | met |
-| Skew per domain | 80 ps | release 1.0: core 56.5, cfg_clk 9.7, fh_clk 22.1 ps; run 024: 56.3, 30.2 and 16.6 ps | as above | met |
-| Macros clocked no later than their lane registers | 0 ps | release 1.0: macros at 293.4 to 302.2 ps, lane registers from 310.8 ps; run 024: 280.3 to 288.6 ps, from 320.0 ps | as above | met |
-| Clock slew at TT | 60 ps | release 1.0: 58.3 ps; run 024: 80.3 ps at `regs.s_axil_rdata[14]`, 1 of 18,704 clock pins over; run 025 (3f064be's tree): 53.8 ps, no pin over, by `make clock-slew-fr2` on the routed database before the ECO | sign-off; run 025's figure an own report | missed by run 024; main not signed off |
-| Global route overflow, detailed route | none, clean | run 024: none after 11 extra iterations (1,911,736 um), detailed route 0 violations after 8 iterations; run 025: none after 10 (1,919,372 um), 0 violations after 8 | runs 024 and 025 | met |
-| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | release 1.0: setup +1.8 ps (fr2, SS), hold +8.4 ps (shift, FF); run 024: setup +5.7 ps, hold +11.6 ps, 66 of 66 items, with 135 nets unannotated; a clean checkout of e3cd45d: setup -2.6 ps (fr2, SS), 2 of 41,087 endpoints; run 025: setup -36.19 ps routed before the ECO (flow extraction) | sign-off | met for release 1.0; missed by e3cd45d (pending); not judged for runs 024 and 025 |
-| SLVT share | 35% of cells | release 1.0: 4.19% of 116,544 cells; run 024: 8.45% of 139,126 | `make slvt` | met |
-| Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | release 1.0: VDD 2.77%, VSS 2.38%; run 024 passed (2 of 2); estimates, with each SRAM at 3 mW | sign-off | met |
-| DRC, LVS, antennas, routing | clean | release 1.0: pass; run 024: DRC pass (204 of 1,020 windows), LVS and routing 135 of 143,009 nets open | sign-off | met for release 1.0; LVS and routing missed by run 024, whose open nets e6d3945 makes a flow error (FLW 937) |
-| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over (release 1.0; run 024, 19 of 19 items) | sign-off | met |
-| Netlist against the RTL | every output and register equal | equal, with scan_en and test_mode at 0 (release 1.0; run 024, 46 of 61,846 compare points on 20,000 random cycles) | sign-off | met |
-| Clock-domain crossings | every crossing listed | release 1.0: 16 of 16; run 024: 10 of 16, and 17 of 17 with e1328f7's configuration on the same database (`signoff run --only crossings`) | sign-off | met with main's configuration |
-| Scan shift through all chains | every bit through | release 1.0: 8 chains, 2,982 shift cycles; run 024: 8 chains, 2,997 | `make scan-shift` | met |
-| Views read as an integrator would | every pin timed, no negative slack | release 1.0: 946 pins, interface setup and hold met in fr2 and fr1 at SS and FF; run 024: fails, `s_axil_bresp[0]` and `s_axil_rresp[0]` have no path in the fr2 model at SS | `make views-check` | met for release 1.0; missed by run 024 |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS, and as a release; run 024: SIGNOFF FAIL, 23 groups passed, 5 failed; a clean checkout of e3cd45d: SIGNOFF FAIL on setup and the record; run 025: no sign-off in the session | `make signoff` | met for release 1.0; main open |
-| `make signoff`, clean clone to the views check | about six hours | release 1.0: about 7 h 54 min at 8 threads; run 025: 4 h 26 min to the end of the first detailed route at the defaults (route 2 h 20 min), and an estimated 4 h more for the ECO, its route, the finish and the sign-off | runs 013 and 025 | not met |
+| Coverage, lines and branches | 90% | 99.92% and 99.59% | run 026 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 026 | met |
+| Cells, synthesized | 100,000 ceiling, allowed to 1.5 times; planned 111,428 at `LANES = 2` | 112,932 with 18,704 registers (103,019 without buffers and ties) | run 026 | within the allowance |
+| Outline and utilization | 100,000 um2 at most, aspect 0.77 to 1.3; 56% at the floorplan | 335.07 x 298.08 um (99,877.7 um2, aspect 1.124), 56.63% of the core at the floorplan, 59.67% finished | run 026 | met |
+| First PRB into the egress FIFO | 18 core cycles | 17 (best 16) | `make latency`, run 026 | met |
+| Clock switch on the routed netlist | phases of 0.5 ns at least, no RE lost or repeated | 324 of 324 PRBs from each of seeds 1 to 3, 21 switches and 52 quick `clk_sel` returns each, every core clock phase 0.500 ns or more, no phase of neither PLL | `make clock-switch-seeds`, run 026 | met |
+| Core insertion, fr2 and fr1 | 350 ps | 336.2 and 328.1 ps | `make clock-tree`, run 026 | met |
+| cfg_clk insertion | 420 ps | 370.0 and 361.9 ps | as above | met |
+| Skew per domain | 80 ps | core 57.8, cfg_clk 18.2, fh_clk 17.0 ps | as above | met |
+| Macros clocked no later than their lane registers | 0 ps | macros at 278.3 to 289.0 ps, lane registers from 317.6 ps (fr2) | as above | met |
+| Clock slew at TT | 60 ps | 52.6 ps at `packer.write_position[3]`, no pin over | sign-off | met |
+| Global route overflow, detailed route | none, clean | none after 10 extra iterations (run 025); 0 violations after 8 iterations in the first route (run 025) and in the ECO's route | runs 025 and 026 | met |
+| Setup and hold in every mode at SS, TT and FF, routed | 0 ps | setup +6.1 ps (fr2, SS), hold +9.2 ps (shift, SS), 66 of 66 items | sign-off | met |
+| SLVT share | 35% of cells | 8.54% of 139,075 cells | `make slvt` | met |
+| Static IR drop per rail, bump to cell | 3% (the grid aims at 2%) | VDD 2.86%, VSS 2.27% | sign-off | met |
+| DRC, LVS, antennas, routing | clean | DRC clean on 204 of 1,020 windows, LVS and routing clean (0 of 142,958 nets open) | sign-off | met |
+| Slew, capacitance and fanout, routed | Liberty and SDC limits | no pin over, 19 of 19 items | sign-off | met |
+| Netlist against the RTL | every output and register equal | 624 of 624 outputs proved equal; 19,178 of 19,224 registers proved and the other 46 compare points equal on 64 random runs of 20,000 cycles; with `scan_en` and `test_mode` at 0 | sign-off | met |
+| Clock-domain crossings | every crossing listed | 17 of 17 items | sign-off | met |
+| Scan shift through all chains | every bit through | 8 chains, 2,997 shift cycles | `make scan-shift` | met |
+| Views read as an integrator would | every pin timed, no negative slack | 946 pins; interface setup and hold met in fr2 and fr1 at SS and FF | `make views-check` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` | met |
+| `make signoff`, clean clone to the views check | about six hours | 7 h 27 min of run time: 4 h 26 min to the end of the first detailed route (run 025), 3 h 1 min from the ECO to the views check (run 026) | runs 025 and 026 | not met |
 
 ## Known weaknesses
 
@@ -161,25 +121,17 @@ RTL and bench:
 
 Layout:
 
-- Main's tree stage (3f064be) has been read on run 025's detailed route
-  only by the own report (53.8 ps of clock slew at TT, 1.2 ps inside the
-  tree's 55 ps aim), not by a sign-off.
-- The Vt swaps' own session (e6d3945), the crossing entries of e1328f7
-  and the setup edit's margin (1e7511e) have not been through a layout
-  that went through `make signoff`; the first two ran on run 024's
-  databases only (the same 35 swaps with no net left without wires;
-  crossings 17 of 17).
 - The repair at global route, with its 25 ps hold margin at FF, puts in
-  18,035 hold buffers in run 024 and 18,012 in run 025, where most
-  flop-to-flop paths in fr2 hold by less than 25 ps.
-- Setup at SS fell by 40 ps from global route to the routed, extracted
-  database in run 024 (+13.86 to -26.32 ps) and by 40.8 ps in run 025
-  (+4.62 to -36.19 ps), so the ECO's setup edit changes nets, and every
-  such change costs a route of the whole block. The cause is not traced.
-- The detailed route needs about 47 GB at ten threads (1 h 45 min for
-  run 024's first route, 2 h 20 min and 47.9 GB for run 025's), and the
-  ECO's route of the whole block as much again, on a machine of 47 GB,
-  so nothing else of size can run beside either route.
+  18,012 hold buffers (run 025), where most flop-to-flop paths in fr2
+  hold by less than 25 ps.
+- Setup at SS fell by 40.8 ps from global route to the first routed,
+  extracted database (run 025), so the ECO's setup edit changes nets and
+  the block is routed again. That route cost 16.5 ps of the setup edit's
+  20 ps margin (run 026), and the Vt swaps took the 1.7 ps miss it left to
+  +6.1 ps with 3 cells. Neither loss is traced; a larger one would need
+  another edit and route.
+- Each detailed route needs 44 to 48 GB at ten threads on a machine of
+  47 GB, so nothing else of size can run beside it.
 
 Flow and sign-off:
 
@@ -189,8 +141,6 @@ Flow and sign-off:
   die's windows and sets aside rules that stock blocks break too. The SRAMs
   are black boxes in DRC and LVS, and the kit has no LVS deck, so LVS
   traces metal and vias to the cells' pins and extracts no device.
-- Timing near the SRAMs rests on the macro's typical-only Liberty with a
-  10% derate; those figures are estimates.
 - Incremental global routes double the guides of the nets they route
   again inside one `repair_timing` call; `flow/ulsg/guides.tcl` keeps one
   of each after every call.
@@ -201,11 +151,12 @@ Flow and sign-off:
   miss after that route is mended by Vt swaps alone (`eco-swap`), which
   keep every wire; a miss that swaps cannot mend needs another edit and
   route.
-- The setup edit's buffering builds trees from global routes and stopped
-  with RSZ-0074 on a routed net whose route reaches one of its two pins
-  (run 025, `_000097_`); the edit then repairs with Vt swaps, sizing and
-  pin swaps alone, so a path that needs a new buffer after such a stop
-  is left to them and to the Vt swaps after the route.
+- The setup edit's buffering builds trees from global routes and stops
+  with RSZ-0074 on `_000097_`, a routed net whose route reaches one of
+  its two pins; the edit then repairs with Vt swaps, sizing and pin swaps
+  alone, so a path that needs a new buffer after such a stop is left to
+  them and to the Vt swaps after the route. The branch that re-raises any
+  other error has not been seen on a real error.
 - The ECO's edits after the first read the earlier edits' nets from a
   SPEF estimate of their global routes merged into the extracted SPEF,
   with each net's pin capacitance spread over its pins. Nets whose guides
@@ -229,6 +180,8 @@ Flow and sign-off:
 - The flow's own clock slew report (`make clock-slew-fr2`) runs on the
   tree's and global route's databases; the sign-off's figure is the only
   bar.
+- The views check takes an output as constant when a tie cell drives it
+  through buffers or inverters; it follows no other cell.
 
 ## Using it
 
