@@ -8,13 +8,11 @@ the chip team must provide around it and what it receives. What is seen at
 the ports and registers is specified in the *Interface specification*, and
 the constraints are explained in *Timing constraints*.
 
-The block is signed off as release 1.0: ``make signoff`` on run 013's
-third build, the closure pass, gave SIGNOFF PASS on its finished database
-at 4b88c59 (built from a clean clone of 1083fdf), with every own check and
-the views check passing in the same run, and ``signoff run --release``
-gave SIGNOFF PASS at 350bf4f on the same database. The figures below are
-from the ``make signoff`` run unless a row says otherwise. Figures that rest on the SRAM's
-typical-only Liberty are marked as estimates.
+The block is signed off at 38c42ce: ``make signoff`` on run 026's
+finished database gave SIGNOFF PASS, with every own check and the views
+check passing in the same run. The figures below are from that run unless
+a row says otherwise. Figures that rest on the SRAM's typical-only Liberty
+are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -174,11 +172,11 @@ must keep two ports quiet around every change of ``clk_sel``:
 
 The C-plane and U-plane ports are unaffected. ``cfg_clk_out`` follows the
 core clock to its new period, and ``CARRIER`` must be written for the new
-carrier before its first symbol arrives. The clock-switch run passes on the
-RTL at 9cb2264 (3,850 PRBs), and on run 013's finished netlist from
-random register states (seeds 1, 2 and 3, 324 of 324 PRBs each, shortest
-core clock phase 0.500 ns in both directions, ``make signoff`` at
-4b88c59).
+carrier before its first symbol arrives. The clock-switch run passes on
+run 026's finished netlist from random register states (seeds 1, 2 and 3,
+324 of 324 PRBs each, 21 switches between bursts of traffic and 52 quick
+``clk_sel`` returns, shortest core clock phase 0.500 ns in both
+directions).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -189,9 +187,9 @@ core clock to its interface registers when this block's registers get it,
 that is at the block's mean core arrival, which the ``.arrival`` files of
 the views give per mode and corner. This is why the specification caps the
 block's core insertion at 350 ps, ``cfg_clk`` at 420 ps and the skew at
-80 ps in each domain. Run 013's figures come from the clock-tree check
-(``tests/clock_tree``) at the slow corner with the 5% derates, on the
-third build's finished database:
+80 ps in each domain. The figures come from the clock-tree check
+(``tests/clock_tree``) at the slow corner with the 5% derates, on run 026's
+finished database:
 
 .. list-table::
    :header-rows: 1
@@ -199,47 +197,43 @@ third build's finished database:
 
    * - Figure (ps)
      - Limit
-     - Run 013 third build, finished, extracted parasitics (4b88c59)
+     - Run 026, finished, extracted parasitics
    * - Core insertion, fr2 (estimate)
      - 350
-     - 349.7
+     - 336.2
    * - Core insertion, fr1 (estimate)
      - 350
-     - 344.6
+     - 328.1
    * - Core skew (estimate)
      - 80
-     - 56.5
+     - 57.8
    * - ``cfg_clk`` insertion, fr2
      - 420
-     - 343.8
+     - 370.0
    * - ``cfg_clk`` insertion, fr1
      - 420
-     - 338.7
+     - 361.9
    * - ``cfg_clk`` skew
      - 80
-     - 9.7
+     - 18.2
    * - ``fh_clk`` insertion
      - none
-     - 327.8
+     - 333.8
    * - ``fh_clk`` skew
      - 80
-     - 22.1
+     - 17.0
 
-Every limit is met, the core insertion in fr2 by only 0.3 ps (350.1 ps
-on the same build before its ECO, whose route moved the trunk's wire).
-These are the released database's figures, which the FFT block's tree is
-to match, through the ``.arrival`` files below. The core skew is set by
-the SRAMs, which are clocked at 293.4 to 302.2 ps, ahead of their lane
-registers (from 310.8 ps). The core domain counts the fourteen SRAM clock
+Every limit is met. The FFT block's tree is to match this database through
+the ``.arrival`` files below. The core skew is set by the SRAMs, which are
+clocked at 278.3 to 289.0 ps in fr2, ahead of their lane registers (from
+317.6 ps). The core domain counts the fourteen SRAM clock
 pins among its sinks, whose timing comes from the macro's typical-only
 Liberty, so the core figures are estimates.
 
 Clock slew at the typical corner is judged by the sign-off run and not by
-the check above: 58.3 ps against 60 ps, with no clock pin over (run 012:
-61.6 ps on the builder's ``fh_clk`` tree, since built from smaller
-clusters). The registers on port paths stand within 12.7 ps of the core
-clock's mean arrival at SS, within 5.5 ps for ``cfg_clk`` and 10.4 ps for
-``fh_clk``.
+the check above: 52.6 ps against 60 ps, with no clock pin over. The
+registers on port paths stand within 8.3 ps of the core clock's mean
+arrival at SS, within 10.8 ps for ``cfg_clk`` and 8.7 ps for ``fh_clk``.
 
 Forwarded register clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,11 +326,11 @@ clock tree is built, ``scan_order.tcl`` stitches each chain again with the
 same flops and the same ends, leaf by leaf and short within a leaf, so that
 fewer shift paths cross between clock leaves and need hold buffers.
 
-In run 013 (synthesis at f1152ac, placement at 8b80782, tree at 8f85529)
-18,570 of the 18,610 flops were swapped and 40 kept off the chains. The 23
-flops with an asynchronous clear have no scan twin in the kit. They are
-the clock mux and divider, the reset synchronisers, and the port registers
-and U-plane message state that the resets clear without a clock. The 17
+In run 026, 18,662 of the 18,704 flops were swapped and 42 kept off the
+chains. The 25 flops with an asynchronous clear have no scan twin in the
+kit. They are the clock mux and divider, the reset synchronisers (the FIFO
+clear's among them), and the port registers and U-plane message state that
+the resets clear without a clock. The 17
 first stages of the crossing synchronisers (the Gray pointers of both
 crossing FIFOs and the abort event) stay plain flops, so that each feeds
 its second stage and nothing else.
@@ -350,7 +344,7 @@ its second stage and nothing else.
      - Flops per chain
    * - 0 to 5
      - core clock
-     - 2,853 (2,854 on chain 5)
+     - 2,868 on chains 0, 2 and 4, 2,869 on chains 1, 3 and 5
    * - 6
      - ``cfg_clk``
      - 90
@@ -358,7 +352,7 @@ its second stage and nothing else.
      - ``fh_clk``
      - 1,361
 
-A full load therefore takes 2,854 ``scan_clk`` cycles. The ``SDFH`` has
+A full load therefore takes 2,869 ``scan_clk`` cycles. The ``SDFH`` has
 only an inverted output, so every stage inverts, and a bit leaves a chain
 inverted once per flop. The stitch writes ``scan_chains.txt`` in the flow's
 reports, with each chain's length, inversion count and flop order, and the
@@ -368,8 +362,8 @@ both.
 
 The shift run (``tests/scan_shift``) measures each chain at its reported
 length, with all three resets released and the functional clocks running.
-It passed through all eight chains in 2,982 shift cycles on run 013's
-finished netlist (``make signoff`` at 4b88c59). Only shift has been simulated, and
+It passed through all eight chains in 2,997 shift cycles on run 026's
+finished netlist. Only shift has been simulated, and
 the hand-off holds no test patterns.
 
 Power
@@ -441,7 +435,7 @@ analysis starts at the bumps, so the figure is the whole drop from bump to
 cell, and the specification's 3% per rail applies to it whole. The SoC must
 therefore connect the bumps straight to these straps, with no grid of its
 own between them. The grid is aimed at 2%. The figures below are from
-the sign-off of run 013's third build (4b88c59).
+the sign-off of run 026.
 
 .. list-table::
    :header-rows: 1
@@ -449,19 +443,17 @@ the sign-off of run 013's third build (4b88c59).
 
    * - Figure
      - Limit
-     - Run 013 third build, sign-off, slow corner (run 012)
+     - Run 026, sign-off, slow corner
    * - Static IR drop, ``VDD``
      - 3% (grid aimed at 2%)
-     - 2.77%, 17.4 mV at (204.7, 283.2) um, north of the last bump row
-       (2.86%)
+     - 2.86%, 18.0 mV at (204.6, 285.4) um, north of the last bump row
    * - Static IR drop, ``VSS``
      - 3% (grid aimed at 2%)
-     - 2.38%, 15.0 mV at (63.2, 42.7) um, south of the first bump row
-       (2.30%)
+     - 2.27%, 14.3 mV at (16.0, 192.8) um, west of the first bump column
    * - Power
      -
-     - 122.2 mW, 12.5 mW of it in the clock network (121.9 mW); an
-       estimate, since the macros are counted at 3 mW each
+     - 125.1 mW, 12.5 mW of it in the clock network; an estimate, since
+       the macros are counted at 3 mW each
 
 Both rails are within the limit and over the aim.
 
@@ -543,9 +535,8 @@ was written with. Shift has no timing model.
 An ``.arrival`` file has three figures, for the core clock pin
 (``clk_fr2`` or ``clk_fr1``), ``cfg_clk_out`` and ``fh_clk``, each the mean
 arrival in ps after the edge at the pin named. The ``cfg_clk_out`` figure
-counts from the edge at the core clock pin, as its arcs do. The released
-views, written from run 013's third build by ``make signoff`` at
-4b88c59, give:
+counts from the edge at the core clock pin, as its arcs do. The views
+written from run 026's finished database by its ``make signoff`` give:
 
 .. list-table::
    :header-rows: 1
@@ -557,26 +548,26 @@ views, written from run 013's third build by ``make signoff`` at
      - fr1, slow
      - fr1, fast
    * - Core clock pin (``clk_fr2`` or ``clk_fr1``)
-     - 269.2
-     - 194.3
-     - 267.2
-     - 193.6
+     - 276.2
+     - 199.1
+     - 271.1
+     - 197.0
    * - ``cfg_clk_out`` (from the core clock pin's edge)
-     - 294.4
-     - 185.2
-     - 292.4
-     - 184.5
+     - 312.6
+     - 197.7
+     - 307.6
+     - 195.6
    * - ``fh_clk``
-     - 279.5
-     - 194.3
-     - 279.5
-     - 194.3
+     - 286.8
+     - 201.2
+     - 286.8
+     - 201.2
 
 The FFT block's tree is to be matched to these. Read as an integrator
 would (``make views-check``: the netlist, the slow SPEF and each plain SDC
-in OpenSTA), the views give fr2 setup +1.8 ps and hold +32.2 ps, fr1
-setup +407.0 ps and hold +32.2 ps, and shift setup +846.9 ps and hold
-+13.1 ps at the slow corner, as the sign-off run does at SS on the same
+in OpenSTA), the views give fr2 setup +6.1 ps and hold +35.6 ps, fr1
+setup +366.4 ps and hold +35.6 ps, and shift setup +803.9 ps and hold
++9.2 ps at the slow corner, as the sign-off run does at SS on the same
 database.
 
 Caveats
@@ -619,16 +610,19 @@ functional mode and corner it then checks that the LEF, the model and the
 netlist list the same pins, that every pin is on its edge and the supply
 pins only on M9, and that every interface pin has a setup and a hold path
 with no negative slack, with the SoC's registers clocked at the
-``.arrival`` figures. Any warning but STA-1212 on a ``cfg_clk_out`` arc
+``.arrival`` figures. Inputs that no cell reads, and outputs that a tie
+cell drives directly or through buffers and inverters (``s_axil_bresp[0]``
+and ``s_axil_rresp[0]``, since the block answers OKAY or SLVERR), have no
+arcs and are counted as unused. Any warning but STA-1212 on a ``cfg_clk_out`` arc
 fails it. Last, each plain SDC is run in an interpreter that knows only SDC
 commands and then read in OpenSTA with the netlist and the slow SPEF.
 
 The stand-in shows what an OpenSTA user of the views must do. It cuts the
 clock arc of the FFT mux leg that is off in the mode, as our constraints
 cut ours, and leaves ``clk_sel`` free, because a constant on the enable of
-the open gate stops its rising edges in OpenSTA. Both targets ran in
-``make signoff`` at 4b88c59 on run 013's third build, where the check
-passed. The stand-in's worst interface slack, in ps:
+the open gate stops its rising edges in OpenSTA. Both targets ran in run
+026's ``make signoff``, where the check passed. The stand-in's worst
+interface slack, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -639,25 +633,25 @@ passed. The stand-in's worst interface slack, in ps:
      - fr1 SS setup, hold
      - fr1 FF setup, hold
    * - FFT
-     - 475.3, 100.9
-     - 734.8, 72.4
-     - 1,479.1, 100.6
-     - 1,738.6, 72.2
+     - 449.1, 103.5
+     - 722.7, 70.6
+     - 1,453.0, 103.5
+     - 1,726.4, 70.5
    * - C-plane
-     - 1,698.4, 152.8
-     - 2,074.4, 71.0
-     - 1,698.4, 152.8
-     - 2,074.4, 71.0
+     - 1,727.0, 201.6
+     - 2,109.0, 92.9
+     - 1,727.0, 201.6
+     - 2,109.0, 92.9
    * - U-plane
-     - 1,654.8, 55.1
-     - 2,000.8, 20.9
-     - 1,654.8, 55.1
-     - 2,000.8, 20.9
+     - 1,616.9, 55.8
+     - 2,050.5, 21.2
+     - 1,616.9, 55.8
+     - 2,050.5, 21.2
    * - AXI4-Lite and ``irq``
-     - 1,310.9, 133.9
-     - 1,571.1, 67.6
-     - 3,318.1, 133.7
-     - 3,578.3, 67.8
+     - 1,318.4, 157.4
+     - 1,589.2, 79.8
+     - 3,325.6, 157.4
+     - 3,596.3, 79.7
 
 These rest on the stand-in's own registers and its kit cells at the
 corner named; an SoC's figures follow from its own registers and
