@@ -171,6 +171,15 @@ checkout of e3cd45d printed on two machines (18,503, 125.11 and 2,939),
 so that build's layout up to its ECO matches this one. The file is
 committed as the record.
 
+With that record and the empty pending list in the clone, ``signoff run
+signoff/ulsg.toml --out build/signoff/norecord -j 8`` on the same database
+(18:37 to 19:19, beside CI) compared the record:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ulsg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks of the same run, on ``6_final.odb`` and its netlist:
 
 .. list-table::

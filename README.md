@@ -18,7 +18,8 @@ on from run 025, a clean clone of e3cd45d built at the Makefile's defaults
 (`NUM_CORES` 8, `ROUTE_CORES` 10) to the detailed route: the stages up to
 that route have the same inputs by content stamp in e3cd45d and 38c42ce,
 so make began again at the ECO. `runs/signoff.csv` holds that run's
-figures, and `signoff/pending` is empty. No single run has built main from
+figures, and `signoff/pending` is empty; a second sign-off run of the same
+database against that record gave SIGNOFF PASS with the record's 20 items. No single run has built main from
 synthesis to sign-off.
 
 | Release | Commit | `make signoff` behind it | Verdict |
@@ -199,8 +200,8 @@ latency check, the clock-switch run on the RTL, the flow through global
 placement with its constraint, macro and supply checks, the floorplan check,
 the first-stage fan-out proof and `signoff run --early` on the placed
 database, and prints a count of passed and failed steps. On a clean clone
-of 7c92491 with an empty HOME and `CI_CORES=12` it passed all nine steps in
-739 s, beside run 025's ECO reports.
+of 3b24b5c with an empty HOME and `CI_CORES=6` it passed all nine steps in
+822 s, beside a sign-off run of run 026's database.
 
 | Command | What it does |
 |---|---|
