@@ -1,5 +1,5 @@
 026: the setup margin through the ECO's route, and the sign-off of main
-=====================================================================
+=======================================================================
 
 Run 025 had taken a clean clone of e3cd45d at the Makefile's defaults
 (``NUM_CORES`` 8, ``ROUTE_CORES`` 10) through the detailed route, and had
