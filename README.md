@@ -127,10 +127,10 @@ Layout:
   hold by less than 25 ps.
 - Setup at SS fell by 40.8 ps from global route to the first routed,
   extracted database (run 025), so the ECO's setup edit changes nets and
-  the block is routed again. That route cost 16.5 ps of the setup edit's
-  20 ps margin (run 026), and the Vt swaps took the 1.7 ps miss it left to
-  +6.1 ps with 3 cells. Neither loss is traced; a larger one would need
-  another edit and route.
+  the block is routed again. That route took setup in fr2's own
+  constraints from the setup edit's estimate of +14.78 ps to -1.70 ps
+  (run 026), and the Vt swaps took it to +6.1 ps with 3 cells. Neither
+  loss is traced; a larger one would need another edit and route.
 - Each detailed route needs 44 to 48 GB at ten threads on a machine of
   47 GB, so nothing else of size can run beside it.
 
