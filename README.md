@@ -49,7 +49,8 @@ The interface specification describes that behaviour.
 ## Targets
 
 Layout figures are run 026's sign-off and own checks on its finished
-database unless the row names run 025 (the same layout before the ECO);
+database (main at 38c42ce) unless the row names run 025 (the same layout
+before the ECO, built from e3cd45d);
 see `runs/`. Timing near the SRAMs, power and IR drop rest on the macro's
 typical-only Liberty (with a 10% derate, and 3 mW a macro), so those
 figures are estimates.
